@@ -1,0 +1,267 @@
+Gondomar-CE interface specification
+===================================
+
+This document gives what is seen at the ports and registers of ``gondomar`` and
+of its partition ``antenna_partition``, fully enough to verify the block from
+them. The arithmetic behind the data is in the plan (``doc/plan.rst``).
+
+Top-level ports
+---------------
+
+Every functional input is registered next to its pin and every functional
+output leaves from a register.
+
+====================  ====  =====  =========  ======  ===============================================
+port                  dir   width  clock      side    meaning
+====================  ====  =====  =========  ======  ===============================================
+``clk``               in    1                 south   core clock, 1105.92 MHz, at the south-west corner
+``cfg_clk``           in    1                 south   configuration clock, 552.96 MHz, beside ``clk``
+``rst_n``             in    1      async      south   core reset, low active
+``cfg_rst_n``         in    1      async      south   configuration reset, low active
+``fft_valid``         in    1      clk        west    FFT beat valid
+``fft_data``          in    96     clk        west    one tone of four antennas
+``fft_ready``         out   1      clk        west    beat accepted when valid and ready are high
+``eq_valid``          out   1      clk        east    equalizer beat valid
+``eq_data``           out   192    clk        east    cleaned tone and estimate of four antennas
+``eq_ready``          in    1      clk        east    beat taken when valid and ready are high
+``axi_awvalid``       in    1      cfg_clk    south   write address valid
+``axi_awready``       out   1      cfg_clk    south   write address ready
+``axi_awaddr``        in    16     cfg_clk    south   write byte address
+``axi_wvalid``        in    1      cfg_clk    south   write data valid
+``axi_wready``        out   1      cfg_clk    south   write data ready
+``axi_wdata``         in    32     cfg_clk    south   write data
+``axi_wstrb``         in    4      cfg_clk    south   write byte strobes
+``axi_bvalid``        out   1      cfg_clk    south   write response valid
+``axi_bready``        in    1      cfg_clk    south   write response ready
+``axi_bresp``         out   2      cfg_clk    south   OKAY (0) or SLVERR (2)
+``axi_arvalid``       in    1      cfg_clk    south   read address valid
+``axi_arready``       out   1      cfg_clk    south   read address ready
+``axi_araddr``        in    16     cfg_clk    south   read byte address
+``axi_rvalid``        out   1      cfg_clk    south   read data valid
+``axi_rready``        in    1      cfg_clk    south   read data ready
+``axi_rdata``         out   32     cfg_clk    south   read data
+``axi_rresp``         out   2      cfg_clk    south   OKAY (0) or SLVERR (2)
+``scan_en``           in    1      both       south   scan shift enable, 0 in mission mode
+``scan_in``           in    36     by chain   south   chain inputs (0 to 27 partitions, 28 to 35 top)
+``scan_out``          out   36     by chain   south   chain outputs, tied low until the chains are stitched
+====================  ====  =====  =========  ======  ===============================================
+
+Antenna a occupies ``fft_data[24a+23:24a]`` with I in the upper twelve bits and
+Q in the lower twelve. Antenna a occupies ``eq_data[48a+47:48a]``:
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+47:36      cleaned tone y', I
+35:24      cleaned tone y', Q
+23:12      estimate of the tone's RB, I, rnd(E, 4) saturated
+11:0       estimate of the tone's RB, Q, rnd(E, 4) saturated
+=========  =====================================================
+
+The top's scan chains 28 to 34 are on ``clk`` and chain 35 on ``cfg_clk``.
+Chains 7a to 7a+6 belong to partition a.
+
+FFT input
+~~~~~~~~~
+
+A beat is accepted in a cycle where ``fft_valid`` and ``fft_ready`` are both
+high. The source must hold a beat until it is accepted. After ``CTRL.START``
+the next accepted beat is tone 0 of a symbol, and every further beat is the
+next tone, symbol after symbol, with N = 12 x num_rb tones per symbol. The
+settings of a symbol (``SYMBOL`` and ``DMRS_SEED``) are taken in the cycle its
+first beat is accepted, and a change of the registers applies from the next
+symbol whose first beat is accepted at least four ``clk`` cycles after the
+write's response.
+
+``fft_ready`` is low while the core is in reset. Out of reset and before
+``CTRL.START``, it is high and every beat is accepted and discarded. Once
+started, ``fft_ready`` is high while a symbol is being received. Between
+symbols it is high only when one of the two grid buffers is free, so it goes
+low after the last beat of a symbol if both buffers are taken. A buffer becomes
+free again when its symbol has been processed and the parameter set for the
+symbol two later has been loaded. Every accepted beat has a buffer place.
+
+Equalizer output
+~~~~~~~~~~~~~~~~
+
+``eq_data`` carries one tone per beat in tone order, symbol after symbol, one
+beat for every tone of every processed symbol. ``eq_valid`` stays high until
+the beat is taken, and ``eq_data`` is stable meanwhile. ``eq_ready`` may be low
+for any number of cycles. The stream carries no symbol marker. The equalizer
+counts N tones per symbol from the first beat after ``CTRL.START``.
+
+Configuration registers
+-----------------------
+
+The AXI4-Lite slave runs on ``cfg_clk``. It takes one write and one read at a
+time, each independent of the other. A write needs its address and data beats,
+in either order or together, and answers with one B beat. A read answers with
+one R beat. ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored. An
+unmapped address answers SLVERR, and a read of it returns 0. Byte strobes are
+honoured on every read-write register. When a read and a write of one register
+complete in the same cycle, the read returns the value before the write.
+
+==========  ===============  ====  ============  ===========================================================
+address     name             kind  reset         fields
+==========  ===============  ====  ============  ===========================================================
+0x000       ``ID``           RO    0x47434531    block identifier
+0x004       ``CTRL``         WO    0             bit 0 START: 1 arms the input, reads as 0
+0x008       ``SYMBOL``       RW    0x00000111    bits 8:0 num_rb (1 to 273), bit 16 DMRS, bit 17 comb
+0x00C       ``DMRS_SEED``    RW    0             bits 30:0, x2(1600 + j) in bit j
+0x010       ``STATUS``       RO    see below     bit 0 core in reset, bit 1 started, bit 2 memory write
+                                                 pending, bits 31:16 symbols sent to the equalizer
+0x020       ``TABLE_DATA0``  RW    0             staging word, bits 31:0
+0x024       ``TABLE_DATA1``  RW    0             staging word, bits 63:32
+0x028       ``TABLE_DATA2``  RW    0             staging word, bits 95:64
+0x02C       ``TABLE_DATA3``  RW    0             staging word, bits 127:96
+0x030       ``TABLE_WRITE``  WO    0             bits 7:0 address: writes the staging word to the leakage table
+0x040       ``WIENER_DATA0`` RW    0             staging word, bits 31:0
+0x044       ``WIENER_DATA1`` RW    0             staging word, bits 63:32
+0x048       ``WIENER_WRITE`` WO    0             bits 7:0 address: writes the staging word to the Wiener sets
+==========  ===============  ====  ============  ===========================================================
+
+Bits not listed read as 0 and are ignored on writes. Reads of write-only
+registers return 0 with OKAY.
+
+``SYMBOL``. A write whose resulting num_rb is 0 or above 273 answers SLVERR and
+leaves the whole register unchanged.
+
+``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` act when ``axi_wstrb[0]`` is
+set. Each of them answers SLVERR and does nothing while the core is in reset.
+A write of START while the input is already started restarts the tone count at
+the next beat, so it must be written only between symbols.
+
+Memory writes. ``TABLE_WRITE`` and ``WIENER_WRITE`` copy the staging word into
+a request in the ``clk`` domain, so the staging registers can be rewritten as
+soon as the response is given. The memory is written within eight ``clk``
+cycles. A second memory write waits, with its response, until the first has
+been written. A Doppler update reads its two table words and its two Wiener
+words without any memory write between them, so an update sees both memories
+as they stood at one instant. A write whose response is given before a symbol
+is released is seen by that symbol's update. ``STATUS`` bit 2 is high while a
+request is waiting.
+
+``STATUS`` bits 31:16 count the symbols whose last pass-3 tone has been sent,
+and wrap. They, and bits 0 and 1, are read across from the ``clk`` domain with
+one cycle of delay.
+
+Resets
+------
+
+Each reset pin is asynchronous. Its domain enters reset within two cycles of
+its clock after the pin falls and leaves reset four cycles after the pin
+rises. The partitions follow the core reset two cycles later.
+
+Core reset (``rst_n`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All processing stops and every unit of the ``clk`` domain returns to its reset
+state, the partitions included. Symbols in the grid and tones in flight are
+lost. ``fft_ready`` and ``eq_valid`` are low during the reset. The estimates,
+the DMRS correlation store and the Doppler state start again from nothing
+(V = 0, Mprev = 0, L = 0, w = 0), and both parameter sets are zero. The
+memories keep their contents, but no stale word is ever used, because V and
+Mprev start at 0. The leakage table and Wiener sets keep their contents.
+
+The configuration registers are not reset and keep answering. ``STATUS`` bit 0
+reads 1 during the reset. ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` answer
+SLVERR while the core is in reset. A memory write that was waiting is lost.
+
+After the reset the input is not started. The FFT source, which is not reset,
+may hold a beat from the middle of a symbol, and every beat is accepted and
+discarded until software writes ``CTRL.START`` at a symbol boundary of the
+source. The first beat accepted after START is tone 0. The equalizer discards
+the partial symbol that it was receiving and restarts its count at the first
+beat after START.
+
+Configuration reset (``cfg_rst_n`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the registers return to their reset values.
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low during the reset, and a transaction in progress is
+dropped, so the master must be reset with it. The core keeps running. Symbols
+whose first beat is accepted from four ``clk`` cycles after the reset starts
+take the reset values of ``SYMBOL`` and ``DMRS_SEED`` (num_rb = 273, no DMRS).
+A memory write already handed to the ``clk`` domain completes. The started
+state of the input is in the core and is kept.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first ``cfg_clk`` cycle after the configuration domain leaves reset,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are high, and an access
+presented then completes normally. An FFT beat presented in the first cycle
+after the core leaves reset is accepted and discarded, because the input is
+not started. A START written in the first cycle after the core leaves reset is
+taken, and the beat after it is tone 0.
+
+Shared resources and their outcome
+----------------------------------
+
+=====================================  =====================================================================
+where requests meet                    outcome
+=====================================  =====================================================================
+grid buffer, writer and passes         never in one buffer, because the writer fills only a free buffer
+band ring, builder write and lane read  the lanes' read goes first, the write in the same macro waits one
+                                       cycle
+estimate macro, builder read and       the write goes first, the read waits one cycle. A read for the next
+smoother write                         pass is made only after the pair it needs has been written
+DMRS correlation memory                read and write of one RB follow each other, RBs come in order, so
+                                       no two RBs overlap
+leakage table and Wiener sets, AXI     the update's reads go first, and a waiting write goes after both;
+write against a Doppler update         an update sees each memory as it stood at one instant
+parameter sets against symbol starts   symbol s uses the set of its grid buffer, loaded after symbol s - 2
+                                       was released, so s sees the state left by s - 2
+two AXI memory writes                  the second waits until the first is written
+AXI read and write of one register     the read returns the value before the write
+=====================================  =====================================================================
+
+Partition ports
+---------------
+
+``antenna_partition`` has all its pins on its south edge. Its inputs are
+registered at its boundary and its outputs leave from registers. All ports are
+on ``clk``.
+
+=================  ====  =====  =====================================================================
+port               dir   width  meaning
+=================  ====  =====  =====================================================================
+``clk``            in    1      core clock
+``rst_n``          in    1      synchronous reset, low active
+``in_valid``       in    1      a tone of this antenna
+``in_first``       in    1      the tone is tone 0 of a symbol, and the settings below are valid
+``in_data``        in    24     I in bits 23:12, Q in bits 11:0
+``in_num_rb``      in    9      num_rb of the symbol
+``in_dmrs``        in    1      the symbol carries DMRS
+``in_comb``        in    1      DMRS comb, the tones k with k mod 2 equal to it
+``in_seed``        in    31     DMRS seed
+``prm_valid``      in    1      parameter write
+``prm_addr``       in    6      bit 5 selects the set, bits 4:0 the word
+``prm_data``       in    32     parameter word
+``ctl_hold``       in    1      no pass-3 tone is issued while high
+``out_valid``      out   1      a pass-3 tone
+``out_data``       out   48     as one antenna of ``eq_data``
+``dmrs_valid``     out   1      one RB's LS value of pass 3 of a DMRS symbol
+``dmrs_data``      out   32     ls I in bits 31:16, Q in bits 15:0
+``sts_release``    out   1      one-cycle pulse, a grid buffer is released
+``sts_buffer``     out   1      the released buffer, with the pulse
+``sts_busy``       out   1      a grid buffer holds a symbol
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    7      chain inputs
+``scan_out``       out   7      chain outputs
+=================  ====  =====  =====================================================================
+
+Parameter words. Word 0 to 5 of a set hold L[d] for d = -3, -2, -1, 1, 2, 3,
+I in bits 31:16 and Q in bits 15:0. Words 8 to 11 hold the Wiener taps, tap
+2h in bits 15:0 and tap 2h+1 in bits 31:16 of word 8+h. Other words are
+ignored. Both sets are zero after reset.
+
+The top sends a tone only when the partition has a free buffer, which it
+knows from ``sts_release``. A buffer is released once the last pass-3 tone of
+its symbol has left the lanes, its last LS value has been sent and its last
+estimate pair has been written. The DMRS reports come at most one every
+twelve cycles, RB by RB, during pass 3. ``out_valid`` follows a pass-3 issue by
+at most ten cycles plus the output register. All four partitions receive the
+same tones, settings and controls in the same cycle, so they run the same
+schedule and their outputs are valid in the same cycles.

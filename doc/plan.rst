@@ -1,0 +1,452 @@
+Gondomar-CE specification
+=========================
+
+Gondomar-CE removes inter-carrier interference (ICI) from the FFT output of the
+four receive antennas of a high-speed-train NR handset modem, ahead of the MIMO
+equalizer. At 500 km/h the handset sees two line-of-sight clusters whose
+Doppler shifts have opposite signs, so each 30 kHz tone of a 100 MHz carrier
+leaks into its neighbours. The block estimates that leakage from the
+demodulation reference signal (DMRS) and subtracts it from every tone.
+
+The block is a top level, ``gondomar``, that holds four copies of one hardened
+partition, ``antenna_partition`` (instances ``u_antenna_0`` to ``u_antenna_3``,
+west to east), one per antenna, on ASAP7 at 1105.92 MHz. Ports, registers and
+the outcome of every conflict are given in the interface specification
+(``doc/interface.rst``). This document gives the processing, the arithmetic,
+the schedule, the floorplan and the clocking.
+
+Processing
+----------
+
+A symbol holds N = 12 x num_rb tones, with num_rb from 1 to 273. The FFT
+stream delivers one tone of all four antennas per beat, tone 0 first. The
+stream carries no symbol marker, so framing is kept by counting tones from a
+start command (``CTRL.START``). The symbol settings (num_rb, DMRS flag, DMRS
+comb and DMRS seed) are latched by ``input_slice`` at the first accepted beat
+of each symbol and travel with that tone to the partitions, which use only
+these copies.
+
+Each partition stores the symbol in one buffer of a double-buffered grid and
+then makes three passes over it. A pass walks the tones in order. For tone k
+the band builder forms six complex coefficients c[k,d], d = -3, -2, -1, 1, 2,
+3, and the MAC lanes form the cleaned tone::
+
+    y'[k] = y[k] - sum over d of c[k,d] * y[k+d]
+
+Neighbours outside 0..N-1 are zero. The grid is never written during the
+passes, so every pass starts from the same received tones and differs only in
+its coefficients. On DMRS symbols the estimator forms a least-squares (LS)
+value for every resource block (RB) from the cleaned tones of the pass,
+smooths the RB values with an 8-tap Wiener filter and writes the smoothed
+estimates back, so that the next pass builds its coefficients from better
+estimates. Pass 1 of a symbol starts from the estimates left by the last DMRS
+pass before it. Only pass 3 sends tones to the equalizer, each with the
+estimate of its RB. On symbols without DMRS the estimator is idle and the
+estimates are unchanged, and the three passes give the same result.
+
+The top estimates the two clusters' Doppler offset and gains from the LS values
+of all four antennas, looks up the two clusters' leakage profiles, combines
+them into one leakage vector L[d], selects a Wiener tap set, and loads both
+into every partition.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``
+(arithmetic shift, rounding half up). ``sat(v, w)`` clamps v to
+[-2^(w-1), 2^(w-1) - 1]. Complex products are formed exactly, with
+``re = a_re * b_re - a_im * b_im`` and ``im = a_re * b_im + a_im * b_re``.
+
+============================  =====  ============================================
+quantity                      bits   scale
+============================  =====  ============================================
+tone y, cleaned tone y'       12     I and Q each, as delivered by the FFT
+LS value ls[r]                16     sum of six 13-bit tone LS values
+estimate e[r]                 16     Wiener output, same scale as ls
+leakage profile entry P[d]    10     512 is 1.0
+gain g0, g1                   12     unsigned, 4096 is 1.0
+leakage vector L[d]           16     512 is 1.0 (only 11 bits are used)
+Wiener tap w[i]               16     16384 is 1.0
+coefficient c[k,d]            8      128 is 1.0
+band accumulator              28     products of c and y, saturating
+equalizer estimate            12     rnd(e, 4) saturated to 12 bits
+============================  =====  ============================================
+
+Coefficients
+~~~~~~~~~~~~
+
+rb(k) = floor(k / 12). The coefficient for neighbour d of tone k is::
+
+    c[k,d] = sat(rnd(L[d] * E(rb(k+d)), 15), 8)      for 0 <= k+d < N
+    c[k,d] = 0                                        otherwise
+
+where L[d] comes from the parameter set of the symbol and E(r) is the estimate
+of RB r as this pass sees it. E(r) is the stored estimate when RB r is valid
+for the pass and 0 otherwise. The shift of 15 follows from the scales: an
+estimate of a unit channel at full-scale pilots is about 2^13 (six tones, LS
+gain of the square root of 2), and the profile scale is 2^9, so
+2^(13 + 9 - 7) maps a product of 1.0 to 128.
+
+Validity. A count V of valid RBs is kept per partition. V is 0 after reset.
+A DMRS pass of num_rb = n leaves V = n. A pass without DMRS leaves
+V = min(V, n). A pass reads E(r) = e[r] if r < V as it stood at the end of
+the previous pass, else 0. So the estimates start at zero after reset, and
+every RB added by an increase of num_rb starts at zero, including RBs that an
+earlier, larger symbol once wrote.
+
+Lanes
+~~~~~
+
+For each tone the six products p[d] = c[k,d] * y[k+d] (20 bits) are added into
+a 28-bit accumulator that starts at zero, each addition saturating at 28 bits,
+separately for I and Q. The order of the additions is free, because the sum of
+six products cannot reach the saturation bound. The cleaned tone is::
+
+    y'[k] = sat(rnd((y[k] << 7) - acc, 7), 12)
+
+DMRS tones and least squares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DMRS tones are the tones k with k mod 2 equal to the symbol's comb bit, six
+per RB. The m-th DMRS tone of the symbol (m = 0, 1, ... in tone order) carries
+the QPSK pilot given by bits c(2m) and c(2m+1) of the NR Gold sequence
+(3GPP TS 38.211, section 5.2.1)::
+
+    c(n)      = x1(n + 1600) xor x2(n + 1600)
+    x1(n+31)  = x1(n+3) xor x1(n)
+    x2(n+31)  = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
+
+with x1(0) = 1 and x1(1..30) = 0. The symbol's DMRS seed gives x2 directly at
+the point of use: bit j of the seed is x2(1600 + j), for j = 0..30, so the
+block never steps through the 1600 discarded values. Software computes the seed
+from c_init. The generator restarts at m = 0 in every pass.
+
+With s0 = 1 - 2 c(2m) and s1 = 1 - 2 c(2m+1), the LS value of a DMRS tone is
+y' multiplied by the conjugate of the unnormalized pilot (s0 + j s1)::
+
+    h_re = s0 * y'_re + s1 * y'_im
+    h_im = s0 * y'_im - s1 * y'_re
+
+and ls[r] is the sum of h over the six DMRS tones of RB r (16 bits, no
+saturation needed).
+
+Wiener smoother and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each RB r of a DMRS pass::
+
+    e_new[r] = sat(rnd(sum over i = 0..7 of w[i] * ls[r + i - 4], 14), 16)
+
+with ls zero outside 0..num_rb-1 and the taps w from the symbol's parameter
+set. The taps are real, and I and Q are filtered separately.
+
+The estimate memory holds two RBs per 64-bit word (word r >> 1, the even RB in
+bits 31:0, the odd one in bits 63:32, I in the upper half of each). A pair is
+written in one access once both of its RBs are smoothed. When num_rb is odd,
+the last RB is written alone, with zero in the odd half. The write of a pair
+always lands after the builder of the same pass has read its old value,
+because the builder is at least one tone ahead of the lanes and a pair is
+smoothed only once the lanes have passed RB 2p + 4.
+
+Doppler estimator and parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During pass 3 of a DMRS symbol each partition reports ls[r] for every RB in
+order. The top adds the four antennas' reports, z[r] (18 bits), and keeps the
+z of the previous DMRS symbol for RBs 0 to 127 in the correlation memory. For
+r < min(num_rb, 128)::
+
+    if r < Mprev:
+        R_re += z_re[r] * zp_re[r] + z_im[r] * zp_im[r]
+        R_im += z_im[r] * zp_re[r] - z_re[r] * zp_im[r]
+        Pw   += zp_re[r]^2 + zp_im[r]^2
+    zp[r] = z[r]
+
+R and Pw start at zero for each DMRS symbol and Mprev, the count of stored
+values, is 0 after reset and becomes min(num_rb, 128) after each DMRS symbol.
+The first DMRS symbol after reset therefore only writes the memory. When the
+symbol ends with Pw > 0, the estimator updates its state::
+
+    u  = min(255,  floor(128  * max(0, Pw - R_re) / Pw))
+    g0 = min(4095, floor(2048 * max(0, Pw + R_im) / Pw))
+    g1 = 4095 - g0
+    P0 = leakage table word {0, u[7:1]},  P1 = word {1, u[7:1]}
+    L[d] = rnd(g0 * P0[d] + g1 * P1[d], 12)            I and Q separately
+    w[0..3] = Wiener word {u[7:1], 0},  w[4..7] = word {u[7:1], 1}
+
+u is the Doppler offset index (0 for no rotation between DMRS symbols, 128
+for a quarter turn), g0 and g1 are the two clusters' shares, and the table's
+lower half holds the positive-Doppler profiles and its upper half the negative
+ones. A table word holds the six entries d = -3, -2, -1, 1, 2, 3 at bits
+20j+19 to 20j for j = 0 to 5, I in the upper ten bits of each entry. A Wiener
+word holds taps 4h to 4h+3 with tap 4h+i at bits 16i+15 to 16i. After reset
+the state is all zero (L = 0, w = 0), and it changes only at an update.
+
+Each partition holds two parameter sets, one for each grid buffer. When a
+partition releases a buffer (after the last tone of its symbol has left every
+unit), the top first completes the estimator's update for that symbol, then
+writes the current state into that buffer's set over the parameter bus, and
+only then gives the buffer back to ``input_slice``. The next symbol to use that
+buffer is therefore the one two symbols later, and it sees exactly the state
+after the symbol two before it. In short, **symbol s uses the state left by
+symbol s - 2** (the reset state for s = 0 and 1), whatever the timing of the
+stream. The set is chosen by the buffer index, so no tone ever mixes sets and
+no set is rewritten while a tone of it is in flight.
+
+Equalizer output
+~~~~~~~~~~~~~~~~
+
+For every tone of pass 3 the top sends the four antennas' y'[k] and the
+estimate E(rb(k)) that pass 3 used, as rnd(E, 4) saturated to 12 bits. Tones
+leave in order, symbol after symbol.
+
+Schedule
+--------
+
+With L = LANES lanes, a tone takes 6/L cycles in a pass. LANES is 2, chosen at
+the first synthesis (see runs/); the RTL also builds at 3.
+
+==  ========================  ===============================  ======================
+L   cycles per tone and pass  busy cycles per symbol, N = 3276  share of 39,460 cycles
+==  ========================  ===============================  ======================
+2   3                         29,484                           75%
+3   2                         19,656                           50%
+==  ========================  ===============================  ======================
+
+A pass issues its first tone in the cycle after the previous pass issued its
+last one, and pass 1 of the next symbol follows pass 3 the same way when its
+buffer is full. The remaining cycles of the symbol period carry the grid
+fill of the next symbol, pipeline fill and the Wiener tail. The bench measures
+the figure ``symbol_cycles``, the cycles from one symbol's first pass-1 issue
+to the next one's, in a back-to-back workload with eq_ready high. The
+specification's bound is 39,460.
+
+Band ring
+~~~~~~~~~
+
+The band builder writes one 128-bit word per tone into a 512-word ring made of
+the two band macros, addressed by a tone count T that runs on across passes
+and symbols. Bit 8 of T selects the macro. A word holds the six coefficients
+(d = -3..3 without 0 at bits 16j+15 to 16j, j = 0 to 5, I in the upper byte)
+and, in bits 127:96, E(rb(k)) for the equalizer.
+
+The builder runs ahead of the lanes by at least one and at most 256 tones. It
+stops at 256, and it waits whenever it would read an estimate pair that the
+previous DMRS pass has not yet written back. The lanes wait only when the
+builder has not yet built the tone they need. When the builder's write and the
+lanes' read fall in the same macro in one cycle, the write is held for one
+cycle. Every tone has at least two cycles, so the held write never delays the
+builder by a tone. With this rule a carrier of any size runs without deadlock,
+and for num_rb of about 28 and more the lead reaches 256 and never drops.
+
+Pipeline from grid read to cleaned tone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is read once for each tone, always the word that holds tone k+3 (none
+when k+3 >= N), so the window for tone k is complete 10 cycles after its read
+was issued. At L = 2:
+
+=====  ==================================================================
+cycle  stage
+=====  ==================================================================
+0      grid read issued (address and chip enable from registers)
+1      macro data out, 3:1 macro select, read register
+2      seven-tone window, operand select, band word register
+3, 4   complex multiply, two stages
+5 - 7  band accumulator, one 28-bit saturating add per lane and cycle
+8      lane sum subtracted from y[k] << 7
+9      round, saturate to 12 bits, output register
+=====  ==================================================================
+
+At L = 3 the accumulator takes cycles 5 and 6, and the result is registered at
+cycle 9 all the same. The RTL asserts that no result is registered more than
+10 cycles after its read.
+
+Grid and buffers
+~~~~~~~~~~~~~~~~
+
+The grid writer packs five tones per 128-bit word (tone 5w+i at bits 24i+23 to
+24i, I in the upper twelve bits) and writes word w of the symbol into macro
+w / 256 of its buffer at address w mod 256. A buffer is three macros (768
+words, 3,840 tones). A partial last word is written when the symbol's last tone
+arrives. Buffers are filled alternately, 0 first after reset, and a buffer is
+processed only once it is full. A buffer is never read and written in one
+cycle, because the writer only writes a free buffer.
+
+Flow control
+~~~~~~~~~~~~
+
+``input_slice`` counts free buffers (two after reset). The first beat of a
+symbol needs a free buffer and takes it. ``fft_ready`` is high while a symbol
+is being received and, between symbols, while a buffer is free, so it falls
+right after the beat that completes a symbol when no buffer is free. No beat is
+ever accepted without a buffer to hold it.
+
+On the output side the packer's FIFO holds 16 entries. ``ctl_hold`` is raised
+when four or more entries are occupied, which leaves room for every tone that
+is already past the issue point (at most 10 at L = 2, see interface
+specification). While ``ctl_hold`` is set, every partition stops issuing pass-3
+tones in the same cycle. Passes 1 and 2 are not held.
+
+Memories
+--------
+
+==========  ==================================  =====  ===============  ===============  ====================================================
+level       use                                 count  macro            size (um)        access
+==========  ==================================  =====  ===============  ===============  ====================================================
+partition   symbol grid, two buffers of three   6      fakeram_256x128  16.72 x 84.0     one read per tone and pass, one write per five tones
+partition   band ring                           2      fakeram_256x128  16.72 x 84.0     one read and one write per tone, held on a clash
+partition   per-RB estimates, two RBs a word    1      fakeram_256x64   16.72 x 42.0     one read per two RBs, one write per two RBs
+top         leakage table                       1      fakeram_256x128  16.72 x 84.0     two reads per update, AXI writes between them
+top         Wiener sets                         1      fakeram_256x64   16.72 x 42.0     two reads per update, AXI writes between them
+top         DMRS correlations                   1      fakeram7_128x64  16.72 x 21.6     one read and one write per RB of pass 3
+==========  ==================================  =====  ===============  ===============  ====================================================
+
+That is 4 x 9 + 3 = 39 macros. The kit's models OR a write into the old word,
+and fakeram7_128x64 ships no model, so the project has its own behavioural
+models (``tb/macros/``): a write replaces the word, read data is valid in the
+cycle after a read and unknown otherwise. The kit has no write mask, so AXI
+writes collect a whole word in a staging register first. The macros' Liberty is
+typical only, so their timing carries a 10% derate, and every figure that rests
+on it is an estimate.
+
+Clocks and resets
+-----------------
+
+========  ===========  =========  ============================================
+clock     frequency    period     use
+========  ===========  =========  ============================================
+clk       1105.92 MHz  0.904 ns   all processing, nine times 122.88 Msps
+cfg_clk   552.96 MHz   1.808 ns   AXI4-Lite slave and configuration registers
+========  ===========  =========  ============================================
+
+``cfg_clk`` is the synchronous half-rate clock, its rising edges on every
+other rising edge of ``clk``, so paths between the domains are timed as one
+clock tree and carry no synchronizer. Both come from the modem's clock spine at
+the south-west corner. The partitions see only ``clk``.
+
+Each reset pin is asynchronous and low active, and is synchronized in its own
+domain at the top by ``reset_sync``. Every flop of the design except the
+synchronizers' own stages has a synchronous reset or none, because the kit's
+scan flops have no asynchronous reset. The partitions receive the core reset as
+a pipelined synchronous reset through the corridor.
+
+The clock budget holds at every corner, flat over both levels.
+
+======================================================  ===========================
+figure                                                  budget
+======================================================  ===========================
+insertion, corner pin to any register or macro pin      at most 595 ps
+  top trunk to a partition's clock pin                  260 ps
+  inside a partition                                    280 ps
+  margin                                                55 ps
+skew over all clk registers and macro clock pins        at most 100 ps
+cfg_clk latency against clk at the crossing registers   within 30 ps
+======================================================  ===========================
+
+The port delays of the specification refer to the clock at the registers, the
+mean arrival of the clock tree (``at_mean_arrival``), not to the corner pin.
+The modem's neighbours therefore see the block's ports as if clocked at that
+mean latency, about 540 ps after the corner pin, and their own trees must be
+balanced to it. The integration notes state this.
+
+Timing budgets
+--------------
+
+===============================================================  =====================
+item                                                             budget
+===============================================================  =====================
+setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty                0.904 ns clk
+hold, FF, 5% OCV, 8 ps uncertainty                               0 ns
+FFT input and output delay                                       360 ps
+equalizer input and output delay                                 405 ps
+AXI4-Lite input and output delay, cfg_clk                        900 ps
+other top ports (resets, scan)                                   452 ps
+asynchronous reset inputs into their synchronizers               set_max_delay 0.904 ns
+partition ports, each way, half the period                       452 ps
+placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better
+Vt                                                               LVT, SLVT at most 25%
+===============================================================  =====================
+
+The partition's ports are registered on both sides, so a path between a
+partition and the top crosses one corridor stage of the top and spends half
+the period on each side of the partition edge. There are no false or
+multicycle paths inside a clock.
+
+Test
+----
+
+Full scan with clock gating. Scan flops replace every flop except the
+synchronizers' first stages. Chains never mix clock domains, so no lockup latch
+is needed. Each partition has seven chains and the top eight (seven on clk, one
+on cfg_clk), 36 chains of about 700 flops or fewer. Clock gates are the kit's
+ICG behind ``clock_gate``, with the test enable from ``scan_en``. The ``shift``
+mode runs both clocks at 10 ns with scan_en at 1. The scan ports are declared
+in the RTL with outputs tied low, and the flow stitches the chains by location.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1 with the partitions in a row. The sizes
+below are derived from the first synthesis and recorded in runs/.
+
+=============  ==========================================  =====================================================
+region         position                                    contents
+=============  ==========================================  =====================================================
+west column    x from 0 to about 65 um, full height        top logic and the three top macros, FFT pins on its
+                                                           west edge, AXI and clock pins on its south edge
+partitions     four in a row east of the west column       ``u_antenna_0`` nearest the clock corner
+channels       between neighbours, 10 um (at most 12 um)   corridor risers and repeaters
+corridor       along the south edge under the partitions   clock trunk, every bus's pipeline stage, reset pipeline
+east column    about 15 um wide, full height               output packer and its FIFO, equalizer pins on the east
+=============  ==========================================  =====================================================
+
+Inside a partition the eight 256x128 macros stand upright in four columns of
+two, two columns against the west edge and two against the east edge. The
+west columns hold grid buffer 0 and band macro 0, mirrored so that their pins
+face east, and the east columns hold grid buffer 1 and band macro 1, unmirrored
+so that their pins face west. A band macro takes the inner column, nearest the
+lanes, with the third grid macro of its buffer. A channel of about 5 um
+separates the two columns of each side. The 256x64 estimate macro stands at the
+north end of the centre column beside the band builder and estimator. From
+south to north the centre column holds the boundary registers and grid writer,
+then the window and lanes between the inner macro columns, then the estimator
+and band builder. The partition's pins are all on its south edge, over the
+corridor.
+
+Utilization is counted as standard-cell area, each padded cell with its
+padding sites, over the core area less the macro footprints. Partitions start
+at 52%. No macro is rotated by 90 degrees, because their pins are on M4.
+
+Layers. Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry
+the top's power. Every fourth M6 track over a partition (index 0 mod 4 from the
+partition's M6 grid) is kept free of the partition's wires for the top, and
+every fourth M7 track over the die is kept free of the top's wires for the
+modem. Partition origins sit where their track grids coincide with the top's.
+Clock nets above the leaf drivers use only M5 and M6 in partitions and only M6
+and M7 at the top.
+
+Padding. One placement site on each side of every flop, clock gate and cell
+with four or more M1 signal pins, set by a query over the LEF masters and kept
+through every legalization. Abutted, such cells give M1 coloring conflicts
+under triple patterning (Kuang, Chow and Young, "Triple Patterning Lithography
+Aware Optimization and Detailed Placement Algorithms for Standard Cell-Based
+Designs", IEEE Trans. VLSI Systems 24(4), 2016, section I).
+
+Power
+-----
+
+One supply, VDD and VSS. Partitions have M1 and M2 rails with M5 and M6
+straps, and their power pins are the M6 straps. A wide M6 strap would cover a
+reserved track (the kit's next width after 0.032 um is 0.16 um with 0.072 um
+spacing, against 0.224 um between reserved tracks), so the partition's M6
+straps are bundles of minimum-width wires on tracks 1 to 3 mod 4. The top has
+M8 and M9 straps over the whole die, joined to the partitions' M6 pins through
+M7 vias that avoid the reserved M7 tracks. The top is fed at bump sites on its
+M9 straps, each rail's bumps 50 um apart and each bump a pad-sized area of
+about 16 um square, standing for the modem's bump array above the block.
+
+Static IR drop is at most 3% per rail in total, shared 2.0% to the top and
+1.0% to each partition, because the top carries all four partitions' current
+to their pins. Macro power is 3.5 mW for each 256x128 and 2 mW for each
+smaller macro.

@@ -1,0 +1,78 @@
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[timing]
+max_delay_ns = 0.904
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 1.808
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["fft_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.5, fakeram_256x64 = 2.0, fakeram7_128x64 = 2.0 }
+
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 39460
