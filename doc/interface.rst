@@ -109,7 +109,7 @@ address     name             kind  reset         fields
 0x008       ``SYMBOL``       RW    0x00000111    bits 8:0 num_rb (1 to 273), bit 16 DMRS, bit 17 comb
 0x00C       ``DMRS_SEED``    RW    0             bits 30:0, x2(1600 + j) in bit j
 0x010       ``STATUS``       RO    see below     bit 0 core in reset, bit 1 started, bit 2 memory write
-                                                 pending, bits 31:16 symbols sent to the equalizer
+                                                 pending, bits 31:16 symbols released
 0x020       ``TABLE_DATA0``  RW    0             staging word, bits 31:0
 0x024       ``TABLE_DATA1``  RW    0             staging word, bits 63:32
 0x028       ``TABLE_DATA2``  RW    0             staging word, bits 95:64
@@ -141,16 +141,18 @@ as they stood at one instant. A write whose response is given before a symbol
 is released is seen by that symbol's update. ``STATUS`` bit 2 is high while a
 request is waiting.
 
-``STATUS`` bits 31:16 count the symbols whose last pass-3 tone has been sent,
-and wrap. They, and bits 0 and 1, are read across from the ``clk`` domain with
+``STATUS`` bits 31:16 count the symbols released by the partitions, which is
+after their last pass-3 tone has left the lanes, and wrap. They, and bits 0 and 1, are read across from the ``clk`` domain with
 one cycle of delay.
 
 Resets
 ------
 
-Each reset pin is asynchronous. Its domain enters reset within two cycles of
-its clock after the pin falls and leaves reset four cycles after the pin
-rises. The partitions follow the core reset two cycles later.
+Each reset pin is asynchronous and passes a two-stage synchronizer in its own
+domain. The domain's registers take their reset values at the third rising
+edge of its clock after the pin falls, and run normally from the third rising
+edge after the pin rises. The partitions follow the core reset two cycles
+later.
 
 Core reset (``rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,33 @@
+include = "signoff/antenna_partition.limits.toml"
+design = "designs/antenna_partition.json"
+
+[files]
+synth = "build/antenna_partition/synth/antenna_partition.v"
+def = "build/antenna_partition/final/antenna_partition.def"
+gds = "build/antenna_partition/final/antenna_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/antenna_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/antenna_partition_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
