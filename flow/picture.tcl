@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.1 $::env(IMAGE)
