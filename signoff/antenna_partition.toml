@@ -1,6 +1,23 @@
 include = "signoff/antenna_partition.limits.toml"
 design = "designs/antenna_partition.json"
 
+# partition ports, half the period on each side of the edge
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [files]
 synth = "build/antenna_partition/synth/antenna_partition.v"
 def = "build/antenna_partition/final/antenna_partition.def"
