@@ -61,7 +61,7 @@ All values are two's complement. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``
 quantity                      bits   scale
 ============================  =====  ============================================
 tone y, cleaned tone y'       12     I and Q each, as delivered by the FFT
-LS value ls[r]                16     sum of six 13-bit tone LS values
+LS value ls[r]                16     sum of six 14-bit tone LS values
 estimate e[r]                 16     Wiener output, same scale as ls
 leakage profile entry P[d]    10     512 is 1.0
 gain g0, g1                   12     unsigned, 4096 is 1.0
@@ -97,7 +97,7 @@ earlier, larger symbol once wrote.
 Lanes
 ~~~~~
 
-For each tone the six products p[d] = c[k,d] * y[k+d] (20 bits) are added into
+For each tone the six products p[d] = c[k,d] * y[k+d] (21 bits) are added into
 a 28-bit accumulator that starts at zero, each addition saturating at 28 bits,
 separately for I and Q. The order of the additions is free, because the sum of
 six products cannot reach the saturation bound. The cleaned tone is::
@@ -127,8 +127,9 @@ y' multiplied by the conjugate of the unnormalized pilot (s0 + j s1)::
     h_re = s0 * y'_re + s1 * y'_im
     h_im = s0 * y'_im - s1 * y'_re
 
-and ls[r] is the sum of h over the six DMRS tones of RB r (16 bits, no
-saturation needed).
+and ls[r] is the sum of h over the six DMRS tones of RB r. A tone's h needs
+14 bits (a y' of -2048 negates to 2048), and ls[r] fits 16 bits with no
+saturation.
 
 Wiener smoother and write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,8 +204,9 @@ leave in order, symbol after symbol.
 Schedule
 --------
 
-With L = LANES lanes, a tone takes 6/L cycles in a pass. LANES is 2, chosen at
-the first synthesis (see runs/); the RTL also builds at 3.
+With L = LANES lanes, a tone takes 6/L cycles in a pass. LANES is 3, the value
+whose first synthesis came nearest the planned 27,000 cells per partition
+(21,265 cells against 19,839 at L = 2, see runs/). The RTL also builds at 2.
 
 ==  ========================  ===============================  ======================
 L   cycles per tone and pass  busy cycles per symbol, N = 3276  share of 39,460 cycles
