@@ -1,0 +1,199 @@
+source $::env(FLOW_DIR)/load.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 and M6 straps for the top's own cells, M8 and M9 over the whole die
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_TOP_M6_WIDTH) -spacing $::env(PDN_TOP_M6_SPACING) \
+  -pitch $::env(PDN_TOP_M6_PITCH) -offset $::env(PDN_TOP_M6_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+  -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+  -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays break the V8 spacing rule
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
+  -halo {1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen -dont_add_pins
+
+# supply pins on the M8 and M9 straps
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
+# M5 straps under the partitions' pins
+# A strap that ends below a partition's south edge would sit in the column of one of its M5 pins, so
+# the straps and their vias are taken out of the corridor under each partition's pin row.
+set margin [expr {round(1.0 * $dbu)}]
+set windows {}
+foreach partition [macros_matching *u_antenna_*] {
+  set box [$partition getBBox]
+  set low {}
+  set high {}
+  foreach iterm [$partition getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    lappend low [$pin xMin]
+    lappend high [$pin xMax]
+  }
+  lappend windows [list [expr {[tcl::mathfunc::min {*}$low] - $margin}] [expr {[tcl::mathfunc::max {*}$high] + $margin}] [$box yMin]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {$bottom < 2 || $bottom > 5} continue
+      } elseif {[[$box getTechLayer] getRoutingLevel] < 3 || [[$box getTechLayer] getRoutingLevel] > 5} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach window $windows {
+        lassign $window left right bottom_edge
+        if {$x > $left && $x < $right && [$box yMax] <= $bottom_edge} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed strap pieces and vias taken out under the partitions' pins"
+
+# M7 bundles
+# A wide M7 strap would cover a reserved track, so each net gets bundles of three minimum-width wires
+# on tracks 1 to 3 of a group of four, drawn here with their single-cut vias. Cuts on neighbouring
+# wires would be too close, so the outer wires and the middle one take turns: on the partitions' M6
+# bundles by crossing, on wide straps by a staggered pitch along the wire.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m8 [[ord::get_db_tech] findLayer M8]
+set via67 [[ord::get_db_tech] findVia VIA67]
+set via78 [[ord::get_db_tech] findVia VIA78]
+set die [$block getDieArea]
+set group [expr {round(0.256 * $dbu)}]
+set track [expr {round(0.064 * $dbu)}]
+set first_track [expr {round(0.016 * $dbu)}]
+set half_width [expr {round(0.016 * $dbu)}]
+set cut_step [expr {round(0.156 * $dbu)}]
+set enclosure [expr {round(0.027 * $dbu)}]
+set inset [expr {round(0.05 * $dbu)}]
+set pitch [expr {round($::env(PDN_M7_PITCH) * $dbu)}]
+
+# same-net shapes to land on, M6 from the grid and the partitions' pins, M8 from the grid
+proc net_shapes {net_name layer} {
+  set shapes {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry pin_layer rect
+      if {$pin_layer eq $layer} {
+        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+          [[[$iterm getInst] getBBox] yMin]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set wires 0
+set cuts 0
+foreach net_name {VDD VSS} first [list $::env(PDN_M7_GROUP_OFFSET) [expr {$::env(PDN_M7_GROUP_OFFSET) + $::env(PDN_M7_GROUPS_APART)}]] {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set lower [net_shapes $net_name $m6]
+  set upper [net_shapes $net_name $m8]
+  set bundle 0
+  for {set base [expr {$first_track + $first * $group}]} {$base + 3 * $track < [$die xMax]} {incr base $pitch} {
+    foreach index {1 2 3} {
+      set x [expr {$base + $index * $track}]
+      odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax] STRIPE
+      incr wires
+      set outer [expr {$index != 2}]
+      foreach shape $lower {
+        lassign $shape left bottom right top origin
+        if {$left > $x - $enclosure || $right < $x + $enclosure} continue
+        if {$origin ne ""} {
+          # one wire of a partition's bundle, placed by the partition's own track grid
+          set y [expr {($bottom + $top) / 2 - $origin - $first_track}]
+          set row [expr {$y / $track % 4}]
+          set crossing [expr {$y / $group + $bundle}]
+          if {$crossing % 2 == 0} {
+            if {!$outer || $row == 2} continue
+          } elseif {$outer || $row != 2} {
+            continue
+          }
+          odb::dbSBox_create $swire $via67 $x [expr {($bottom + $top) / 2}] STRIPE
+          incr cuts
+        } else {
+          set start [expr {$bottom + $inset + ($outer ? 0 : $cut_step / 2)}]
+          for {set y $start} {$y + $inset <= $top} {incr y $cut_step} {
+            odb::dbSBox_create $swire $via67 $x $y STRIPE
+            incr cuts
+          }
+        }
+      }
+      foreach shape $upper {
+        lassign $shape left bottom right top
+        if {$left > $x - $enclosure || $right < $x + $enclosure} continue
+        set start [expr {$bottom + $inset + ($outer ? 0 : $cut_step / 2)}]
+        for {set y $start} {$y + $inset <= $top} {incr y $cut_step} {
+          odb::dbSBox_create $swire $via78 $x $y STRIPE
+          incr cuts
+        }
+      }
+    }
+    incr bundle
+  }
+}
+puts "pdn: $wires M7 wires, $cuts M6 to M7 and M7 to M8 cuts"
+
+# reserved M7 tracks (index 0 mod 4) blocked for the top's own wires
+set reserved 0
+for {set x $first_track} {$x < [$die xMax]} {incr x $group} {
+  odb::dbObstruction_create $block $m7 [expr {max([$die xMin], $x - $half_width)}] [$die yMin] \
+    [expr {min([$die xMax], $x + $half_width)}] [$die yMax]
+  incr reserved
+}
+puts "pdn: $reserved reserved M7 tracks"
+
+save_stage

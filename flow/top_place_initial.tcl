@@ -1,0 +1,7 @@
+source $::env(FLOW_DIR)/load.tcl
+read_liberty $::env(PARTITION_LIB)
+
+apply_padding
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+save_stage
