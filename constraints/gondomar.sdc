@@ -31,7 +31,11 @@ set_input_delay {*}$config -min 0 $axi_inputs
 set_output_delay {*}$config -max 900 $axi_outputs
 set_output_delay {*}$config -min 0 $axi_outputs
 
-# resets, scan enable and scan chains 0 to 34 on clk, chain 35 on cfg_clk
+# scan_en is held low in mission mode, and its paths are timed in the shift mode, because it feeds
+# the partitions' own scan_en pins through the top with no register and a port budget on each side
+set_case_analysis 0 [get_ports scan_en]
+
+# resets and scan chains 0 to 34 on clk, chain 35 on cfg_clk
 set_input_delay {*}$core -max 452 [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
 for {set chain 0} {$chain < 35} {incr chain} {

@@ -8,8 +8,11 @@ them. The arithmetic behind the data is in the plan (``doc/plan.rst``).
 Top-level ports
 ---------------
 
-Every functional input is registered next to its pin and every functional
-output leaves from a register.
+Every functional output leaves from a register, and every data input is
+registered next to its pin. The handshake inputs (``fft_valid``, ``eq_ready``
+and the AXI valid and ready inputs) also feed the next state of their own
+channel's registers, so that a ready or valid output can follow them in the
+next cycle.
 
 ====================  ====  =====  =========  ======  ===============================================
 port                  dir   width  clock      side    meaning
@@ -183,8 +186,8 @@ The AXI4-Lite slave and the registers return to their reset values.
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low during the reset, and a transaction in progress is
 dropped, so the master must be reset with it. The core keeps running. Symbols
-whose first beat is accepted from four ``clk`` cycles after the reset starts
-take the reset values of ``SYMBOL`` and ``DMRS_SEED`` (num_rb = 273, no DMRS).
+whose first beat is accepted from four ``clk`` cycles after the registers take
+their reset values take the reset values of ``SYMBOL`` and ``DMRS_SEED`` (num_rb = 273, no DMRS).
 A memory write already handed to the ``clk`` domain completes. The started
 state of the input is in the core and is kept.
 
