@@ -123,6 +123,10 @@ address     name             kind  reset         fields
 0x048       ``WIENER_WRITE`` WO    0             bits 7:0 address: writes the staging word to the Wiener sets
 ==========  ===============  ====  ============  ===========================================================
 
+The leakage table and the Wiener sets have no reset. Software must write all
+256 words of each before the first ``CTRL.START`` after power-up, because
+every Doppler update reads two words of each.
+
 Bits not listed read as 0 and are ignored on writes. Reads of write-only
 registers return 0 with OKAY.
 

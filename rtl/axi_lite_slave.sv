@@ -107,12 +107,22 @@ module axi_lite_slave (
 
   // responses
   always_ff @(posedge cfg_clk) begin
-    if (commit) begin
-      axi_bresp <= write_error ? 2'b10 : 2'b00;
+    if (!cfg_rst_n) begin
+      axi_bresp <= 2'b00;
+      axi_rresp <= 2'b00;
+    end else begin
+      if (commit) begin
+        axi_bresp <= write_error ? 2'b10 : 2'b00;
+      end
+      if (read_valid) begin
+        axi_rresp <= read_error ? 2'b10 : 2'b00;
+      end
     end
+  end
+
+  always_ff @(posedge cfg_clk) begin
     if (read_valid) begin
       axi_rdata <= read_data;
-      axi_rresp <= read_error ? 2'b10 : 2'b00;
     end
   end
 

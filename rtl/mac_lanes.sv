@@ -170,7 +170,7 @@ module mac_lanes #(
       int j;
       int position;
       j = l * CYCLES + int'(operand_step);
-      position = (j < 3) ? j : j + 1;
+      position = (j < 3) ? j : ((j < 6) ? j + 1 : 6);
       operand_c[l] <= band_word[16*j +: 16];
       operand_y[l] <= (operand_step == 2'd0) ? window_next[position] : window[position];
     end
