@@ -52,7 +52,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_antenna_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=params +seed=2",
+      "+test=small_rb +seed=3",
+      "+test=numrb_change +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_cfg +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=axi +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,25 +29,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.904, "target_ns": 0.904},
-    {"port": "cfg_clk", "period_ns": 1.808, "target_ns": 1.808}
+    {
+      "port": "clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.808,
+      "target_ns": 1.808
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gondomar_tb",
-    "files": ["model/gondomar_model.sv", "tb/gondomar_tb.sv"],
+    "files": [
+      "model/gondomar_model.sv",
+      "tb/gondomar_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=params +seed=2",
+      "+test=small_rb +seed=3",
+      "+test=numrb_change +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_cfg +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=axi +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/gondomar_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "antenna_partition"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "antenna_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/gondomar.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gondomar.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,212 @@
+Gondomar-CE verification
+========================
+
+The block is verified at its ports by one self-checking testbench,
+``gondomar_tb``, against a bit-exact reference model. Both were written from
+the plan and the interface specification alone. The bench instantiates
+``gondomar`` once as ``dut``, drives only its ports and reads only its ports.
+It builds in Verilator (``--binary --timing``) and runs unchanged in the
+project's four-state simulator.
+
+Reference model
+---------------
+
+``gondomar_model_pkg`` holds one class, ``gondomar_model``, that works at
+symbol level. It keeps the state the plan defines:
+
+* the four partitions' estimates and the validity count V
+* the Doppler state (stored z values, Mprev, L and w)
+* one parameter set per grid buffer, so that symbol s uses the state left
+  by symbol s - 2
+* the leakage table and the Wiener sets as written over AXI
+
+For each symbol it runs the three passes of all four antennas with the plan's
+fixed-point steps and queues the expected ``eq_data`` beats. These steps are
+the coefficient product with its shift of 15, the 28-bit band accumulator, the
+cleaned tone with its shift of 7, the Gold sequence from x1(0) = 1 stepped to
+n = 1600, the LS values, the Wiener taps with their shift of 14 and zeros
+outside 0..num_rb-1, write-back by pairs, and ``rnd(E, 4)`` on the output. A
+DMRS symbol then updates the Doppler state with the clamps and shifts of the
+plan (shift 12 for L). A core reset returns all of it to the reset state,
+except the two memories.
+
+Bench structure
+---------------
+
+============================  ===============================================================
+part                          job
+============================  ===============================================================
+clock generator               clk from ``+period_ns`` (0.904 ns), cfg_clk toggled on every
+                              clk rising edge, both rising at the first edge
+FFT source                    plays a queue of planned symbols, tones from a two-cluster
+                              channel with opposite rotations, QPSK pilots from the Gold
+                              sequence, rare full-scale tones, optional valid gaps
+settings writer               writes ``SYMBOL`` and ``DMRS_SEED`` for symbol s once symbol
+                              s - 1 has begun
+input monitor                 frames accepted beats from ``CTRL.START`` on, latches the
+                              settings at tone 0 and hands each complete symbol to the model
+scoreboard                    compares every ``eq_data`` beat (all 192 bits) in order, fails
+                              on an extra beat and on any beat still expected at the end
+AXI master                    one write and one read at a time, address and data in any
+                              order, delayed ``bready`` and ``rready``, checks every response
+                              and read value against a register mirror
+reset trackers                follow the specified reset timing (registers reset at the third
+                              rising edge after a pin falls and run from the third after it
+                              rises) for both domains
+equalizer sink                ``eq_ready`` high, or random stalls of 1 to 3 and 100 to 1,500
+                              cycles
+macro self-check              one instance of each macro model, a write over an old word and
+                              a read back
+============================  ===============================================================
+
+Every DUT input changes a quarter period after a rising clk edge and every
+output is read at the falling edge. Verilator lets the DUT see an input written
+by a waiting process in the time step of a rising edge at that same edge, which
+would shift every handshake by one cycle.
+
+All stimulus comes from seeded generators inside the bench, one for each
+stream, so no input files are needed and a run gives the same cycle counts in
+both simulators.
+
+Timing rules the bench relies on
+--------------------------------
+
+The bench only creates cases whose outcome the specifications fix.
+
+============================================  ==================================================
+rule                                          how the bench keeps to it
+============================================  ==================================================
+settings apply from the first beat accepted   tone 0 of a symbol is offered at the earliest 4
+4 clk cycles or more after the B response     cycles after the response, and the write starts
+                                              only after the previous symbol's tone 0
+START takes effect at the next beat           the source is held at a symbol boundary from the
+                                              write until 4 cycles after its response
+a memory write is seen by the update of a     words of an update whose symbol has ended and
+symbol released after its response            whose buffer has not yet been reused are never
+                                              written
+configuration reset takes ``SYMBOL`` and      no tone 0 is offered from the pin's fall to 6
+``DMRS_SEED`` back to reset values            cycles after the registers reset
+============================================  ==================================================
+
+A first beat that falls inside any of these windows is reported as a bench
+fault and fails the run.
+
+Port checks
+-----------
+
+Besides the scoreboard, every run checks the following at the ports:
+
+* ``fft_ready`` and ``eq_valid`` are low while the core is in reset
+* ``fft_ready`` is high in the first cycle after the core reset and at all
+  times before START
+* ``fft_ready`` is high while a symbol is being received
+* a beat held by ``eq_ready`` stays valid and unchanged
+* no X on ``fft_ready``, ``eq_valid``, the AXI handshakes or a valid
+  ``eq_data``
+* the AXI ready and valid outputs are low during the configuration reset,
+  and the readies are high in the first cycle after it
+* ``STATUS`` (bits 0 to 2, and the count of released symbols when idle)
+
+Runs
+----
+
+Each run is ``+test=NAME +seed=N``, and the sign-off command appends
+``+period_ns=0.904``. ``+verbose`` prints the steps of a run. Each run has a
+watchdog of 110,000 to 320,000 cycles and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+=================================  ===============================================================  ==============
+plusargs                           content                                                          findings
+=================================  ===============================================================  ==============
+``+test=workload +seed=1``         7 full symbols (num_rb 273) back to back with ``fft_valid``      R1, R5, R11
+                                   held high, DMRS on 5 of them, table and Wiener sets loaded,
+                                   ``eq_ready`` high, prints ``FIGURE symbol_cycles``
+``+test=params +seed=2``           14 symbols of 30 to 40 RBs, DMRS and non-DMRS mixed, Doppler     R3
+                                   updates change L and w, a second START between symbols
+``+test=small_rb +seed=3``         num_rb 1, 2, 21, 22, 24 and 273, three symbols each, then        R6, R8
+                                   22, 1 and 2
+``+test=numrb_change +seed=4``     273, 1, 273 back to back, then a DMRS stream 20, 40, 30,         R4, R7
+                                   60, 60 where added RBs must start from zero
+``+test=reset_core +seed=5``       ``rst_n`` alone in mid-symbol with symbols in flight, SLVERR      R4
+                                   for CTRL and the memory writes during the reset, the source
+                                   keeps its position, START at its next boundary, then a second
+                                   reset with START taken in the first cycle after it
+``+test=reset_cfg +seed=6``        ``cfg_rst_n`` alone in mid-symbol with a write and a read in
+                                   flight, read in the first cycle after it, registers back at
+                                   reset values, following symbols at num_rb 273 without DMRS
+``+test=backpressure +seed=7``     8 symbols of 40 to 90 RBs with random ``eq_ready`` and
+                                   ``fft_valid`` gaps
+``+test=axi +seed=8``              macro self-check, every register, strobes, SLVERR cases,         R8, R12
+                                   ignored address bits, channel orders, read and write of one
+                                   register in the same cycle, then 12 symbols with table and
+                                   Wiener writes while updates run
+``+test=random +seed=9``           12 random symbols (num_rb 1 to 48), random gaps and stalls
+``+test=random +seed=10``          as above
+``+test=random +seed=11``          as above
+=================================  ===============================================================  ==============
+
+The ``axi`` run also counts the Doppler updates that read a word written
+during traffic, and fails if there are none.
+
+Results
+-------
+
+All eleven runs pass against the current RTL, in about 10 s together on one
+core.
+
+==========================  =============  =======  ========  =======  ========
+run                         cycles         symbols  updates   beats    time (s)
+==========================  =============  =======  ========  =======  ========
+workload                    153,514        7        4         22,932   1.9
+params                      47,878         14       8         5,796    0.5
+small_rb                    92,292         21       16        12,648   1.0
+numrb_change                77,610         11       9         9,948    1.4
+reset_core                  34,445         4        8         3,312    0.5
+reset_cfg                   52,995         6        3         7,992    0.7
+backpressure                66,873         8        5         5,916    0.9
+axi                         72,143         12       8         6,912    1.0
+random, seed 9              36,267         12       8         2,484    0.5
+random, seed 10             46,705         12       10        3,300    0.6
+random, seed 11             36,206         12       9         3,732    0.5
+==========================  =============  =======  ========  =======  ========
+
+``symbol_cycles`` is 19,656 with the partition at three lanes (2 cycles a tone)
+and was 29,484 at two lanes, both against the limit of 39,460. The symbol and
+update counts of ``reset_core`` are those after the last reset.
+
+Each check was also seen to fail. The following faults were injected into
+copies of the RTL or the macro models, and each run named failed:
+
+=============================================  =====================  ==================================
+fault                                          run                    first report
+=============================================  =====================  ==================================
+cleaned-tone rounding constant dropped         params, random         eq mismatch
+second leakage word read from the lower half   params                 eq mismatch
+num_rb limit 274 instead of 273                axi                    SYMBOL write answered OKAY
+``SYMBOL`` reset value 0x110                   axi, reset_cfg         read of 0x008
+three free buffers after reset                 workload, small_rb     eq mismatch (with the RTL's own
+                                                                      assertions removed)
+Mprev comparison off by one                    params, numrb_change   eq mismatch
+kit macro model that ORs a write               axi                    macro self-check, then eq mismatch
+=============================================  =====================  ==================================
+
+Open points
+-----------
+
+The specifications leave the following open. The bench avoids each case and
+checks nothing there:
+
+* The response to a write to a read-only register (``ID``, ``STATUS``) is not
+  given. The bench accepts OKAY or SLVERR and checks that nothing changes.
+* A core reset drops a memory write that was waiting, but the bench cannot
+  tell from the ports whether it was still waiting, so no such case is made.
+* The configuration reset applies to symbols from four clk cycles after the
+  reset starts, but the registers only reset at the third cfg_clk edge after
+  the pin falls (five to six clk cycles). Tone 0 is kept out of this window.
+* The response of ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` during a core
+  reset with ``axi_wstrb[0]`` clear is not given. Either is accepted.
+* "Read and write of one register complete in the same cycle" is taken to mean
+  that the read address and the last of the write's address and data are
+  accepted in the same cycle.
+* The ``STATUS`` count of released symbols is taken to restart from 0 at a
+  core reset, like every other register of the clk domain.

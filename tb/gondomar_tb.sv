@@ -1,0 +1,1456 @@
+`timescale 1ns/1ps
+
+module gondomar_tb;
+  import gondomar_model_pkg::*;
+
+  localparam logic [15:0] ADDR_ID = 16'h000;
+  localparam logic [15:0] ADDR_CTRL = 16'h004;
+  localparam logic [15:0] ADDR_SYMBOL = 16'h008;
+  localparam logic [15:0] ADDR_SEED = 16'h00C;
+  localparam logic [15:0] ADDR_STATUS = 16'h010;
+  localparam logic [15:0] ADDR_TABLE_DATA = 16'h020;
+  localparam logic [15:0] ADDR_TABLE_WRITE = 16'h030;
+  localparam logic [15:0] ADDR_WIENER_DATA = 16'h040;
+  localparam logic [15:0] ADDR_WIENER_WRITE = 16'h048;
+  localparam logic [31:0] ID_VALUE = 32'h4743_4531;
+  localparam logic [31:0] SYMBOL_RESET = 32'h0000_0111;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  real period_ns = 0.904;
+
+  // design ports
+  logic fft_valid = 1'b0;
+  logic [95:0] fft_data = '0;
+  wire fft_ready;
+  wire eq_valid;
+  wire [191:0] eq_data;
+  logic eq_ready = 1'b0;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [15:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  gondomar dut (
+    .clk(clk),
+    .cfg_clk(cfg_clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .fft_valid(fft_valid),
+    .fft_data(fft_data),
+    .fft_ready(fft_ready),
+    .eq_valid(eq_valid),
+    .eq_data(eq_data),
+    .eq_ready(eq_ready),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  gondomar_model model;
+  gondomar_model pilots;
+
+  // seeded generators, one per stream
+  logic [63:0] source_lcg = 64'd1;
+  logic [63:0] stall_lcg = 64'd2;
+  logic [63:0] data_lcg = 64'd3;
+  logic [63:0] plan_lcg = 64'd4;
+
+  function automatic logic [63:0] lcg_step(logic [63:0] state);
+    return state * 64'd6364136223846793005 + 64'd1442695040888963407;
+  endfunction
+
+  function automatic int unsigned draw(inout logic [63:0] state);
+    state = lcg_step(state);
+    return state[63:32];
+  endfunction
+
+  function automatic int draw_range(inout logic [63:0] state, input int low, input int high);
+    int unsigned value;
+    value = draw(state);
+    return low + int'(value % (high - low + 1));
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  logic verbose = 1'b0;
+
+  task automatic step(input string message);
+    if (verbose)
+      $display("cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic bench_fault(input string message);
+    fail({"bench schedule: ", message});
+  endtask
+
+  // clk and cfg_clk rise together, cfg_clk on every other clk edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // inputs change a quarter period after a rising edge, outputs are read at the
+  // falling edge, so no input is ever written in the time step of a sampling edge
+  task automatic drive_edge();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic cfg_drive_edge();
+    @(posedge cfg_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // core reset as seen by the clk domain's registers
+  logic [1:0] core_sync = 2'b11;
+  logic core_held = 1'b0;
+  logic core_reset_seen = 1'b0;
+  logic core_first_cycle = 1'b0;
+  longint core_release_cycle = 0;
+
+  // configuration reset as seen by the cfg_clk domain's registers
+  logic [1:0] cfg_sync = 2'b11;
+  logic cfg_held = 1'b0;
+  logic cfg_reset_seen = 1'b0;
+  logic cfg_first_cycle = 1'b0;
+  int cfg_resets = 0;
+  longint cfg_release_cycle = 0;
+
+  // register mirror
+  logic [31:0] mirror_symbol = SYMBOL_RESET;
+  logic [31:0] mirror_seed = '0;
+  logic [31:0] mirror_table [4];
+  logic [31:0] mirror_wiener [2];
+  logic started = 1'b0;
+  logic settings_busy = 1'b0;
+  longint settings_window_until = 0;
+  logic start_busy = 1'b0;
+  longint start_window_until = 0;
+  logic write_busy = 1'b0;
+  logic read_busy = 1'b0;
+  longint last_aw_cycle = 0;
+  longint last_w_cycle = 0;
+  longint last_ar_cycle = 0;
+  int memory_writes = 0;
+
+  // symbol plan shared by the source and the settings writer
+  typedef struct packed {
+    logic [8:0] num_rb;
+    logic dmrs;
+    logic comb;
+    logic [30:0] seed;
+    logic [4:0] duty;
+    logic hold_after;
+    logic from_reset;
+  } plan_entry_t;
+
+  plan_entry_t plan [$];
+  int source_index = 0;
+  int source_first_beats = 0;
+  int settings_index = 0;
+  int settings_done = 0;
+  logic source_hold = 1'b0;
+  logic source_idle = 1'b1;
+  int fft_tag = -1;
+
+  // channel of the synthetic stream
+  real cluster_gain [2];
+  real cluster_phase [2];
+  real cluster_rotation [2];
+  real cluster_slope [2];
+  int outlier_rate = 97;
+
+  // monitor state
+  int monitor_tone = 0;
+  int monitor_tones = 0;
+  symbol_settings_t monitor_settings;
+  logic complete_pending = 1'b0;
+  symbol_settings_t complete_settings;
+  int symbols_begun = 0;
+  int beats_discarded = 0;
+  longint beats_accepted = 0;
+  longint beats_compared = 0;
+  int mismatches = 0;
+  int ready_drops = 0;
+  logic eq_hold_pending = 1'b0;
+  logic [191:0] eq_hold_data = '0;
+  int current_output_symbol = -1;
+  int output_tone = 0;
+  longint first_beat_cycle [$];
+  int stall_mode = 0;
+  int stall_count = 0;
+
+  // doppler updates whose table words are still being read
+  int pending_symbol [$];
+  int pending_half [$];
+  logic rewritten [128];
+  int rewritten_reads = 0;
+
+  // macro self-check instances
+  logic macro_ce = 1'b0;
+  logic macro_we = 1'b0;
+  logic [7:0] macro_addr = '0;
+  logic [127:0] macro_wdata = '0;
+  wire [127:0] macro_rdata_128;
+  wire [63:0] macro_rdata_64;
+  wire [63:0] macro_rdata_7;
+
+  fakeram_256x128 u_check_256x128 (
+    .rd_out(macro_rdata_128),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wdata),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  fakeram_256x64 u_check_256x64 (
+    .rd_out(macro_rdata_64),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wdata[63:0]),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  fakeram7_128x64 u_check_128x64 (
+    .rd_out(macro_rdata_7),
+    .addr_in(macro_addr[6:0]),
+    .we_in(macro_we),
+    .wd_in(macro_wdata[127:64]),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  function automatic symbol_settings_t mirror_settings();
+    symbol_settings_t settings;
+    settings.num_rb = mirror_symbol[8:0];
+    settings.dmrs = mirror_symbol[16];
+    settings.comb = mirror_symbol[17];
+    settings.seed = mirror_seed[30:0];
+    return settings;
+  endfunction
+
+  function automatic logic [31:0] symbol_word(plan_entry_t entry);
+    return {14'd0, entry.comb, entry.dmrs, 7'd0, entry.num_rb};
+  endfunction
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++)
+      merged[8 * b +: 8] = strobe[b] ? data[8 * b +: 8] : old_value[8 * b +: 8];
+    return merged;
+  endfunction
+
+  // clk domain monitor
+
+  task automatic accept_beat();
+    beats_accepted++;
+    if (!started) begin
+      beats_discarded++;
+      return;
+    end
+    if (monitor_tone == 0) begin
+      if (settings_busy || cycle < settings_window_until)
+        bench_fault("first beat inside a settings write window");
+      if (start_busy || cycle < start_window_until)
+        bench_fault("first beat inside a START window");
+      if (fft_tag != 0)
+        bench_fault($sformatf("monitor tone 0 meets source tone %0d", fft_tag));
+      monitor_settings = mirror_settings();
+      monitor_tones = 12 * int'(monitor_settings.num_rb);
+      symbols_begun++;
+      while (pending_symbol.size() > 0 && pending_symbol[0] + 2 < symbols_begun) begin
+        void'(pending_symbol.pop_front());
+        void'(pending_half.pop_front());
+      end
+    end
+    model.put_tone(monitor_tone, fft_data);
+    monitor_tone++;
+    if (monitor_tone == monitor_tones) begin
+      monitor_tone = 0;
+      complete_pending = 1'b1;
+      complete_settings = monitor_settings;
+    end
+  endtask
+
+  task automatic check_output_beat();
+    logic [191:0] expected;
+    int symbol;
+    if (model.expected_beats.size() == 0) begin
+      fail($sformatf("unexpected eq beat %h", eq_data));
+      return;
+    end
+    expected = model.expected_beats.pop_front();
+    symbol = model.expected_symbols.pop_front();
+    if (symbol != current_output_symbol) begin
+      current_output_symbol = symbol;
+      output_tone = 0;
+      first_beat_cycle.push_back(cycle);
+    end
+    beats_compared++;
+    if (eq_data !== expected) begin
+      mismatches++;
+      if (mismatches <= 4) begin
+        fail($sformatf("eq mismatch symbol %0d tone %0d", symbol, output_tone));
+        for (int a = 0; a < 4; a++)
+          $display("  antenna %0d got y' %h %h est %h %h  expected y' %h %h est %h %h", a,
+                   eq_data[48 * a + 36 +: 12], eq_data[48 * a + 24 +: 12],
+                   eq_data[48 * a + 12 +: 12], eq_data[48 * a +: 12],
+                   expected[48 * a + 36 +: 12], expected[48 * a + 24 +: 12],
+                   expected[48 * a + 12 +: 12], expected[48 * a +: 12]);
+      end
+      else begin
+        errors++;
+      end
+    end
+    output_tone++;
+  endtask
+
+  // outputs are sampled mid-cycle, where they hold what the next rising edge takes
+  always @(negedge clk) begin : clk_monitor
+    if (core_reset_seen) begin
+      if ($isunknown(fft_ready) || $isunknown(eq_valid))
+        fail("fft_ready or eq_valid unknown");
+      if (core_held && fft_ready !== 1'b0)
+        fail("fft_ready high during core reset");
+      if (core_held && eq_valid !== 1'b0)
+        fail("eq_valid high during core reset");
+      if (core_first_cycle && !started && fft_ready !== 1'b1)
+        fail("fft_ready low in the first cycle after core reset");
+      if (!core_held && !core_first_cycle && !started && !start_busy && cycle >= start_window_until && fft_ready !== 1'b1)
+        fail("fft_ready low before START");
+      if (!core_held && started && monitor_tone != 0 && fft_ready !== 1'b1) begin
+        if (ready_drops == 0)
+          fail($sformatf("fft_ready low inside a symbol at tone %0d", monitor_tone));
+        ready_drops++;
+      end
+      if (!core_held && eq_valid === 1'b1 && $isunknown(eq_data))
+        fail("eq_data unknown while eq_valid");
+      if (eq_hold_pending && !core_held && (eq_valid !== 1'b1 || eq_data !== eq_hold_data))
+        fail("eq beat changed or withdrawn before it was taken");
+    end
+
+    // transfers of the coming edge
+    if (core_reset_seen && !core_held) begin
+      if (fft_valid && fft_ready === 1'b1)
+        accept_beat();
+      if (eq_valid === 1'b1 && eq_ready)
+        check_output_beat();
+    end
+    eq_hold_pending = core_reset_seen && !core_held && eq_valid === 1'b1 && !eq_ready;
+    eq_hold_data = eq_data;
+  end
+
+  // reset state of the clk domain, and the symbol completed at this edge
+  always @(posedge clk) begin : clk_reset_tracker
+    logic next_held;
+    next_held = !core_sync[1];
+    if (complete_pending && !next_held) begin
+      model.run_symbol(complete_settings);
+      if (model.last_updated) begin
+        pending_symbol.push_back(model.symbol_index - 1);
+        pending_half.push_back(model.last_u / 2);
+        if (rewritten[model.last_u / 2])
+          rewritten_reads++;
+      end
+    end
+    complete_pending = 1'b0;
+    if (next_held) begin
+      if (!core_held) begin
+        model.reset_core();
+        started = 1'b0;
+        monitor_tone = 0;
+        current_output_symbol = -1;
+        symbols_begun = 0;
+        pending_symbol.delete();
+        pending_half.delete();
+      end
+      core_reset_seen = 1'b1;
+      eq_hold_pending = 1'b0;
+    end
+    core_first_cycle = core_held && !next_held;
+    if (core_first_cycle)
+      core_release_cycle = cycle;
+    core_held = next_held;
+    core_sync = {core_sync[0], rst_n};
+  end
+
+  // configuration domain, sampled in the second half of each cfg_clk cycle
+  always @(negedge clk) begin : cfg_monitor
+    if (cfg_clk === 1'b0 && cfg_reset_seen) begin
+      if (cfg_held && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                       axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+        fail("AXI ready or valid high during configuration reset");
+      if (cfg_first_cycle && (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1))
+        fail("AXI ready low in the first cycle after configuration reset");
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+        fail("AXI handshake output unknown");
+    end
+  end
+
+  always @(posedge cfg_clk) begin : cfg_reset_tracker
+    logic next_held;
+    next_held = !cfg_sync[1];
+    if (next_held) begin
+      if (!cfg_held) begin
+        mirror_symbol = SYMBOL_RESET;
+        mirror_seed = '0;
+        for (int i = 0; i < 4; i++)
+          mirror_table[i] = '0;
+        mirror_wiener[0] = '0;
+        mirror_wiener[1] = '0;
+        settings_window_until = cycle + 2 + 4;
+        cfg_resets++;
+      end
+      cfg_reset_seen = 1'b1;
+    end
+    cfg_first_cycle = cfg_held && !next_held;
+    if (cfg_first_cycle)
+      cfg_release_cycle = cycle;
+    cfg_held = next_held;
+    cfg_sync = {cfg_sync[0], cfg_rst_n};
+  end
+
+  // equalizer ready
+  initial begin : stall_driver
+    forever begin
+      drive_edge();
+      if (stall_mode == 0) begin
+        eq_ready = 1'b1;
+      end
+      else if (stall_count > 0) begin
+        stall_count--;
+      end
+      else begin
+        int pick;
+        pick = draw_range(stall_lcg, 0, 99);
+        if (pick < 60) begin
+          eq_ready = 1'b1;
+          stall_count = draw_range(stall_lcg, 0, 40);
+        end
+        else if (pick < 97) begin
+          eq_ready = 1'b0;
+          stall_count = draw_range(stall_lcg, 0, 3);
+        end
+        else begin
+          eq_ready = 1'b0;
+          stall_count = draw_range(stall_lcg, 100, 1500);
+        end
+      end
+    end
+  end
+
+  // AXI master
+
+  // the falling clk edge just before a rising cfg_clk edge
+  task automatic cfg_sample();
+    do
+      @(negedge clk);
+    while (cfg_clk !== 1'b0);
+  endtask
+
+  function automatic logic [1:0] expected_write_response(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                                                        output logic either);
+    logic [15:0] word;
+    logic [31:0] merged;
+    word = {address[15:2], 2'b00};
+    either = 1'b0;
+    case (word)
+      ADDR_ID, ADDR_STATUS: begin
+        either = 1'b1;
+        return OKAY;
+      end
+      ADDR_CTRL, ADDR_TABLE_WRITE, ADDR_WIENER_WRITE: begin
+        if (core_held && !strobe[0])
+          either = 1'b1;
+        return core_held ? SLVERR : OKAY;
+      end
+      ADDR_SYMBOL: begin
+        merged = strobe_merge(mirror_symbol, data, strobe);
+        return (merged[8:0] == 0 || merged[8:0] > 273) ? SLVERR : OKAY;
+      end
+      ADDR_SEED, ADDR_TABLE_DATA, ADDR_TABLE_DATA + 4, ADDR_TABLE_DATA + 8, ADDR_TABLE_DATA + 12,
+      ADDR_WIENER_DATA, ADDR_WIENER_DATA + 4:
+        return OKAY;
+      default:
+        return SLVERR;
+    endcase
+  endfunction
+
+  function automatic void apply_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] response);
+    logic [15:0] word;
+    logic [31:0] merged;
+    word = {address[15:2], 2'b00};
+    if (response != OKAY)
+      return;
+    case (word)
+      ADDR_CTRL:
+        if (strobe[0] && data[0]) begin
+          started = 1'b1;
+          monitor_tone = 0;
+        end
+      ADDR_SYMBOL: begin
+        merged = strobe_merge(mirror_symbol, data, strobe);
+        mirror_symbol = merged & 32'h0003_01FF;
+      end
+      ADDR_SEED:
+        mirror_seed = strobe_merge(mirror_seed, data, strobe) & 32'h7FFF_FFFF;
+      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 4, ADDR_TABLE_DATA + 8, ADDR_TABLE_DATA + 12:
+        mirror_table[(word - ADDR_TABLE_DATA) / 4] = strobe_merge(mirror_table[(word - ADDR_TABLE_DATA) / 4], data, strobe);
+      ADDR_WIENER_DATA, ADDR_WIENER_DATA + 4:
+        mirror_wiener[(word - ADDR_WIENER_DATA) / 4] = strobe_merge(mirror_wiener[(word - ADDR_WIENER_DATA) / 4], data, strobe);
+      ADDR_TABLE_WRITE:
+        if (strobe[0]) begin
+          model.write_table(int'(data[7:0]), {mirror_table[3], mirror_table[2], mirror_table[1], mirror_table[0]});
+          memory_writes++;
+        end
+      ADDR_WIENER_WRITE:
+        if (strobe[0]) begin
+          model.write_wiener(int'(data[7:0]), {mirror_wiener[1], mirror_wiener[0]});
+          memory_writes++;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic axi_write_timed(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, input int b_delay, output logic [1:0] response,
+                                 output logic dropped);
+    logic [1:0] expected;
+    logic either;
+    logic [15:0] word;
+    int resets;
+    word = {address[15:2], 2'b00};
+    while (write_busy)
+      @(posedge cfg_clk);
+    write_busy = 1'b1;
+    drive_edge();
+    dropped = 1'b0;
+    resets = cfg_resets;
+    if (word == ADDR_SYMBOL || word == ADDR_SEED)
+      settings_busy = 1'b1;
+    if (word == ADDR_CTRL)
+      start_busy = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < aw_delay && resets == cfg_resets; i++)
+          cfg_drive_edge();
+        axi_awvalid = 1'b1;
+        axi_awaddr = address;
+        do
+          cfg_sample();
+        while (axi_awready !== 1'b1 && resets == cfg_resets);
+        last_aw_cycle = cycle;
+        cfg_drive_edge();
+        axi_awvalid = 1'b0;
+      end
+      begin
+        for (int i = 0; i < w_delay && resets == cfg_resets; i++)
+          cfg_drive_edge();
+        axi_wvalid = 1'b1;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+        do
+          cfg_sample();
+        while (axi_wready !== 1'b1 && resets == cfg_resets);
+        last_w_cycle = cycle;
+        cfg_drive_edge();
+        axi_wvalid = 1'b0;
+      end
+    join
+    expected = expected_write_response(address, data, strobe, either);
+    for (int i = 0; i < b_delay && resets == cfg_resets; i++)
+      cfg_drive_edge();
+    if (resets == cfg_resets) begin
+      axi_bready = 1'b1;
+      do
+        cfg_sample();
+      while (axi_bvalid !== 1'b1 && resets == cfg_resets);
+    end
+    response = axi_bresp;
+    cfg_drive_edge();
+    axi_bready = 1'b0;
+    if (resets != cfg_resets) begin
+      dropped = 1'b1;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+    end
+    else begin
+      if (response !== expected && !(either && (response === OKAY || response === SLVERR)))
+        fail($sformatf("write %h data %h strobe %b answered %b, expected %b", address, data, strobe, response, expected));
+      else
+        apply_write(address, data, strobe, response);
+    end
+    if (word == ADDR_SYMBOL || word == ADDR_SEED) begin
+      settings_busy = 1'b0;
+      settings_window_until = cycle + 4;
+    end
+    if (word == ADDR_CTRL) begin
+      start_busy = 1'b0;
+      start_window_until = cycle + 4;
+    end
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    logic dropped;
+    axi_write_timed(address, data, strobe, 0, 0, 0, response, dropped);
+  endtask
+
+  function automatic logic [31:0] expected_read(logic [15:0] address, output logic [1:0] response, output logic [31:0] mask);
+    logic [15:0] word;
+    word = {address[15:2], 2'b00};
+    response = OKAY;
+    mask = 32'hFFFF_FFFF;
+    case (word)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CTRL, ADDR_TABLE_WRITE, ADDR_WIENER_WRITE: return 32'd0;
+      ADDR_SYMBOL: return mirror_symbol;
+      ADDR_SEED: return mirror_seed;
+      ADDR_STATUS: begin
+        mask = 32'h0000_FFF8;
+        return '0;
+      end
+      ADDR_TABLE_DATA, ADDR_TABLE_DATA + 4, ADDR_TABLE_DATA + 8, ADDR_TABLE_DATA + 12:
+        return mirror_table[(word - ADDR_TABLE_DATA) / 4];
+      ADDR_WIENER_DATA, ADDR_WIENER_DATA + 4:
+        return mirror_wiener[(word - ADDR_WIENER_DATA) / 4];
+      default: begin
+        response = SLVERR;
+        return 32'd0;
+      end
+    endcase
+  endfunction
+
+  task automatic axi_read_timed(input logic [15:0] address, input int r_delay, output logic [31:0] data,
+                                output logic [1:0] response, output logic dropped);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [1:0] expected_response;
+    int resets;
+    while (read_busy)
+      @(posedge cfg_clk);
+    read_busy = 1'b1;
+    drive_edge();
+    dropped = 1'b0;
+    resets = cfg_resets;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do
+      cfg_sample();
+    while (axi_arready !== 1'b1 && resets == cfg_resets);
+    last_ar_cycle = cycle;
+    expected = expected_read(address, expected_response, mask);
+    cfg_drive_edge();
+    axi_arvalid = 1'b0;
+    for (int i = 0; i < r_delay && resets == cfg_resets; i++)
+      cfg_drive_edge();
+    if (resets == cfg_resets) begin
+      axi_rready = 1'b1;
+      do
+        cfg_sample();
+      while (axi_rvalid !== 1'b1 && resets == cfg_resets);
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    cfg_drive_edge();
+    axi_rready = 1'b0;
+    if (resets != cfg_resets) begin
+      dropped = 1'b1;
+      axi_arvalid = 1'b0;
+    end
+    else if (response !== expected_response || (data & mask) !== (expected & mask)) begin
+      fail($sformatf("read %h gave %h resp %b, expected %h resp %b", address, data, response, expected, expected_response));
+    end
+    read_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    logic dropped;
+    axi_read_timed(address, 0, data, response, dropped);
+  endtask
+
+  task automatic check_status(input logic in_reset, input logic expect_started, input logic idle = 1'b1);
+    logic [31:0] value;
+    axi_read(ADDR_STATUS, value);
+    if (value[0] !== in_reset || value[1] !== expect_started || (idle && value[2] !== 1'b0) || value[15:3] !== '0)
+      fail($sformatf("STATUS %h, expected reset %b started %b", value, in_reset, expect_started));
+    if (idle && !in_reset && value[31:16] !== 16'(model.symbol_index))
+      fail($sformatf("STATUS released count %0d, expected %0d", value[31:16], model.symbol_index));
+  endtask
+
+  // memory loading
+
+  function automatic logic [127:0] make_profile();
+    logic [127:0] word;
+    word = {draw(data_lcg), draw(data_lcg), draw(data_lcg), draw(data_lcg)};
+    for (int j = 0; j < 6; j++) begin
+      for (int part = 0; part < 2; part++) begin
+        int value;
+        if (draw_range(data_lcg, 0, 15) == 0)
+          value = draw_range(data_lcg, -512, 511);
+        else
+          value = draw_range(data_lcg, -160, 160);
+        word[20 * j + 10 * (1 - part) +: 10] = value[9:0];
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] make_taps(int half);
+    int shape [8];
+    logic [63:0] word;
+    shape = '{600, 1400, 2600, 3800, 3800, 2600, 1400, 600};
+    for (int i = 0; i < 4; i++) begin
+      int value;
+      value = shape[4 * half + i] + draw_range(data_lcg, -700, 700);
+      if (draw_range(data_lcg, 0, 23) == 0)
+        value = draw_range(data_lcg, -32768, 32767);
+      word[16 * i +: 16] = value[15:0];
+    end
+    return word;
+  endfunction
+
+  task automatic load_table_word(input int address, input logic [127:0] word);
+    for (int i = 0; i < 4; i++)
+      if (mirror_table[i] != word[32 * i +: 32])
+        axi_write(ADDR_TABLE_DATA + 16'(4 * i), word[32 * i +: 32]);
+    axi_write(ADDR_TABLE_WRITE, address);
+  endtask
+
+  task automatic load_wiener_word(input int address, input logic [63:0] word);
+    for (int i = 0; i < 2; i++)
+      if (mirror_wiener[i] != word[32 * i +: 32])
+        axi_write(ADDR_WIENER_DATA + 16'(4 * i), word[32 * i +: 32]);
+    axi_write(ADDR_WIENER_WRITE, address);
+  endtask
+
+  task automatic load_memories(input int first, input int last);
+    for (int address = first; address <= last; address++) begin
+      load_table_word(address, make_profile());
+      load_table_word(128 + address, make_profile());
+      load_wiener_word(2 * address, make_taps(0));
+      load_wiener_word(2 * address + 1, make_taps(1));
+    end
+  endtask
+
+  // FFT source
+
+  function automatic plan_entry_t make_entry(int num_rb, logic dmrs, int duty = 16);
+    plan_entry_t entry;
+    entry.num_rb = 9'(num_rb);
+    entry.dmrs = dmrs;
+    entry.comb = draw_range(plan_lcg, 0, 1) == 1;
+    entry.seed = 31'(draw(plan_lcg));
+    entry.duty = 5'(duty);
+    entry.hold_after = 1'b0;
+    entry.from_reset = 1'b0;
+    return entry;
+  endfunction
+
+  task automatic add_symbol(input int num_rb, input logic dmrs, input int duty = 16);
+    plan.push_back(make_entry(num_rb, dmrs, duty));
+  endtask
+
+  function automatic logic [11:0] clip12(real value);
+    int rounded;
+    rounded = $rtoi(value + ((value < 0.0) ? -0.5 : 0.5));
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return rounded[11:0];
+  endfunction
+
+  function automatic logic [95:0] make_beat(plan_entry_t entry, int symbol, int tone, inout int pilot);
+    logic [95:0] beat;
+    real symbol_re;
+    real symbol_im;
+    logic is_pilot;
+    is_pilot = entry.dmrs && ((tone % 2) == int'(entry.comb));
+    if (is_pilot) begin
+      symbol_re = pilots.gold[2 * pilot] ? -1.0 : 1.0;
+      symbol_im = pilots.gold[2 * pilot + 1] ? -1.0 : 1.0;
+      pilot++;
+    end
+    else begin
+      symbol_re = (draw_range(source_lcg, 0, 1) == 1) ? -1.0 : 1.0;
+      symbol_im = (draw_range(source_lcg, 0, 1) == 1) ? -1.0 : 1.0;
+    end
+    for (int a = 0; a < 4; a++) begin
+      real h_re;
+      real h_im;
+      h_re = 0.0;
+      h_im = 0.0;
+      for (int c = 0; c < 2; c++) begin
+        real angle;
+        angle = cluster_phase[c] + cluster_rotation[c] * symbol + cluster_slope[c] * tone + 0.9 * a * c;
+        h_re += cluster_gain[c] * $cos(angle);
+        h_im += cluster_gain[c] * $sin(angle);
+      end
+      if (outlier_rate > 0 && draw_range(source_lcg, 0, outlier_rate - 1) == 0) begin
+        beat[24 * a +: 24] = {(draw_range(source_lcg, 0, 1) == 1) ? 12'h800 : 12'h7FF, (draw_range(source_lcg, 0, 1) == 1) ? 12'h801 : 12'h7FE};
+      end
+      else begin
+        beat[24 * a + 12 +: 12] = clip12(h_re * symbol_re - h_im * symbol_im + draw_range(source_lcg, -24, 24));
+        beat[24 * a +: 12] = clip12(h_re * symbol_im + h_im * symbol_re + draw_range(source_lcg, -24, 24));
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic logic source_may_start(int index);
+    return settings_done > index && !settings_busy && cycle >= settings_window_until &&
+           !start_busy && cycle >= start_window_until && !cfg_held && cfg_rst_n;
+  endfunction
+
+  initial begin : source
+    plan_entry_t entry;
+    int tones;
+    int pilot;
+    logic [95:0] beat;
+    forever begin
+      while (source_index >= plan.size() || source_hold) begin
+        source_idle = 1'b1;
+        fft_valid = 1'b0;
+        drive_edge();
+      end
+      entry = plan[source_index];
+      if (!source_may_start(source_index)) begin
+        fft_valid = 1'b0;
+        while (!source_may_start(source_index))
+          drive_edge();
+      end
+      source_idle = 1'b0;
+      tones = 12 * int'(entry.num_rb);
+      pilot = 0;
+      if (entry.dmrs)
+        pilots.gold_bits(entry.seed, 12 * int'(entry.num_rb));
+      for (int k = 0; k < tones; k++) begin
+        beat = make_beat(entry, source_index, k, pilot);
+        while (entry.duty < 16 && draw_range(source_lcg, 0, 15) >= entry.duty) begin
+          fft_valid = 1'b0;
+          drive_edge();
+        end
+        fft_valid = 1'b1;
+        fft_data = beat;
+        fft_tag = k;
+        do
+          @(negedge clk);
+        while (fft_ready !== 1'b1);
+        drive_edge();
+        if (k == 0)
+          source_first_beats++;
+      end
+      if (plan[source_index].hold_after)
+        source_hold = 1'b1;
+      source_index++;
+    end
+  end
+
+  // settings of each planned symbol, written once the symbol before it has begun
+  initial begin : settings_writer
+    plan_entry_t entry;
+    forever begin
+      while (settings_index >= plan.size() || source_first_beats < settings_index)
+        @(posedge cfg_clk);
+      entry = plan[settings_index];
+      if (entry.from_reset) begin
+        while (mirror_symbol != symbol_word(entry) || mirror_seed != {1'b0, entry.seed})
+          @(posedge cfg_clk);
+      end
+      else begin
+        while (mirror_symbol != symbol_word(entry) || mirror_seed != {1'b0, entry.seed}) begin
+          if (!cfg_rst_n || cfg_held) begin
+            @(posedge cfg_clk);
+          end
+          else begin
+            if (mirror_symbol != symbol_word(entry))
+              axi_write(ADDR_SYMBOL, symbol_word(entry));
+            if (mirror_seed != {1'b0, entry.seed})
+              axi_write(ADDR_SEED, {1'b0, entry.seed});
+          end
+        end
+      end
+      settings_done = settings_index + 1;
+      settings_index++;
+    end
+  end
+
+  // test steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_source_idle();
+    while (!(source_idle && (source_index >= plan.size() || source_hold)))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained(input int quiet = 300);
+    int idle;
+    wait_source_idle();
+    idle = 0;
+    while (idle < quiet) begin
+      @(negedge clk);
+      if (model.expected_beats.size() == 0 && !complete_pending && monitor_tone == 0 && eq_valid !== 1'b1)
+        idle++;
+      else
+        idle = 0;
+    end
+  endtask
+
+  task automatic start_input();
+    wait_source_idle();
+    axi_write(ADDR_CTRL, 32'd1, 4'b0001);
+  endtask
+
+  task automatic release_source();
+    source_hold = 1'b0;
+  endtask
+
+  task automatic apply_resets();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    while (core_held || cfg_held || !core_reset_seen || !cfg_reset_seen)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic set_channel(input real rotation);
+    cluster_gain[0] = draw_range(data_lcg, 200, 420);
+    cluster_gain[1] = draw_range(data_lcg, 120, 320);
+    cluster_phase[0] = draw_range(data_lcg, 0, 6283) / 1000.0;
+    cluster_phase[1] = draw_range(data_lcg, 0, 6283) / 1000.0;
+    cluster_rotation[0] = rotation;
+    cluster_rotation[1] = -rotation * 0.8;
+    cluster_slope[0] = draw_range(data_lcg, -30, 30) / 10000.0;
+    cluster_slope[1] = draw_range(data_lcg, -30, 30) / 10000.0;
+  endtask
+
+  task automatic macro_self_check();
+    logic [127:0] first_word;
+    logic [127:0] second_word;
+    first_word = {4{32'hF0F0_5A5A}};
+    second_word = {4{32'h0F0F_2424}};
+    @(negedge clk);
+    macro_ce = 1'b1;
+    macro_we = 1'b1;
+    macro_addr = 8'd77;
+    macro_wdata = first_word;
+    @(negedge clk);
+    macro_wdata = second_word;
+    @(negedge clk);
+    macro_we = 1'b0;
+    @(negedge clk);
+    macro_ce = 1'b0;
+    if (macro_rdata_128 !== second_word || macro_rdata_64 !== second_word[63:0] || macro_rdata_7 !== second_word[127:64])
+      fail($sformatf("macro model read %h %h %h after write-over", macro_rdata_128, macro_rdata_64, macro_rdata_7));
+    @(negedge clk);
+    if (macro_rdata_128 !== {128{1'bx}} && macro_rdata_128 === second_word)
+      fail("macro model kept read data without a read");
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    set_channel(0.35);
+    load_memories(0, 127);
+    start_input();
+    for (int s = 0; s < 7; s++)
+      add_symbol(273, s % 3 != 1);
+    release_source();
+    wait_drained();
+  endtask
+
+  task automatic run_params();
+    set_channel(0.6);
+    load_memories(0, 127);
+    start_input();
+    for (int s = 0; s < 14; s++)
+      add_symbol(draw_range(plan_lcg, 30, 40), (s % 2 == 0) || (s % 5 == 3));
+    plan[6].hold_after = 1'b1;
+    release_source();
+
+    // START again between symbols while started
+    wait_source_idle();
+    start_input();
+    release_source();
+    wait_drained();
+  endtask
+
+  task automatic run_small_rb();
+    int sizes [6];
+    sizes = '{1, 2, 21, 22, 24, 273};
+    set_channel(0.45);
+    load_memories(0, 127);
+    start_input();
+    for (int i = 0; i < 6; i++)
+      for (int s = 0; s < 3; s++)
+        add_symbol(sizes[i], s != 1 || i % 2 == 0);
+    add_symbol(22, 1'b1);
+    add_symbol(1, 1'b1);
+    add_symbol(2, 1'b0);
+    release_source();
+    wait_drained();
+  endtask
+
+  task automatic run_numrb_change();
+    set_channel(0.5);
+    load_memories(0, 127);
+    start_input();
+    add_symbol(24, 1'b1);
+    add_symbol(24, 1'b1);
+    add_symbol(24, 1'b1);
+    add_symbol(273, 1'b1);
+    add_symbol(1, 1'b1);
+    add_symbol(273, 1'b1);
+    add_symbol(20, 1'b1);
+    add_symbol(40, 1'b1);
+    add_symbol(30, 1'b0);
+    add_symbol(60, 1'b1);
+    add_symbol(60, 1'b1);
+    release_source();
+    wait_drained();
+  endtask
+
+  task automatic run_backpressure();
+    set_channel(0.3);
+    load_memories(0, 127);
+    stall_mode = 1;
+    start_input();
+    for (int s = 0; s < 8; s++)
+      add_symbol(draw_range(plan_lcg, 40, 90), s % 4 != 2, (s % 3 == 0) ? 16 : 10);
+    release_source();
+    wait_drained();
+  endtask
+
+  task automatic run_random();
+    set_channel(draw_range(data_lcg, 0, 1200) / 1000.0);
+    load_memories(0, 127);
+    if (draw_range(data_lcg, 0, 1) == 1)
+      stall_mode = 1;
+    start_input();
+    for (int s = 0; s < 12; s++) begin
+      int size;
+      size = draw_range(plan_lcg, 0, 3) == 0 ? draw_range(plan_lcg, 1, 6) : draw_range(plan_lcg, 7, 48);
+      add_symbol(size, draw_range(plan_lcg, 0, 3) != 0, draw_range(plan_lcg, 0, 2) == 0 ? 8 : 16);
+    end
+    release_source();
+    wait_drained();
+  endtask
+
+  // rst_n alone, once mid-symbol and once at a source boundary with START right after
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic dropped;
+    logic [31:0] symbol_before;
+    set_channel(0.4);
+    load_memories(0, 127);
+    start_input();
+    for (int s = 0; s < 5; s++)
+      add_symbol(30, 1'b1);
+    release_source();
+
+    // core reset while symbol 4 streams and earlier ones are in flight
+    while (source_index < 4 || source_first_beats < 5)
+      @(posedge clk);
+    wait_cycles(150);
+    plan[source_index].hold_after = 1'b1;
+    symbol_before = mirror_symbol;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    check_status(1'b1, 1'b0);
+    axi_write_timed(ADDR_CTRL, 32'd1, 4'b0001, 0, 0, 0, response, dropped);
+    axi_write_timed(ADDR_TABLE_WRITE, 32'd5, 4'b0001, 0, 0, 0, response, dropped);
+    axi_write_timed(ADDR_WIENER_WRITE, 32'd9, 4'b0001, 0, 0, 0, response, dropped);
+    axi_read(ADDR_SYMBOL, value);
+    if (value !== symbol_before)
+      fail("SYMBOL changed by the core reset");
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // the source ends its symbol, which is discarded, and START follows at the boundary
+    for (int s = 0; s < 3; s++)
+      add_symbol(30, 1'b1);
+    wait_source_idle();
+    check_status(1'b0, 1'b0);
+    if (model.expected_beats.size() != 0)
+      fail("expected beats left after core reset");
+    start_input();
+    release_source();
+    wait_drained();
+
+    // second reset at a boundary, START taken in the first cycle after it
+    source_hold = 1'b1;
+    wait_source_idle();
+    while (cfg_clk !== 1'b1)
+      @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(negedge clk);
+    while (cfg_clk !== 1'b1)
+      @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge cfg_clk);
+    axi_write_timed(ADDR_CTRL, 32'd1, 4'b0001, 0, 0, 0, response, dropped);
+    if (last_aw_cycle != core_release_cycle + 1)
+      fail($sformatf("bench: START taken at cycle %0d, core left reset at %0d", last_aw_cycle, core_release_cycle));
+    if (response !== OKAY)
+      fail("START in the first cycle after core reset refused");
+    for (int s = 0; s < 4; s++)
+      add_symbol(24, 1'b1);
+    release_source();
+    wait_drained();
+    check_status(1'b0, 1'b1);
+  endtask
+
+  // cfg_rst_n alone, with a write and a read in progress
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic write_dropped;
+    logic read_dropped;
+    plan_entry_t entry;
+    set_channel(0.4);
+    load_memories(0, 31);
+    axi_write(ADDR_TABLE_DATA, 32'h1234_5678);
+    axi_write(ADDR_WIENER_DATA + 4, 32'h8765_4321);
+    start_input();
+    for (int s = 0; s < 4; s++)
+      add_symbol(30, 1'b1);
+    entry = make_entry(273, 1'b0);
+    entry.comb = 1'b0;
+    entry.seed = '0;
+    entry.from_reset = 1'b1;
+    plan.push_back(entry);
+    plan.push_back(entry);
+    release_source();
+
+    // reset in the middle of symbol 3, first access in the first cycle after it
+    while (source_first_beats < 4)
+      @(posedge clk);
+    wait_cycles(100);
+    fork
+      axi_write_timed(ADDR_SEED, 32'h0BAD_F00D, 4'hF, 0, 30, 0, write_response, write_dropped);
+      axi_read_timed(ADDR_SYMBOL, 40, read_value, read_response, read_dropped);
+      begin
+        repeat (3)
+          @(posedge cfg_clk);
+        @(negedge clk);
+        cfg_rst_n = 1'b0;
+        wait_cycles(16);
+        @(negedge clk);
+        cfg_rst_n = 1'b1;
+        repeat (3)
+          @(posedge cfg_clk);
+        axi_read(ADDR_SYMBOL, value);
+        if (last_ar_cycle != cfg_release_cycle + 2)
+          fail($sformatf("first read after configuration reset taken at cycle %0d, reset left at %0d", last_ar_cycle, cfg_release_cycle));
+      end
+    join
+    if (!write_dropped || !read_dropped)
+      fail("AXI transaction survived the configuration reset");
+
+    // registers back at reset values, input still started
+    axi_read(ADDR_SEED, value);
+    for (int i = 0; i < 4; i++)
+      axi_read(ADDR_TABLE_DATA + 16'(4 * i), value);
+    axi_read(ADDR_WIENER_DATA, value);
+    axi_read(ADDR_WIENER_DATA + 4, value);
+    axi_read(ADDR_ID, value);
+    check_status(1'b0, 1'b1, 1'b0);
+    wait_drained();
+    check_status(1'b0, 1'b1);
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] value_before;
+    logic [1:0] response;
+    logic dropped;
+    logic [15:0] unmapped [10];
+    macro_self_check();
+
+    step("identity and reset values");
+    axi_read(ADDR_ID, value);
+    axi_read(ADDR_SYMBOL, value);
+    axi_read(ADDR_SEED, value);
+    axi_read(ADDR_CTRL, value);
+    axi_read(ADDR_TABLE_WRITE, value);
+    axi_read(ADDR_WIENER_WRITE, value);
+    for (int i = 0; i < 4; i++)
+      axi_read(ADDR_TABLE_DATA + 16'(4 * i), value);
+    axi_read(ADDR_WIENER_DATA, value);
+    axi_read(ADDR_WIENER_DATA + 4, value);
+    check_status(1'b0, 1'b0);
+
+    step("unmapped addresses");
+    unmapped = '{16'h014, 16'h018, 16'h01C, 16'h034, 16'h03C, 16'h04C, 16'h050, 16'h100, 16'h1008, 16'hFFFC};
+    for (int i = 0; i < 10; i++) begin
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+      axi_read(unmapped[i], value);
+    end
+
+    step("SYMBOL fields, strobes and rejected values");
+    axi_write(ADDR_SYMBOL, 32'hFFFF_FFFF);
+    axi_write(ADDR_SYMBOL, 32'h0000_0000);
+    axi_write(ADDR_SYMBOL, 32'h0000_0112);
+    axi_write(ADDR_SYMBOL, 32'hFFFC_FE10);
+    axi_read(ADDR_SYMBOL, value);
+    axi_write(ADDR_SYMBOL, 32'h0000_0105, 4'b0010);
+    axi_read(ADDR_SYMBOL, value);
+    axi_write(ADDR_SYMBOL, 32'h0000_0020, 4'b0001);
+    axi_write(ADDR_SYMBOL, 32'h0000_0000, 4'b0001);
+    axi_write(ADDR_SYMBOL, 32'h0002_0000, 4'b0100);
+    axi_write(ADDR_SYMBOL, 32'h0001_0000, 4'b1011);
+    axi_read(ADDR_SYMBOL, value);
+    axi_write(ADDR_SYMBOL + 2, 32'h0003_0000, 4'b0100);
+    axi_read(ADDR_SYMBOL + 3, value);
+    axi_write(ADDR_SYMBOL, 32'h0000_0111);
+
+    step("seed and staging words by byte");
+    axi_write(ADDR_SEED, 32'hFFFF_FFFF);
+    axi_read(ADDR_SEED, value);
+    for (int b = 0; b < 4; b++)
+      axi_write(ADDR_SEED, 32'h1234_5678 << b, 4'b0001 << b);
+    axi_read(ADDR_SEED, value);
+    for (int i = 0; i < 4; i++) begin
+      axi_write(ADDR_TABLE_DATA + 16'(4 * i), 32'hA5A5_0000 + i, 4'b1111);
+      axi_write(ADDR_TABLE_DATA + 16'(4 * i), 32'h5A00_FF00 - i, 4'b1010 >> (i % 2));
+      axi_read(ADDR_TABLE_DATA + 16'(4 * i), value);
+    end
+    for (int i = 0; i < 2; i++) begin
+      axi_write(ADDR_WIENER_DATA + 16'(4 * i), 32'hC3C3_3C3C ^ i, 4'b1111);
+      axi_write(ADDR_WIENER_DATA + 16'(4 * i), 32'h0000_00FF, 4'b0001 << i);
+      axi_read(ADDR_WIENER_DATA + 16'(4 * i), value);
+    end
+
+    step("write-only and read-only registers");
+    axi_write(ADDR_ID, 32'h0);
+    axi_read(ADDR_ID, value);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_CTRL, 32'h1, 4'b1110);
+    check_status(1'b0, 1'b0);
+
+    step("channel orders and response back-pressure");
+    axi_write_timed(ADDR_SEED, 32'h0000_1111, 4'hF, 0, 5, 2, response, dropped);
+    axi_write_timed(ADDR_SEED, 32'h0000_2222, 4'hF, 6, 0, 0, response, dropped);
+    axi_write_timed(ADDR_SEED, 32'h0000_3333, 4'hF, 3, 3, 7, response, dropped);
+    axi_read_timed(ADDR_SEED, 5, value, response, dropped);
+
+    step("read and write of one register taken in the same cycle");
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] target;
+      logic [31:0] new_value;
+      target = (i == 0) ? ADDR_SYMBOL : ADDR_TABLE_DATA + 4;
+      new_value = (i == 0) ? 32'h0000_0042 : 32'hDEAD_BEEF;
+      axi_read(target, value_before);
+      @(posedge cfg_clk);
+      fork
+        axi_write_timed(target, new_value, 4'hF, 0, 0, 0, response, dropped);
+        begin
+          logic [31:0] raced;
+          logic [1:0] raced_response;
+          logic raced_dropped;
+          axi_read_timed(target, 0, raced, raced_response, raced_dropped);
+        end
+      join
+      if (last_ar_cycle != last_aw_cycle)
+        fail($sformatf("read taken at cycle %0d and write at %0d, not together", last_ar_cycle, last_aw_cycle));
+      axi_read(target, value);
+    end
+    axi_write(ADDR_SYMBOL, 32'h0000_0111);
+
+    step("memory writes back to back, then traffic with writes during updates");
+    set_channel(0.7);
+    load_memories(0, 127);
+    axi_write(ADDR_TABLE_WRITE, 32'd3, 4'b1110);
+    axi_write(ADDR_WIENER_WRITE, 32'd3, 4'b0000);
+    check_status(1'b0, 1'b0);
+    start_input();
+    check_status(1'b0, 1'b1);
+    for (int s = 0; s < 12; s++)
+      add_symbol(48, s % 4 != 3, 2);
+    release_source();
+    while (source_index < plan.size()) begin
+      int remaining;
+      @(posedge clk);
+      remaining = 12 * int'(plan[source_index].num_rb) - fft_tag;
+      if (!source_idle && fft_tag > 10 && remaining > 300 && draw_range(data_lcg, 0, 7) == 0) begin
+        int half;
+        logic clash;
+        half = (model.updates > 0) ? (model.last_u / 2 + draw_range(data_lcg, -3, 3)) & 127 : draw_range(data_lcg, 0, 127);
+        clash = 1'b0;
+        foreach (pending_half[i])
+          if (pending_half[i] == half)
+            clash = 1'b1;
+        if (!clash) begin
+          rewritten[half] = 1'b1;
+          if (draw_range(data_lcg, 0, 1) == 0)
+            load_table_word(half + 128 * draw_range(data_lcg, 0, 1), make_profile());
+          else
+            load_wiener_word(2 * half + draw_range(data_lcg, 0, 1), make_taps(draw_range(data_lcg, 0, 1)));
+        end
+      end
+    end
+    wait_drained();
+    check_status(1'b0, 1'b1);
+    $display("updates that read a word rewritten during traffic: %0d", rewritten_reads);
+    if (rewritten_reads == 0)
+      fail("no update read a word written during traffic");
+  endtask
+
+  // main sequence
+  initial begin : main
+    int cycles_between;
+    model = new();
+    pilots = new();
+    for (int i = 0; i < 4; i++)
+      mirror_table[i] = '0;
+    mirror_wiener[0] = '0;
+    mirror_wiener[1] = '0;
+    for (int i = 0; i < 128; i++)
+      rewritten[i] = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    source_lcg = lcg_step(64'(seed) ^ 64'h5151_0000_0000_0001);
+    stall_lcg = lcg_step(64'(seed) ^ 64'h7373_0000_0000_0002);
+    data_lcg = lcg_step(64'(seed) ^ 64'h2929_0000_0000_0003);
+    plan_lcg = lcg_step(64'(seed) ^ 64'h4545_0000_0000_0004);
+    case (test_name)
+      "workload": watchdog_cycles = 320000;
+      "small_rb": watchdog_cycles = 200000;
+      "numrb_change": watchdog_cycles = 170000;
+      "backpressure": watchdog_cycles = 160000;
+      "axi": watchdog_cycles = 130000;
+      "reset_cfg": watchdog_cycles = 120000;
+      default: watchdog_cycles = 110000;
+    endcase
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    source_hold = 1'b1;
+    apply_resets();
+
+    case (test_name)
+      "workload": run_workload();
+      "params": run_params();
+      "small_rb": run_small_rb();
+      "numrb_change": run_numrb_change();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "backpressure": run_backpressure();
+      "axi": run_axi();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (model.expected_beats.size() != 0)
+      fail($sformatf("%0d expected beats never came", model.expected_beats.size()));
+    if (source_index < plan.size())
+      fail("source did not finish its symbols");
+    if (first_beat_cycle.size() >= 3) begin
+      cycles_between = int'(first_beat_cycle[first_beat_cycle.size() - 1] - first_beat_cycle[first_beat_cycle.size() - 2]);
+      if (test_name == "workload") begin
+        $display("FIGURE symbol_cycles %0d", cycles_between);
+        if (cycles_between > 39460)
+          fail($sformatf("symbol_cycles %0d above 39460", cycles_between));
+      end
+      else begin
+        $display("symbol interval %0d cycles", cycles_between);
+      end
+    end
+    $display("symbols %0d, updates %0d, beats accepted %0d discarded %0d compared %0d, memory writes %0d, cycles %0d",
+             model.symbol_index, model.updates, beats_accepted, beats_discarded, beats_compared, memory_writes, cycle);
+    if (ready_drops > 0)
+      $display("fft_ready fell inside a symbol in %0d cycles", ready_drops);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin : watchdog
+    wait_cycles(10);
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog after %0d cycles, %0d beats outstanding", cycle, model.expected_beats.size()));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
