@@ -435,9 +435,17 @@ module band_builder (
     end
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_hit[0] && write_hit[0]));
       assert (!(read_hit[1] && write_hit[1]));
       assert (!(write_valid && fetch));

@@ -370,8 +370,16 @@ module doppler_estimator (
     end
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(report_valid && (stage_1 || stage_2 || step_active)));
       assert (!(update_request && state != IDLE));
     end

@@ -320,9 +320,17 @@ module gondomar (
     .eq_ready (eq_ready)
   );
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the four partitions run in lockstep
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (out_valid == {4{out_valid[0]}});
       assert (dmrs_valid == {4{dmrs_valid[0]}});
       assert (sts_release == {4{sts_release[0]}});

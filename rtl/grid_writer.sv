@@ -153,9 +153,17 @@ module grid_writer (
       grid_wdata <= {8'd0, word_data};
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (tone_valid && tone_first)
         assert (buffer_free[write_buffer] && !filling);
       if (tone_valid && !tone_first)

@@ -103,8 +103,16 @@ module input_slice (
     end
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(first && free == 2'd0));
       assert (!(buffer_return && !first && free == 2'd2));
     end

@@ -263,9 +263,17 @@ module mac_lanes #(
   assign clean_q = out_data[35:24];
   assign lanes_buffer = clean_buffer;
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // registered at most ten cycles after the grid read
   always_ff @(posedge clk) begin
-    if (rst_n && tag_valid[9])
+    if (reset_seen && rst_n && tag_valid[9])
       assert (4'(cycle_count - tag[9][T_STAMP +: 4]) <= 4'd10);
   end
 

@@ -215,9 +215,17 @@ module pass_scheduler #(
     end
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the builder is always ahead of an issued tone
   always_ff @(posedge clk) begin
-    if (rst_n && issue)
+    if (reset_seen && rst_n && issue)
       assert (10'(built_count - issued_count) <= 10'd256);
   end
 

@@ -280,9 +280,17 @@ module wiener_smoother (
     finish_buffer <= result_buffer;
   end
 
+  // assertions start after the first reset, so a random start state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // queue overflow
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (reset_seen && rst_n)
       assert (!(ls_valid && queue_count == 2'd2 && !pop));
   end
 
