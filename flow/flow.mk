@@ -24,7 +24,16 @@ MACRO_SCRIPT := top_macros
 PIN_SCRIPT := top_pins
 SCAN_EXCLUDE := *u_reset_sync_*stage*
 SCAN_DOMAINS := clk {28 7} cfg_clk {35 1}
-PICTURE_STAGE := 5_taps
+PDN_SCRIPT := top_pdn
+PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_TOP_M6_WIDTH PDN_TOP_M6_SPACING \
+  PDN_TOP_M6_PITCH PDN_TOP_M6_OFFSET PDN_M7_PITCH PDN_M7_GROUP_OFFSET PDN_M7_GROUPS_APART PDN_M8_WIDTH PDN_M8_SPACING \
+  PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH PDN_M9_OFFSET
+PLACE_INITIAL_SCRIPT := top_place_initial
+PLACE_SCRIPT := top_place
+PLACE_SETTINGS := PLACE_DENSITY PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
+  SCAN_TREE_BRANCH_LOADS SCAN_TREE_ROOT_LOADS
+CHECK_SCRIPT := top_check
+PICTURE_STAGE := 10_place
 
 # the partition's own variables, not the top's, in its build
 $(EXTRA_LEFS): FORCE
@@ -38,6 +47,12 @@ MACRO_SCRIPT := macros
 PIN_SCRIPT := pins
 SCAN_EXCLUDE :=
 SCAN_DOMAINS := clk {0 7}
+PDN_SCRIPT := pdn
+PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET PDN_M6_GROUPS_APART
+PLACE_INITIAL_SCRIPT := place_initial
+PLACE_SCRIPT := place
+PLACE_SETTINGS := PLACE_DENSITY
+CHECK_SCRIPT := check
 PICTURE_STAGE := 10_place
 endif
 
@@ -118,15 +133,73 @@ $(eval $(call stage,2_macros,$(MACRO_SCRIPT),$(RESULTS)/1_floorplan.odb,SOUTH_ST
 $(eval $(call stage,3_pins,$(PIN_SCRIPT),$(RESULTS)/2_macros.odb,CLOCK_PORT PIN_TRACKS PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET))
 $(eval $(call stage,4_padding,padding,$(RESULTS)/3_pins.odb,))
 $(eval $(call stage,5_taps,taps,$(RESULTS)/4_padding.odb,TAP_DISTANCE HALO_X HALO_Y ROW_MIN_WIDTH))
-$(eval $(call stage,6_pdn,pdn,$(RESULTS)/5_taps.odb,PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET PDN_M6_GROUPS_APART))
+$(eval $(call stage,6_pdn,$(PDN_SCRIPT),$(RESULTS)/5_taps.odb,$(PDN_SETTINGS)))
 $(eval $(call stage,7_scan_swap,scan_swap,$(RESULTS)/6_pdn.odb,SCAN_ENABLE_PORT SCAN_EXCLUDE))
-$(eval $(call stage,8_place_initial,place_initial,$(RESULTS)/7_scan_swap.odb,PLACE_DENSITY))
+$(eval $(call stage,8_place_initial,$(PLACE_INITIAL_SCRIPT),$(RESULTS)/7_scan_swap.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage,9_scan_stitch,scan_stitch,$(RESULTS)/8_place_initial.odb,SCAN_DOMAINS))
-$(eval $(call stage,10_place,place,$(RESULTS)/9_scan_stitch.odb,PLACE_DENSITY))
+$(eval $(call stage,10_place,$(PLACE_SCRIPT),$(RESULTS)/9_scan_stitch.odb,$(PLACE_SETTINGS)))
 
-# abstract of the placed block, for the top's floorplan
-$(RESULTS)/views/$(DESIGN).lef: $(RESULTS)/10_place.odb FORCE
-	@$(call rerun,11_views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_DIR MACROS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
+# back end: clock tree, repair, routing, fill
+SIGNAL_LAYERS ?= M1-M6
+CLOCK_TRUNK_LAYERS ?= M5-M6
+CLOCK_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_SL
+CLOCK_BUFFERS ?= BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+CLOCK_MAX_SKEW ?= 20
+MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+MACRO_CLOCK_LEAD ?= 35
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 10
+ROUTE_HOLD_MARGIN ?= 5
+PORT_HOLD_MARGIN ?= 25
+ROUTING_ADJUSTMENT ?= 0.2
+FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+FINAL := $(RESULTS)/final/$(DESIGN)
+VIEWS := $(RESULTS)/views/$(DESIGN)
+ABSTRACT_STAGE ?= 16_fill
+
+export SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD
+export SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN PORT_HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS
+
+# $(call backend_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
+define backend_stage
+$(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(FLOW_DIR)/load.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/$(2).tcl $(SDC),PLATFORM_DIR MACROS $(4),STAGE=$(1) INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+endef
+
+$(eval $(call backend_stage,11_cts,cts,10_place,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CLOCK_PORT CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD))
+$(eval $(call backend_stage,12_repair,repair,11_cts,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call backend_stage,13_groute,groute,12_repair,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN ROUTE_HOLD_MARGIN))
+$(eval $(call backend_stage,14_route,route,13_groute,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS))
+$(eval $(call backend_stage,15_eco,eco,14_route,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS HOLD_MARGIN PORT_HOLD_MARGIN))
+$(eval $(call backend_stage,16_fill,finish,15_eco,FILL_CELLS))
+
+$(FINAL).def $(FINAL).spef: $(RESULTS)/16_fill.odb ;
+
+# stream with the kit's cells as instances
+$(FINAL).gds: $(FINAL).def FORCE
+	@$(call rerun,17_gds,$(FINAL).def $(FLOW_DIR)/gds.py,PLATFORM_DIR MACROS,klayout -zz -rd def=$(FINAL).def -rd gds=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' -r $(FLOW_DIR)/gds.py,$@)
+
+# abstract and netlist for the top
+$(VIEWS).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb FORCE
+	@$(call rerun,views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_DIR MACROS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
+
+# one timing view a corner, each in a session of its own and without the driving cells
+$(VIEWS)_%.lib: $(FINAL).spef FORCE
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $(SDC) > $(VIEWS)_views.sdc
+	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
+
+.PHONY: flow-cts flow-route flow-final flow-libs flow-picture-routed
+flow-cts: $(RESULTS)/11_cts.odb
+flow-route: $(RESULTS)/13_groute.odb $(RESULTS)/14_route.odb $(RESULTS)/15_eco.odb
+flow-libs: $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
+flow-final: $(FINAL).gds $(VIEWS).lef flow-libs
+
+flow-picture-routed: $(FINAL).def
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(RESULTS)/16_fill.png \
+	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl > $(RESULTS)/logs/picture_routed.log 2>&1
+
 
 .PHONY: flow-synth flow-counts flow-place flow-views flow-picture flow-early flow-taps
 flow-synth: $(NETLIST)
@@ -136,7 +209,7 @@ flow-counts: $(NETLIST) $(RESULTS)/synth_lanes3/$(DESIGN).v
 
 # placed layout, held to the constraints, macro and supply rules
 flow-place: $(RESULTS)/10_place.odb
-	@INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/check.tcl > $(RESULTS)/logs/check.log 2>&1; status=$$?; \
+	@INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/$(CHECK_SCRIPT).tcl > $(RESULTS)/logs/check.log 2>&1; status=$$?; \
 	grep -E '^(FAULT|check:)' $(RESULTS)/logs/check.log; exit $$status
 
 flow-views: $(RESULTS)/views/$(DESIGN).lef
@@ -150,3 +223,107 @@ flow-picture: $(RESULTS)/$(PICTURE_STAGE).odb
 
 flow-early: $(RESULTS)/10_place.odb
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/10_place.def
+
+# top grid above the partitions
+PDN_TOP_M6_WIDTH ?= 0.288
+PDN_TOP_M6_SPACING ?= 0.224
+PDN_TOP_M6_PITCH ?= 10.752
+PDN_TOP_M6_OFFSET ?= 0.192
+PDN_M7_PITCH ?= 10.752
+PDN_M7_GROUP_OFFSET ?= 2
+PDN_M7_GROUPS_APART ?= 21
+PDN_M8_WIDTH ?= 1.6
+PDN_M8_SPACING ?= 9.2
+PDN_M8_PITCH ?= 21.6
+PDN_M8_OFFSET ?= 4.0
+PDN_M9_WIDTH ?= 1.6
+PDN_M9_SPACING ?= 4.8
+PDN_M9_PITCH ?= 12.8
+PDN_M9_OFFSET ?= 2.0
+
+# top scan enable tree
+SCAN_TREE_LEAF ?= BUFx4f_ASAP7_75t_L
+SCAN_TREE_LEAF_LOADS ?= 24
+SCAN_TREE_BRANCH ?= BUFx12f_ASAP7_75t_L
+SCAN_TREE_BRANCH_LOADS ?= 12
+SCAN_TREE_ROOT_LOADS ?= 8
+
+# The top is placed against a timing model of the placed partition, written in a session of its own
+# from the partition's constraints less the driving cells. Both sides have ideal clocks here, so the
+# routed views, which carry the partition's tree, come in with the top's own tree.
+PARTITION_MODEL := $(RESULTS)/partition/antenna_partition_slow.lib
+PARTITION_LIB ?= $(PARTITION_MODEL)
+PARTITION_LIB_SUM = $(firstword $(shell sha256sum $(PARTITION_LIB) 2>/dev/null))
+
+export PDN_TOP_M6_WIDTH PDN_TOP_M6_SPACING PDN_TOP_M6_PITCH PDN_TOP_M6_OFFSET PDN_M7_PITCH PDN_M7_GROUP_OFFSET
+export PDN_M7_GROUPS_APART PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING
+export PDN_M9_PITCH PDN_M9_OFFSET PARTITION_LIB SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH SCAN_TREE_BRANCH_LOADS
+export SCAN_TREE_ROOT_LOADS
+
+ifeq ($(DESIGN),gondomar)
+$(PARTITION_MODEL): $(EXTRA_LEFS) FORCE
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $(ROOT)/constraints/antenna_partition.sdc > $(@D)/antenna_partition.sdc
+	@$(call rerun,partition_model,$(BUILD)/antenna_partition/10_place.odb $(@D)/antenna_partition.sdc $(FLOW_DIR)/load.tcl \
+	  $(FLOW_DIR)/top_partition_model.tcl,PLATFORM_DIR,DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' \
+	  EXTRA_LEFS= SDC=$(@D)/antenna_partition.sdc INPUT_DB=$(BUILD)/antenna_partition/10_place.odb PARTITION_MODEL=$@ \
+	  $(PNR_RUN) $(FLOW_DIR)/top_partition_model.tcl,$@)
+
+$(RESULTS)/8_place_initial.odb $(RESULTS)/10_place.odb: $(PARTITION_LIB)
+endif
+
+# top back end: clock trunk, repair, routing, GDS with the partitions merged
+ifeq ($(DESIGN),gondomar)
+TOP_SIGNAL_LAYERS ?= M1-M7
+TOP_CLOCK_LAYERS ?= M6-M7
+CLOCK_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+CLOCK_TRUNK_STEP ?= 100
+CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+# mean register latency behind the partition's clock pin at the slow and fast corners, from its routed tree
+PARTITION_CLOCK_MEAN ?= 150 103
+TOP_ROUTING_ADJUSTMENT ?= 0.2
+PARTITION_VIEWS := $(BUILD)/antenna_partition/views/antenna_partition
+PARTITION_GDS := $(BUILD)/antenna_partition/final/antenna_partition.gds
+SHIFT_SDC := $(ROOT)/constraints/$(DESIGN)_shift.sdc
+TOP_INPUTS := $(EXTRA_LEFS) $(PARTITION_VIEWS)_slow.lib $(PARTITION_VIEWS)_fast.lib $(FLOW_DIR)/load.tcl \
+  $(FLOW_DIR)/top_corners.tcl $(SDC) $(SHIFT_SDC)
+
+export TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN
+export TOP_ROUTING_ADJUSTMENT PARTITION_VIEWS SHIFT_SDC
+
+# The partition's views count by content only, so that a top run never starts the partition's flow.
+# $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
+define top_stage
+$(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(TOP_INPUTS) $(FLOW_DIR)/$(2).tcl,PLATFORM_DIR MACROS $(4),STAGE=$(1) \
+	  INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+endef
+
+$(eval $(call top_stage,11_clock_tree,top_cts,10_place,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS \
+  CLOCK_MAX_SKEW CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD))
+$(eval $(call top_stage,12_timing,top_repair,11_clock_tree,SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTING_ADJUSTMENT \
+  SETUP_MARGIN ROUTE_HOLD_MARGIN))
+$(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
+$(eval $(call top_stage,15_finish,top_finish,14_detailed_route,FILL_CELLS))
+
+# partitions merged as instances of their own GDS
+flow-top-gds: $(RESULTS)/15_finish.odb
+	@$(call rerun,16_gds,$(RESULTS)/15_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_DIR MACROS,\
+	  klayout -zz -rd def=$(FINAL).def -rd gds=$(FINAL).gds -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' \
+	  -rd lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
+
+# clock and slack over both levels, the partitions by their routed netlists and parasitics
+flow-top-flat: $(RESULTS)/15_finish.odb
+	@INPUT_DB=$< PARTITION_FINAL=$(BUILD)/antenna_partition/final/antenna_partition $(PNR_RUN) $(FLOW_DIR)/top_flat.tcl \
+	  > $(RESULTS)/logs/flat.log 2>&1 || { tail -n 20 $(RESULTS)/logs/flat.log; exit 1; }
+	@cat $(RESULTS)/reports/flat_clock.rpt
+
+.PHONY: flow-top-route flow-top-gds flow-top-final flow-top-flat flow-top-picture
+flow-top-route: $(RESULTS)/13_global_route.odb $(RESULTS)/14_detailed_route.odb
+flow-top-final: flow-top-gds
+
+flow-top-picture: flow-top-gds
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(RESULTS)/15_finish.png \
+	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl > $(RESULTS)/logs/picture_routed.log 2>&1
+endif

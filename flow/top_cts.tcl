@@ -1,0 +1,252 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
+
+apply_padding
+set_wire_rc -clock -layers {M6 M7}
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set ::clock_tree_built 1
+
+# The partitions hang on the trunk built below, and the memories on the finished register tree,
+# so their clock pins are taken off the port net while the builder runs.
+set clock_net [[$block findBTerm clk] getNet]
+set partition_pins {}
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} continue
+  if {[[$inst getMaster] getName] eq "antenna_partition"} {
+    lappend partition_pins $pin
+  } else {
+    lappend memory_pins $pin
+  }
+  $pin disconnect
+}
+set partition_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partition_pins]
+
+# register trees of both clocks
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+proc place_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# trunk from the corner pin east along the corridor
+# The root sits at the pin. Repeaters run at equal steps to the corridor's midpoint, which then
+# splits twice, so that each partition's pin is the same length of wire from the root.
+set corridor [[[lindex $partition_pins 0] getInst] getBBox]
+set corridor_top [$corridor yMin]
+set trunk_y [expr {$corridor_top / 2}]
+set pin_y [expr {$corridor_top - round(3.0 * $dbu)}]
+set port_box [[$block findBTerm clk] getBBox]
+set tree_roots [input_pins $clock_net]
+set root_x [expr {[$port_box xMax] + round(2.0 * $dbu)}]
+set trunk_root [place_buffer clk_trunk_root $::env(CLOCK_TRUNK_BUFFER) $root_x [expr {round(2.0 * $dbu)}] $clock_net]
+set pin_x [lmap pin $partition_pins { expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2} }]
+set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
+set steps [expr {int(ceil(($middle - $root_x) / ($::env(CLOCK_TRUNK_STEP) * $dbu)))}]
+set net $trunk_root
+for {set step 1} {$step <= $steps} {incr step} {
+  set x [expr {$root_x + ($middle - $root_x) * $step / $steps}]
+  set net [place_buffer clk_trunk_$step $::env(CLOCK_TRUNK_BUFFER) $x $trunk_y $net]
+}
+set trunk_middle $net
+foreach side {west east} pair {{0 1} {2 3}} {
+  lassign $pair first second
+  set x [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2}]
+  set branch [place_buffer clk_trunk_$side $::env(CLOCK_TRUNK_BUFFER) $x $trunk_y $trunk_middle]
+  foreach index $pair {
+    set net [place_buffer clk_trunk_partition_$index $::env(CLOCK_TRUNK_BUFFER) [lindex $pin_x $index] $pin_y $branch]
+    [lindex $partition_pins $index] connect $net
+  }
+}
+
+# the register tree on a branch off the root
+set register_branch [odb::dbNet_create $block clk_registers]
+$register_branch setSigType CLOCK
+move_loads $tree_roots $register_branch
+set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clk_registers_root]
+lassign [[[lindex $tree_roots 0] getInst] getLocation] x y
+$branch_inst setLocation $x $y
+$branch_inst setPlacementStatus PLACED
+[$branch_inst findITerm A] connect $trunk_root
+[$branch_inst findITerm Y] connect $register_branch
+estimate_parasitics -placement
+
+# A chain of buffers goes in ahead of the given loads, one stage at a time, for as long as each
+# stage brings the later corner's miss down.
+proc miss {aim measure} {
+  tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {abs([$aim $scene] - [$measure $scene])} }]
+}
+proc balance {net loads aim measure master places prefix} {
+  set miss [miss $aim $measure]
+  set start $miss
+  set count 0
+  foreach place $places {
+    set name ${prefix}_$count
+    set next [place_buffer $name $master {*}$place $net]
+    move_loads $loads $next
+    estimate_parasitics -placement
+    set trial [miss $aim $measure]
+    if {$trial >= $miss} {
+      move_loads $loads $net
+      odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+      odb::dbNet_destroy $next
+      estimate_parasitics -placement
+      break
+    }
+    set miss $trial
+    set net $next
+    incr count
+  }
+  puts [format "clock balance %s: %d buffers, worst corner %.1f ps off, from %.1f" $prefix $count $miss $start]
+}
+
+# The top's registers are clocked at the partitions' own mean register latency behind their pins.
+# Whichever of the two is earlier is delayed.
+proc partition_mean {scene} {
+  set total 0.0
+  foreach pin $::partition_pins { set total [expr {$total + [arrival [get_pins [[$pin getInst] getName]/clk] $scene]}] }
+  expr {$total / [llength $::partition_pins]}
+}
+proc partition_registers {scene} {
+  expr {[partition_mean $scene] + [lindex $::env(PARTITION_CLOCK_MEAN) [lsearch {slow fast} $scene]]}
+}
+proc top_registers {scene} { mean_clock_arrival clk $scene }
+proc config_registers {scene} { mean_clock_arrival cfg_clk $scene }
+
+lassign [[[lindex $tree_roots 0] getInst] getLocation] x y
+set places [lrepeat 16 [list [expr {$x - round(2.0 * $dbu)}] $y]]
+if {[partition_registers slow] > [top_registers slow]} {
+  balance $register_branch [input_pins $register_branch] partition_registers top_registers $::env(CLOCK_DELAY_BUFFER) \
+    $places clk_delay_registers
+} else {
+  set trunk_start [[$block findInst clk_trunk_1] findITerm A]
+  balance $trunk_root [list $trunk_start] top_registers partition_registers $::env(CLOCK_DELAY_BUFFER) \
+    [lrepeat 16 [list [expr {$root_x + round(4.0 * $dbu)}] $trunk_y]] clk_delay_trunk
+}
+
+# cfg_clk's registers at clk's mean, for the crossings
+# The delay line is made of the trunk's cells and long wires, as the clk tree is, so that the two
+# keep in step from corner to corner. Its stages run up and down the west column.
+set config_net [[$block findBTerm cfg_clk] getNet]
+set config_box [[$block findBTerm cfg_clk] getBBox]
+set die [$block getDieArea]
+set places {}
+for {set stage 0} {$stage < 24} {incr stage} {
+  set x [expr {[$config_box xMax] + round((20.0 + 2.0 * $stage) * $dbu)}]
+  set y [expr {$stage % 2 ? [$die yMax] - round(8.0 * $dbu) : round(4.0 * $dbu)}]
+  lappend places [list $x $y]
+}
+set loads [input_pins $config_net]
+balance $config_net $loads top_registers config_registers $::env(CLOCK_TRUNK_BUFFER) $places cfg_clk_delay
+set line [[lindex $loads 0] getNet]
+lassign [[[lindex $loads 0] getInst] getLocation] x y
+balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_fine
+
+# memories
+# Each memory gets a buffer at its clock pin, fed from the nearby tree net that brings the pin
+# closest to a little ahead of the registers, which leaves hold margin into it.
+set register_mean [mean_clock_arrival clk slow]
+set macro_aim [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
+set reach [expr {round(100.0 * $dbu)}]
+foreach pin $memory_pins {
+  set box [$pin getBBox]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - [$box xMax]) + abs($y - [$box yMin]) > $reach} continue
+    set arrival [arrival [get_pins [$inst getName]/Y] slow]
+    if {$arrival > $macro_aim - 10} continue
+    lappend candidates [list $arrival [[$inst findITerm Y] getNet]]
+  }
+  set candidates [lmap candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 7] { lindex $candidate 1 }]
+  set name [[$pin getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} $name _ name
+  if {![llength $candidates]} { error "memory clocks: no tree net near [[$pin getInst] getName]" }
+  set net [place_buffer clkbuf_macro_$name $::env(MACRO_CLOCK_BUFFER) [expr {[$box xMax] + round(4.0 * $dbu)}] [$box yMin] \
+    [lindex $candidates 0]]
+  $pin connect $net
+  set input [[$block findInst clkbuf_macro_$name] findITerm A]
+  set best ""
+  foreach candidate $candidates {
+    $input disconnect
+    $input connect $candidate
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival [get_pins [[$pin getInst] getName]/clk] slow] - $macro_aim)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $candidate] }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  puts "memory clocks: [[$pin getInst] getName] from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps off the aim"
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# trunk and delay cells kept as built through the repairs
+set kept {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_trunk|clk_registers_root|clk_delay|cfg_clk_delay)} [$inst getName]]} { lappend kept [$inst getName] }
+}
+set_dont_touch [get_cells $kept]
+
+# tree figures at both corners
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+set summary [open $reports/11_clock_tree.rpt w]
+foreach scene {slow fast} {
+  set clk_mean [mean_clock_arrival clk $scene]
+  set config_mean [mean_clock_arrival cfg_clk $scene]
+  puts $summary [format "%s: clk register mean %.1f ps, cfg_clk register mean %.1f ps, offset %.1f ps" \
+    $scene $clk_mean $config_mean [expr {$config_mean - $clk_mean}]]
+  foreach pin [concat $partition_pins $memory_pins] {
+    set name [[$pin getInst] getName]/clk
+    puts $summary [format "%s: %s at %.1f ps" $scene $name [arrival [get_pins $name] $scene]]
+  }
+}
+puts $summary "buffers: [llength $kept] on the trunk and in delay chains"
+close $summary
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 1 >> $reports/11_clock_tree.rpt
+  report_clock_skew -scenes $scene -digits 1 >> $reports/11_clock_tree.rpt
+}
+report_cts -out_file $reports/11_clock_tree_builder.rpt
+
+save_stage
