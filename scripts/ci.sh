@@ -30,6 +30,7 @@ signoff_step() {
 
 step lock_design_bench signoff_step signoff/gondomar.toml --only lock,design,bench --out build/ci/function
 step partition_lock_design signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design
+step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
 step partition_place make --no-print-directory partition-place
 step targets make --no-print-directory targets
 step equivalence make --no-print-directory equivalence

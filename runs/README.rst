@@ -1,0 +1,26 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the slow
+corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) unless the stage says
+otherwise, and hold the worst at any corner. Records of the runs follow the
+table.
+
+=====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
+run                    level              stage reached               WNS ps   TNS ps    hold ps  overflow  DRC         cell area um2
+=====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
+synth-1                antenna_partition  synthesis, LANES 2 and 3    n/a      n/a       n/a      n/a       n/a         19,839 / 21,265 cells
+place-1                antenna_partition  global placement, LANES 2   -42.9    -80.8     n/a      n/a       n/a         21,110 cells
+place-2                antenna_partition  global placement, LANES 2   +48.6    0         n/a      n/a       n/a         20,861 cells
+place-3                antenna_partition  global placement, LANES 3   +7.6     0         n/a      n/a       n/a         22,543 cells
+top-place-1            gondomar           global placement            -34.0    -80.3     +15.2    n/a       n/a         26,275 cells
+route-1                antenna_partition  sign-off (full2)            +22.0    0         +8.7     0         0           3,952
+=====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
+
+Records
+-------
+
+* ``first_synthesis.rst``: cell counts at two and three lanes, and the lane count.
+* ``partition_placement.rst``: the first placements of the partition.
+* ``top_placement.rst``: the first placement of the top level.
+* ``partition_route.rst``: the partition from clock tree to its first whole sign-off run.
