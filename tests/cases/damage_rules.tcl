@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set tech [ord::get_db_tech]
+set padded [padded_masters]
+
+# a cell moved against a padded flop
+set flop ""
+set mover ""
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$flop eq "" && [regexp {^SDF} $name] && $name in $padded} { set flop $inst }
+  if {$mover eq "" && [regexp {^(NAND2|NOR2|INV)} $name] && $name ni $padded} { set mover $inst }
+}
+set box [$flop getBBox]
+$mover setPlacementStatus PLACED
+$mover setOrient [$flop getOrient]
+$mover setLocation [$box xMax] [$box yMin]
+puts "damage: [$mover getName] against [$flop getName]"
+
+# 5 um of M3 on the clock port's net, which feeds the root buffer
+proc add_segment {net layer x_low y_low x_high y_high} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x_low $y_low
+  $encoder addPoint $x_high $y_high
+  $encoder end
+}
+set net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set box [[$net getWire] getBBox]
+set x [expr {[$box xMin] + $dbu}]
+set y [expr {[$box yMin] + $dbu}]
+add_segment $net [$tech findLayer M3] $x $y $x [expr {$y + 5 * $dbu}]
+puts "damage: 5 um of M3 on [$net getName]"
+
+# a signal wire along a reserved M6 track
+set grid [[$block findTrackGrid [$tech findLayer M6]] getGridY]
+set track [lindex $grid 400]
+foreach candidate [$block getNets] {
+  if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} { set signal $candidate; break }
+}
+add_segment $signal [$tech findLayer M6] [expr {20 * $dbu}] $track [expr {30 * $dbu}] $track
+puts "damage: [$signal getName] on the M6 track at $track"
+
+write_db $::env(DAMAGED_DB)
