@@ -48,8 +48,9 @@ input monitor                 frames accepted beats from ``CTRL.START`` on, latc
 scoreboard                    compares every ``eq_data`` beat (all 192 bits) in order, fails
                               on an extra beat and on any beat still expected at the end
 AXI master                    one write and one read at a time, address and data in any
-                              order, delayed ``bready`` and ``rready``, checks every response
-                              and read value against a register mirror
+                              order, delayed ``bready`` and ``rready``, random values on the
+                              address and data lines while their valid is low, checks every
+                              response and read value against a register mirror
 reset trackers                follow the specified reset timing (registers reset at the third
                               rising edge after a pin falls and run from the third after it
                               rises) for both domains
@@ -103,6 +104,9 @@ Besides the scoreboard, every run checks the following at the ports:
 * a beat held by ``eq_ready`` stays valid and unchanged
 * no X on ``fft_ready``, ``eq_valid``, the AXI handshakes or a valid
   ``eq_data``
+* no second write address, write data beat or read address is taken while
+  a write or read of the same kind is open
+* a B or R beat stays valid and unchanged until its ready is seen
 * the AXI ready and valid outputs are low during the configuration reset,
   and the readies are high in the first cycle after it
 * ``STATUS`` (bits 0 to 2, and the count of released symbols when idle)
@@ -137,9 +141,12 @@ plusargs                           content                                      
 ``+test=backpressure +seed=7``     8 symbols of 40 to 90 RBs with random ``eq_ready`` and
                                    ``fft_valid`` gaps
 ``+test=axi +seed=8``              macro self-check, every register, strobes, SLVERR cases,         R8, R12
+                                   a second write and read offered while ``bready`` and
+                                   ``rready`` are held low for 40 cycles,
                                    ignored address bits, channel orders, read and write of one
                                    register in the same cycle, then 12 symbols with table and
-                                   Wiener writes while updates run
+                                   Wiener writes while updates run, then three memory writes
+                                   timed into the reads of an update (see below)
 ``+test=random +seed=9``           12 random symbols (num_rb 1 to 48), random gaps and stalls
 ``+test=random +seed=10``          as above
 ``+test=random +seed=11``          as above
@@ -148,11 +155,25 @@ plusargs                           content                                      
 The ``axi`` run also counts the Doppler updates that read a word written
 during traffic, and fails if there are none.
 
+The timed memory writes close the ``axi`` run. Each of three attempts starts
+with a core reset and plays eight DMRS symbols of 4 RBs. Symbols 0 to 2 repeat
+the same tones on a channel without rotation, so the updates of symbols 1 and 2
+find u = 0 and read table words 0 and 128 and Wiener words 0 and 1, which hold
+zero, and L and w stay zero. Symbols 3 and 4 are the same tones multiplied by j
+and by -j, so their updates find u = 128 and u = 255 exactly. A ``TABLE_WRITE``
+of word 64 is issued 62 to 66 cycles after the last beat of symbol 1 and a
+``WIENER_WRITE`` of word 254 as long after symbol 2. Only the updates of
+symbols 3 and 4 read these words, so the model knows what they see, and the
+run fails if those updates read other halves. The offsets were chosen so that
+one attempt lands the request in the two cycles of the update's reads. They
+follow the RTL's update latency, so a change of that latency can make all
+three writes miss the reads without any failure.
+
 Results
 -------
 
-All eleven runs pass against the current RTL, in about 10 s together on one
-core.
+All eleven runs pass against the current RTL, in Verilator and in the
+four-state simulator, in about 9 s together on one core.
 
 ==========================  =============  =======  ========  =======  ========
 run                         cycles         symbols  updates   beats    time (s)
@@ -164,7 +185,7 @@ numrb_change                77,610         11       9         9,948    1.4
 reset_core                  34,445         4        8         3,312    0.5
 reset_cfg                   52,995         6        3         7,992    0.7
 backpressure                66,873         8        5         5,916    0.9
-axi                         72,143         12       8         6,912    1.0
+axi                         85,627         8        29        8,064    0.8
 random, seed 9              36,267         12       8         2,484    0.5
 random, seed 10             46,705         12       10        3,300    0.6
 random, seed 11             36,206         12       9         3,732    0.5
@@ -172,7 +193,8 @@ random, seed 11             36,206         12       9         3,732    0.5
 
 ``symbol_cycles`` is 19,656 with the partition at three lanes (2 cycles a tone)
 and was 29,484 at two lanes, both against the limit of 39,460. The symbol and
-update counts of ``reset_core`` are those after the last reset.
+update counts of ``reset_core`` and the symbol count of ``axi`` are those after
+the last reset.
 
 Each check was also seen to fail. The following faults were injected into
 copies of the RTL or the macro models, and each run named failed:
@@ -189,6 +211,48 @@ three free buffers after reset                 workload, small_rb     eq mismatc
 Mprev comparison off by one                    params, numrb_change   eq mismatch
 kit macro model that ORs a write               axi                    macro self-check, then eq mismatch
 =============================================  =====================  ==================================
+
+Mutants
+-------
+
+The sign-off mutant check drew 50 mutants, of which seven survived the bench
+as first written. Four of them are now caught. The other three change nothing
+at the ports, as the RTL's own timing shows. Probes in a scratch copy of the
+bench confirmed the figures below over all eleven runs. The check now counts
+30 of 30 caught in the draw over all modules (26 required, 28 before) and 17 of
+20 in control logic (14 required, 15 before), all four new catches in the
+``axi`` run.
+
+========================================================  ==========================================================
+mutant                                                    outcome
+========================================================  ==========================================================
+``axi_awready`` held high out of reset                    caught by the ``axi`` run: a write whose data follows its
+                                                          address later takes the random address, answered SLVERR,
+                                                          and a second write address is taken while a write is
+                                                          open
+``axi_arready`` held high out of reset                    caught by the ``axi`` run: a second read address is
+                                                          taken while the first R beat waits for ``rready``
+``axi_bvalid`` cleared without ``bready``                 caught by the ``axi`` run: B response withdrawn before
+                                                          ``bready``
+``wiener_accept`` held high in ``mem_accept``             caught by the ``axi`` run: a write that meets the reads
+                                                          of an update is dropped, and the update of the symbol two
+                                                          later finds the old word (eq mismatch)
+``write_ready`` held high                                 not visible. A write commits at most once every three
+                                                          cfg_clk cycles (address, response, next address), while
+                                                          a request is taken within three clk cycles, so a second
+                                                          memory write never finds the first still waiting
+no reset of ``input_slice.out_valid``                     not visible. The stray valid lasts one cycle, and the
+                                                          corridor stage's own reset drops it unless the core
+                                                          reset lasts exactly one cycle. Even then it reaches a
+                                                          partition that has just been reset, as a tone without
+                                                          ``in_first``, which moves no word into the grid and which
+                                                          the next tone 0 overrides
+``stage_2`` left out of ``correlator_busy``               not visible. It matters only when the estimator starts
+                                                          an update within two cycles of a DMRS report, but a
+                                                          partition releases a symbol at least 21 cycles after its
+                                                          last report (the Wiener tail), and the next symbol's
+                                                          reports come two passes later
+========================================================  ==========================================================
 
 Open points
 -----------

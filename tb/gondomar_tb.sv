@@ -17,6 +17,9 @@ module gondomar_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  // wait from the last beat of a 4-RB symbol to a memory write that meets its update's reads
+  localparam int RACE_DELAY = 62;
+
   // clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -99,6 +102,8 @@ module gondomar_tb;
   logic [63:0] stall_lcg = 64'd2;
   logic [63:0] data_lcg = 64'd3;
   logic [63:0] plan_lcg = 64'd4;
+  logic [63:0] bus_lcg = 64'd5;
+  logic [63:0] replay_lcg = 64'd6;
 
   function automatic logic [63:0] lcg_step(logic [63:0] state);
     return state * 64'd6364136223846793005 + 64'd1442695040888963407;
@@ -200,6 +205,9 @@ module gondomar_tb;
     logic [4:0] duty;
     logic hold_after;
     logic from_reset;
+    logic record;
+    logic replay;
+    logic [1:0] turn;
   } plan_entry_t;
 
   plan_entry_t plan [$];
@@ -243,6 +251,7 @@ module gondomar_tb;
   int pending_half [$];
   logic rewritten [128];
   int rewritten_reads = 0;
+  int update_half [16];
 
   // macro self-check instances
   logic macro_ce = 1'b0;
@@ -409,6 +418,7 @@ module gondomar_tb;
       if (model.last_updated) begin
         pending_symbol.push_back(model.symbol_index - 1);
         pending_half.push_back(model.last_u / 2);
+        update_half[(model.symbol_index - 1) % 16] = model.last_u / 2;
         if (rewritten[model.last_u / 2])
           rewritten_reads++;
       end
@@ -434,6 +444,49 @@ module gondomar_tb;
     core_sync = {core_sync[0], rst_n};
   end
 
+  // AXI transactions open at the coming cfg_clk edge, and responses waiting for their ready
+  logic write_address_open = 1'b0;
+  logic write_data_open = 1'b0;
+  logic read_open = 1'b0;
+  logic response_waiting = 1'b0;
+  logic [1:0] response_held = '0;
+  logic read_waiting = 1'b0;
+  logic [33:0] read_held = '0;
+
+  // one write and one read at a time, and a response stays until its ready
+  task automatic axi_protocol_check();
+    logic write_closing;
+    logic read_closing;
+    if (response_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== response_held))
+      fail("B response withdrawn or changed before bready");
+    if (read_waiting && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== read_held))
+      fail("R beat withdrawn or changed before rready");
+    write_closing = axi_bvalid === 1'b1 && axi_bready;
+    read_closing = axi_rvalid === 1'b1 && axi_rready;
+    if (write_address_open && !write_closing && axi_awvalid && axi_awready === 1'b1)
+      fail("second write address taken while a write is open");
+    if (write_data_open && !write_closing && axi_wvalid && axi_wready === 1'b1)
+      fail("second write data taken while a write is open");
+    if (read_open && !read_closing && axi_arvalid && axi_arready === 1'b1)
+      fail("second read address taken while a read is open");
+    if (write_closing) begin
+      write_address_open = 1'b0;
+      write_data_open = 1'b0;
+    end
+    if (read_closing)
+      read_open = 1'b0;
+    if (axi_awvalid && axi_awready === 1'b1)
+      write_address_open = 1'b1;
+    if (axi_wvalid && axi_wready === 1'b1)
+      write_data_open = 1'b1;
+    if (axi_arvalid && axi_arready === 1'b1)
+      read_open = 1'b1;
+    response_waiting = axi_bvalid === 1'b1 && !axi_bready;
+    response_held = axi_bresp;
+    read_waiting = axi_rvalid === 1'b1 && !axi_rready;
+    read_held = {axi_rresp, axi_rdata};
+  endtask
+
   // configuration domain, sampled in the second half of each cfg_clk cycle
   always @(negedge clk) begin : cfg_monitor
     if (cfg_clk === 1'b0 && cfg_reset_seen) begin
@@ -444,6 +497,16 @@ module gondomar_tb;
         fail("AXI ready low in the first cycle after configuration reset");
       if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
         fail("AXI handshake output unknown");
+      if (cfg_held) begin
+        write_address_open = 1'b0;
+        write_data_open = 1'b0;
+        read_open = 1'b0;
+        response_waiting = 1'b0;
+        read_waiting = 1'b0;
+      end
+      else begin
+        axi_protocol_check();
+      end
     end
   end
 
@@ -602,6 +665,7 @@ module gondomar_tb;
         last_aw_cycle = cycle;
         cfg_drive_edge();
         axi_awvalid = 1'b0;
+        axi_awaddr = 16'(draw(bus_lcg));
       end
       begin
         for (int i = 0; i < w_delay && resets == cfg_resets; i++)
@@ -615,6 +679,8 @@ module gondomar_tb;
         last_w_cycle = cycle;
         cfg_drive_edge();
         axi_wvalid = 1'b0;
+        axi_wdata = draw(bus_lcg);
+        axi_wstrb = 4'(draw(bus_lcg));
       end
     join
     expected = expected_write_response(address, data, strobe, either);
@@ -703,6 +769,7 @@ module gondomar_tb;
     expected = expected_read(address, expected_response, mask);
     cfg_drive_edge();
     axi_arvalid = 1'b0;
+    axi_araddr = 16'(draw(bus_lcg));
     for (int i = 0; i < r_delay && resets == cfg_resets; i++)
       cfg_drive_edge();
     if (resets == cfg_resets) begin
@@ -738,6 +805,102 @@ module gondomar_tb;
       fail($sformatf("STATUS %h, expected reset %b started %b", value, in_reset, expect_started));
     if (idle && !in_reset && value[31:16] !== 16'(model.symbol_index))
       fail($sformatf("STATUS released count %0d, expected %0d", value[31:16], model.symbol_index));
+  endtask
+
+  // second write and read offered while the first responses wait for their readies
+  task automatic overlap_access(input logic [31:0] first_seed, input logic [31:0] second_seed, input int hold);
+    logic [2:0] taken;
+    logic [1:0] responses [2];
+    logic [31:0] read_values [2];
+    logic [1:0] read_responses [2];
+    int write_beats;
+    int read_beats;
+    int waited;
+    logic [31:0] value;
+    while (write_busy || read_busy)
+      @(posedge cfg_clk);
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+
+    // first write and first read, taken together
+    cfg_drive_edge();
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDR_SEED;
+    axi_wvalid = 1'b1;
+    axi_wdata = first_seed;
+    axi_wstrb = 4'hF;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_SYMBOL;
+    taken = '0;
+    waited = 0;
+    while (taken != 3'b111 && waited < 20) begin
+      cfg_sample();
+      taken |= {axi_arvalid & (axi_arready === 1'b1), axi_wvalid & (axi_wready === 1'b1), axi_awvalid & (axi_awready === 1'b1)};
+      cfg_drive_edge();
+      axi_awvalid &= !taken[0];
+      axi_wvalid &= !taken[1];
+      axi_arvalid &= !taken[2];
+      waited++;
+    end
+    if (taken != 3'b111)
+      fail("first write or read of the overlap not taken");
+
+    // second ones offered while bready and rready stay low
+    axi_awvalid = 1'b1;
+    axi_awaddr = ADDR_SEED;
+    axi_wvalid = 1'b1;
+    axi_wdata = second_seed;
+    axi_wstrb = 4'hF;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_ID;
+    for (int i = 0; i < hold; i++)
+      cfg_drive_edge();
+
+    // responses released, the second accesses follow
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    taken = '0;
+    write_beats = 0;
+    read_beats = 0;
+    waited = 0;
+    while ((write_beats < 2 || read_beats < 2) && waited < 100) begin
+      cfg_sample();
+      if (axi_bvalid === 1'b1 && write_beats < 2) begin
+        responses[write_beats] = axi_bresp;
+        write_beats++;
+      end
+      if (axi_rvalid === 1'b1 && read_beats < 2) begin
+        read_values[read_beats] = axi_rdata;
+        read_responses[read_beats] = axi_rresp;
+        read_beats++;
+      end
+      taken |= {axi_arvalid & (axi_arready === 1'b1), axi_wvalid & (axi_wready === 1'b1), axi_awvalid & (axi_awready === 1'b1)};
+      cfg_drive_edge();
+      axi_awvalid &= !taken[0];
+      axi_wvalid &= !taken[1];
+      axi_arvalid &= !taken[2];
+      waited++;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (write_beats < 2 || read_beats < 2) begin
+      fail($sformatf("overlap gave %0d B and %0d R beats, expected 2 each", write_beats, read_beats));
+    end
+    else begin
+      if (responses[0] !== OKAY || responses[1] !== OKAY)
+        fail($sformatf("overlap writes answered %b and %b", responses[0], responses[1]));
+      if (read_values[0] !== mirror_symbol || read_responses[0] !== OKAY)
+        fail($sformatf("overlap read of SYMBOL gave %h resp %b", read_values[0], read_responses[0]));
+      if (read_values[1] !== ID_VALUE || read_responses[1] !== OKAY)
+        fail($sformatf("overlap read of ID gave %h resp %b", read_values[1], read_responses[1]));
+    end
+    mirror_seed = second_seed & 32'h7FFF_FFFF;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    axi_read(ADDR_SEED, value);
   endtask
 
   // memory loading
@@ -806,6 +969,9 @@ module gondomar_tb;
     entry.duty = 5'(duty);
     entry.hold_after = 1'b0;
     entry.from_reset = 1'b0;
+    entry.record = 1'b0;
+    entry.replay = 1'b0;
+    entry.turn = 2'd0;
     return entry;
   endfunction
 
@@ -821,6 +987,24 @@ module gondomar_tb;
     if (rounded < -2048)
       rounded = -2048;
     return rounded[11:0];
+  endfunction
+
+  // multiplies every antenna's tone by j to the power turn, exactly
+  function automatic logic [95:0] turn_beat(logic [95:0] beat, logic [1:0] turn);
+    logic [95:0] turned;
+    for (int a = 0; a < 4; a++) begin
+      logic [11:0] i_part;
+      logic [11:0] q_part;
+      i_part = beat[24 * a + 12 +: 12];
+      q_part = beat[24 * a +: 12];
+      case (turn)
+        2'd0: turned[24 * a +: 24] = {i_part, q_part};
+        2'd1: turned[24 * a +: 24] = {-q_part, i_part};
+        2'd2: turned[24 * a +: 24] = {-i_part, -q_part};
+        default: turned[24 * a +: 24] = {q_part, -i_part};
+      endcase
+    end
+    return turned;
   endfunction
 
   function automatic logic [95:0] make_beat(plan_entry_t entry, int symbol, int tone, inout int pilot);
@@ -885,10 +1069,14 @@ module gondomar_tb;
       source_idle = 1'b0;
       tones = 12 * int'(entry.num_rb);
       pilot = 0;
+      if (entry.replay)
+        source_lcg = replay_lcg;
+      if (entry.record)
+        replay_lcg = source_lcg;
       if (entry.dmrs)
         pilots.gold_bits(entry.seed, 12 * int'(entry.num_rb));
       for (int k = 0; k < tones; k++) begin
-        beat = make_beat(entry, source_index, k, pilot);
+        beat = turn_beat(make_beat(entry, source_index, k, pilot), entry.turn);
         while (entry.duty < 16 && draw_range(source_lcg, 0, 15) >= entry.duty) begin
           fft_valid = 1'b0;
           drive_edge();
@@ -1107,6 +1295,72 @@ module gondomar_tb;
     wait_drained();
   endtask
 
+  // a memory write timed into the reads of the update of one symbol, to a word that only
+  // the update two symbols later reads, so the model knows which update sees it
+  task automatic race_write(input int symbol, input int tones, input logic to_table, input int address, input int delay);
+    logic [127:0] profile;
+    logic [63:0] taps;
+    if (to_table) begin
+      profile = make_profile();
+      for (int i = 0; i < 4; i++)
+        axi_write(ADDR_TABLE_DATA + 16'(4 * i), profile[32 * i +: 32]);
+    end
+    else begin
+      taps = make_taps(address % 2);
+      for (int i = 0; i < 2; i++)
+        axi_write(ADDR_WIENER_DATA + 16'(4 * i), taps[32 * i +: 32]);
+    end
+    while (!(current_output_symbol == symbol && output_tone == tones))
+      @(posedge clk);
+    wait_cycles(delay);
+    axi_write(to_table ? ADDR_TABLE_WRITE : ADDR_WIENER_WRITE, address);
+    if (model.symbol_index > symbol + 2)
+      bench_fault($sformatf("race write to %0d answered after symbol %0d ended", address, symbol + 2));
+  endtask
+
+  // symbols 0 to 2 repeat one symbol, so their updates read the zero words at u = 0, and
+  // symbols 3 and 4 are the same turned by j and -j, which gives u = 128 and u = 255 exactly
+  task automatic update_race();
+    plan_entry_t entry;
+    set_channel(0.0);
+    outlier_rate = 0;
+    load_table_word(0, '0);
+    load_table_word(128, '0);
+    load_wiener_word(0, '0);
+    load_wiener_word(1, '0);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(10);
+      @(negedge clk);
+      rst_n = 1'b1;
+      while (core_held)
+        @(posedge clk);
+      for (int s = 0; s < 16; s++)
+        update_half[s] = -1;
+      start_input();
+      entry = make_entry(4, 1'b1);
+      entry.record = 1'b1;
+      plan.push_back(entry);
+      entry.record = 1'b0;
+      entry.replay = 1'b1;
+      plan.push_back(entry);
+      plan.push_back(entry);
+      entry.turn = 2'd1;
+      plan.push_back(entry);
+      entry.turn = 2'd3;
+      plan.push_back(entry);
+      for (int s = 0; s < 3; s++)
+        add_symbol(4, 1'b1);
+      release_source();
+      race_write(1, 48, 1'b1, 64, RACE_DELAY + 2 * attempt);
+      race_write(2, 48, 1'b0, 254, RACE_DELAY + 2 * attempt);
+      wait_drained();
+      if (update_half[3] != 64 || update_half[4] != 127)
+        bench_fault($sformatf("turned symbols read halves %0d and %0d, not 64 and 127", update_half[3], update_half[4]));
+    end
+  endtask
+
   // rst_n alone, once mid-symbol and once at a source boundary with START right after
   task automatic run_reset_core();
     logic [31:0] value;
@@ -1311,6 +1565,10 @@ module gondomar_tb;
     axi_write_timed(ADDR_SEED, 32'h0000_3333, 4'hF, 3, 3, 7, response, dropped);
     axi_read_timed(ADDR_SEED, 5, value, response, dropped);
 
+    step("second access offered while a response is held");
+    overlap_access(32'h0000_5A5A, 32'h1357_9BDF, 40);
+    overlap_access(32'h0246_8ACE, 32'h0000_0000, 3);
+
     step("read and write of one register taken in the same cycle");
     for (int i = 0; i < 2; i++) begin
       logic [15:0] target;
@@ -1371,6 +1629,10 @@ module gondomar_tb;
     $display("updates that read a word rewritten during traffic: %0d", rewritten_reads);
     if (rewritten_reads == 0)
       fail("no update read a word written during traffic");
+
+    step("memory writes timed into the reads of an update");
+    update_race();
+    check_status(1'b0, 1'b1);
   endtask
 
   // main sequence
@@ -1391,6 +1653,7 @@ module gondomar_tb;
     stall_lcg = lcg_step(64'(seed) ^ 64'h7373_0000_0000_0002);
     data_lcg = lcg_step(64'(seed) ^ 64'h2929_0000_0000_0003);
     plan_lcg = lcg_step(64'(seed) ^ 64'h4545_0000_0000_0004);
+    bus_lcg = lcg_step(64'(seed) ^ 64'h6767_0000_0000_0005);
     case (test_name)
       "workload": watchdog_cycles = 320000;
       "small_rb": watchdog_cycles = 200000;
