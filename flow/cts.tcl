@@ -48,8 +48,14 @@ foreach inst [$block getInsts] {
 }
 puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $candidates] candidate nets"
 
-# Each memory gets a buffer beside the leaf of the tree nearest its clock pin, fed from the
-# candidate that brings the pin closest to the aim.
+# Each memory gets a buffer fed from the candidate that brings the pin closest to the aim. The
+# buffer stands beside the leaf nearest the midpoint between the root buffer and the clock pin,
+# so that the way to a northern memory is split between two wires. Placed beside the pin, it left
+# the candidate's wire to run the whole height, and that wire's delay, which does not shrink at
+# the fast corner, made those memories late there.
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { set root [[$iterm getInst] getBBox] }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf* [$inst getName]]} { lappend leaves [$inst getLocation] }
@@ -57,9 +63,11 @@ foreach inst [$block getInsts] {
 set buffers {}
 foreach pin $macro_pins {
   set box [$pin getBBox]
+  set x [expr {([$root xMin] + [$box xMin]) / 2}]
+  set y [expr {([$root yMin] + [$box yMin]) / 2}]
   set nearest ""
   foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 0] - [$box xMin]) + abs([lindex $leaf 1] - [$box yMin])}]
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance {*}$leaf] }
   }
   set name [[$pin getInst] getName]

@@ -10,6 +10,26 @@ estimate_parasitics -placement
 
 # a buffer behind every input, which repairs keep
 buffer_ports -inputs
+
+# An output driven straight from logic, such as a scan chain's last flop, gets a buffer of its own.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+  regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block port_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  puts "repair: [$bterm getName] behind [$buffer getName]"
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
