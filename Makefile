@@ -28,3 +28,35 @@ equivalence: partition-place
 early: partition-place top-synth
 	signoff run signoff/antenna_partition.toml --early build/antenna_partition/10_place.def
 	signoff run signoff/gondomar.toml --early build/gondomar/synth/gondomar.v
+
+.PHONY: partition top own-checks handoff
+
+# both levels from synthesis to GDS and views
+partition:
+	$(FLOW) DESIGN=antenna_partition flow-final flow-libs flow-views
+
+top: partition
+	$(FLOW) DESIGN=gondomar flow-top-final
+
+# the sign-off command on each level, then the project's own checks; every miss is reported, none stops the rest
+signoff: top
+	-signoff run signoff/antenna_partition.toml
+	-signoff run signoff/gondomar.toml
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	-$(MAKE) --no-print-directory -f scripts/owncheck.mk THREADS=$(THREADS) owncheck
+	-$(MAKE) --no-print-directory -f scripts/scan.mk DESIGN=antenna_partition THREADS=$(THREADS) SCAN_DB=build/antenna_partition/final/antenna_partition.odb scan
+	-$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
+	-$(CHECKS) DESIGN=antenna_partition targets
+	-$(MAKE) --no-print-directory -f tools/equivalence.mk DESIGN=antenna_partition THREADS=$(THREADS) EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
+
+# views for chip integration
+HANDOFF = build/handoff
+handoff: top
+	mkdir -p $(HANDOFF)
+	cp build/gondomar/final/gondomar.gds build/gondomar/final/gondomar.v build/gondomar/final/gondomar.def $(HANDOFF)/
+	cp build/antenna_partition/final/antenna_partition.v build/antenna_partition/final/antenna_partition.spef $(HANDOFF)/
+	cp build/antenna_partition/views/antenna_partition.lef build/antenna_partition/views/antenna_partition_*.lib $(HANDOFF)/
+	cp build/gondomar/final/*.spef $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/

@@ -277,7 +277,7 @@ ifeq ($(DESIGN),gondomar)
 TOP_SIGNAL_LAYERS ?= M1-M7
 TOP_CLOCK_LAYERS ?= M6-M7
 CLOCK_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
-CLOCK_TRUNK_STEP ?= 100
+CLOCK_TRUNK_STEP ?= 150
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 # mean register latency behind the partition's clock pin at the slow and fast corners, from its routed tree
 PARTITION_CLOCK_MEAN ?= 150 103
@@ -305,25 +305,41 @@ $(eval $(call top_stage,12_timing,top_repair,11_clock_tree,SETUP_MARGIN HOLD_MAR
 $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTING_ADJUSTMENT \
   SETUP_MARGIN ROUTE_HOLD_MARGIN))
 $(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
-$(eval $(call top_stage,15_finish,top_finish,14_detailed_route,FILL_CELLS))
+$(eval $(call top_stage,15_extracted_eco,top_eco,14_detailed_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_DELAY_BUFFER \
+  PARTITION_CLOCK_MEAN HOLD_MARGIN))
+$(eval $(call top_stage,16_finish,top_finish,15_extracted_eco,FILL_CELLS))
+
+# The routed layout is extracted by OpenROAD, as sign-off extracts it, for the ECO's hold repair.
+ROUTED_SPEF := $(RESULTS)/14_detailed_route.spef
+export ROUTED_SPEF
+
+$(ROUTED_SPEF): $(RESULTS)/14_detailed_route.odb
+	@$(call rerun,14_extract,$(RESULTS)/14_detailed_route.def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR MACROS,\
+	  DEF=$(RESULTS)/14_detailed_route.def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
+
+$(RESULTS)/15_extracted_eco.odb: $(ROUTED_SPEF)
+
+$(RESULTS)/16_finish.spef: $(RESULTS)/16_finish.odb
+	@$(call rerun,16_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR MACROS,\
+	  DEF=$(FINAL).def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
 # partitions merged as instances of their own GDS
-flow-top-gds: $(RESULTS)/15_finish.odb
-	@$(call rerun,16_gds,$(RESULTS)/15_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_DIR MACROS,\
+flow-top-gds: $(RESULTS)/16_finish.odb $(RESULTS)/16_finish.spef
+	@$(call rerun,17_gds,$(RESULTS)/16_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_DIR MACROS,\
 	  klayout -zz -rd def=$(FINAL).def -rd gds=$(FINAL).gds -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' \
-	  -rd lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
+	  -rd block_lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
 
-# clock and slack over both levels, the partitions by their routed netlists and parasitics
-flow-top-flat: $(RESULTS)/15_finish.odb
-	@INPUT_DB=$< PARTITION_FINAL=$(BUILD)/antenna_partition/final/antenna_partition $(PNR_RUN) $(FLOW_DIR)/top_flat.tcl \
-	  > $(RESULTS)/logs/flat.log 2>&1 || { tail -n 20 $(RESULTS)/logs/flat.log; exit 1; }
-	@cat $(RESULTS)/reports/flat_clock.rpt
+# final timing and clock figures on that extraction
+flow-top-reports: $(RESULTS)/16_finish.spef
+	@INPUT_DB=$(RESULTS)/16_finish.odb FINAL_SPEF=$< $(PNR_RUN) $(FLOW_DIR)/top_report.tcl > $(RESULTS)/logs/16_report.log 2>&1 \
+	  || { tail -n 20 $(RESULTS)/logs/16_report.log; exit 1; }
+	@head -n 2 $(RESULTS)/reports/16_finish_clock.rpt; cat $(RESULTS)/reports/16_finish_summary.rpt
 
-.PHONY: flow-top-route flow-top-gds flow-top-final flow-top-flat flow-top-picture
-flow-top-route: $(RESULTS)/13_global_route.odb $(RESULTS)/14_detailed_route.odb
+.PHONY: flow-top-route flow-top-gds flow-top-final flow-top-reports flow-top-picture
+flow-top-route: $(RESULTS)/13_global_route.odb $(RESULTS)/14_detailed_route.odb $(RESULTS)/15_extracted_eco.odb
 flow-top-final: flow-top-gds
 
 flow-top-picture: flow-top-gds
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(RESULTS)/15_finish.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$(RESULTS)/16_finish.png \
 	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/picture.tcl > $(RESULTS)/logs/picture_routed.log 2>&1
 endif

@@ -1,5 +1,16 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+
+# Netlist readers refuse a net and an instance of one name, as the scan enable tree has them.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_out
+    incr renamed
+  }
+}
+puts "nets renamed off their instances' names: $renamed"
 
 apply_padding
 set_wire_rc -clock -layers {M6 M7}
@@ -28,40 +39,6 @@ set partition_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc arrival {pin scene} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising arrival at [get_full_name $pin]" }
-  expr {($early + $late) / 2}
-}
-
-proc place_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $net
-}
-
-proc input_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend pins $iterm }
-  }
-  return $pins
-}
-
-proc move_loads {loads net} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 
 # trunk from the corner pin east along the corridor
 # The root sits at the pin. Repeaters run at equal steps to the corridor's midpoint, which then
@@ -94,7 +71,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
 }
 
 # the register tree on a branch off the root
-set register_branch [odb::dbNet_create $block clk_registers]
+set register_branch [odb::dbNet_create $block clk_registers_out]
 $register_branch setSigType CLOCK
 move_loads $tree_roots $register_branch
 set branch_inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clk_registers_root]
@@ -105,48 +82,8 @@ $branch_inst setPlacementStatus PLACED
 [$branch_inst findITerm Y] connect $register_branch
 estimate_parasitics -placement
 
-# A chain of buffers goes in ahead of the given loads, one stage at a time, for as long as each
-# stage brings the later corner's miss down.
-proc miss {aim measure} {
-  tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {abs([$aim $scene] - [$measure $scene])} }]
-}
-proc balance {net loads aim measure master places prefix} {
-  set miss [miss $aim $measure]
-  set start $miss
-  set count 0
-  foreach place $places {
-    set name ${prefix}_$count
-    set next [place_buffer $name $master {*}$place $net]
-    move_loads $loads $next
-    estimate_parasitics -placement
-    set trial [miss $aim $measure]
-    if {$trial >= $miss} {
-      move_loads $loads $net
-      odb::dbInst_destroy [[ord::get_db_block] findInst $name]
-      odb::dbNet_destroy $next
-      estimate_parasitics -placement
-      break
-    }
-    set miss $trial
-    set net $next
-    incr count
-  }
-  puts [format "clock balance %s: %d buffers, worst corner %.1f ps off, from %.1f" $prefix $count $miss $start]
-}
-
 # The top's registers are clocked at the partitions' own mean register latency behind their pins.
 # Whichever of the two is earlier is delayed.
-proc partition_mean {scene} {
-  set total 0.0
-  foreach pin $::partition_pins { set total [expr {$total + [arrival [get_pins [[$pin getInst] getName]/clk] $scene]}] }
-  expr {$total / [llength $::partition_pins]}
-}
-proc partition_registers {scene} {
-  expr {[partition_mean $scene] + [lindex $::env(PARTITION_CLOCK_MEAN) [lsearch {slow fast} $scene]]}
-}
-proc top_registers {scene} { mean_clock_arrival clk $scene }
-proc config_registers {scene} { mean_clock_arrival cfg_clk $scene }
-
 lassign [[[lindex $tree_roots 0] getInst] getLocation] x y
 set places [lrepeat 16 [list [expr {$x - round(2.0 * $dbu)}] $y]]
 if {[partition_registers slow] > [top_registers slow]} {
@@ -185,13 +122,15 @@ set reach [expr {round(100.0 * $dbu)}]
 foreach pin $memory_pins {
   set box [$pin getBBox]
   set candidates {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {abs($x - [$box xMax]) + abs($y - [$box yMin]) > $reach} continue
-    set arrival [arrival [get_pins [$inst getName]/Y] slow]
-    if {$arrival > $macro_aim - 10} continue
-    lappend candidates [list $arrival [[$inst findITerm Y] getNet]]
+  for {set limit $reach} {![llength $candidates] && $limit < 4 * $reach} {incr limit $reach} {
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - [$box xMax]) + abs($y - [$box yMin]) > $limit} continue
+      set arrival [arrival [get_pins [$inst getName]/Y] slow]
+      if {$arrival > $macro_aim - 10} continue
+      lappend candidates [list $arrival [[$inst findITerm Y] getNet]]
+    }
   }
   set candidates [lmap candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 7] { lindex $candidate 1 }]
   set name [[$pin getInst] getName]

@@ -1,0 +1,114 @@
+set parasitics {estimate_parasitics -placement}
+
+proc arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+proc place_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# last net of a chain of buffers named by the pattern
+proc chain_end {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {![regexp $pattern [[[lindex [input_pins $net] 0] getInst] getName]]} { return $net }
+  }
+  error "no chain $pattern"
+}
+
+# A chain of buffers goes in ahead of the given loads, one stage at a time, for as long as each
+# stage brings the later corner's miss down.
+proc miss {aim measure} {
+  tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {abs([$aim $scene] - [$measure $scene])} }]
+}
+proc balance {net loads aim measure master places prefix} {
+  set miss [miss $aim $measure]
+  set start $miss
+  set count 0
+  foreach place $places {
+    set name ${prefix}_$count
+    set next [place_buffer $name $master {*}$place $net]
+    move_loads $loads $next
+    {*}$::parasitics
+    set trial [miss $aim $measure]
+    if {$trial >= $miss} {
+      move_loads $loads $net
+      odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+      odb::dbNet_destroy $next
+      {*}$::parasitics
+      break
+    }
+    set miss $trial
+    set net $next
+    incr count
+  }
+  puts [format "clock balance %s: %d buffers, worst corner %.1f ps off, from %.1f" $prefix $count $miss $start]
+}
+
+# Short stages come off the end of a chain for as long as each brings the later corner's miss down,
+# judged by the delay of the stage itself.
+proc shorten {pattern short aim measure} {
+  set count 0
+  while 1 {
+    set net [chain_end $pattern]
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {![regexp $short [$inst getName]]} break
+    set input [[$inst findITerm A] getNet]
+    set predicted [tcl::mathfunc::max {*}[lmap scene {slow fast} {
+      set stage [expr {[arrival [get_pins [$inst getName]/Y] $scene] - [arrival [get_pins [$inst getName]/A] $scene]}]
+      expr {abs([$aim $scene] - [$measure $scene] + $stage)}
+    }]]
+    if {$predicted >= [miss $aim $measure]} break
+    move_loads [input_pins $net] $input
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    {*}$::parasitics
+    incr count
+  }
+  puts [format "clock balance %s: %d stages taken out, worst corner %.1f ps off" $pattern $count [miss $aim $measure]]
+}
+
+# mean register arrivals of the partitions, the top and cfg_clk
+proc partition_mean {scene} {
+  set pins [get_pins u_antenna_*/clk]
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [arrival $pin $scene]}] }
+  expr {$total / [llength $pins]}
+}
+proc partition_registers {scene} {
+  expr {[partition_mean $scene] + [lindex $::env(PARTITION_CLOCK_MEAN) [lsearch {slow fast} $scene]]}
+}
+proc top_registers {scene} { mean_clock_arrival clk $scene }
+proc config_registers {scene} { mean_clock_arrival cfg_clk $scene }

@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+
+# Hold and the clock offsets are read on the sign-off extraction of the routed layout, since this
+# tool's own extraction gives the trees about a third less delay.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+read_spef $::env(ROUTED_SPEF)
+set parasitics {}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+
+# cfg_clk trimmed to clk once more, on the extracted trees
+shorten {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim)} top_registers config_registers
+set line [chain_end {^cfg_clk_delay}]
+set loads [input_pins $line]
+lassign [[[lindex $loads 0] getInst] getLocation] x y
+balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 4 [list $x $y]] cfg_clk_delay_extracted
+set trimmed [get_cells -quiet cfg_clk_delay_extracted*]
+if {[llength $trimmed]} { set_dont_touch $trimmed }
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+global_connect
+apply_padding
+detailed_placement
+global_route -end_incremental
+
+set reports $::env(RESULTS)/reports
+detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# a second call with another seed goes on from the wires of the first, around the new hold cells
+detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 7
+
+save_stage
