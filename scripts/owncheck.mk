@@ -10,7 +10,8 @@ PARTITION_LEF := $(BUILD)/antenna_partition/views/antenna_partition.lef
 PARTITION_FINAL ?= $(BUILD)/antenna_partition/final/antenna_partition
 TOP_FINAL ?= $(BUILD)/gondomar/final/gondomar
 TOP_PLACED_DB ?= $(BUILD)/gondomar/10_place.odb
-TOP_ROUTED := $(if $(and $(wildcard $(TOP_FINAL).odb),$(wildcard $(TOP_FINAL).v),$(wildcard $(TOP_FINAL).spef)),routed,)
+TOP_FINAL_SPEF ?= $(BUILD)/gondomar/16_finish.spef
+TOP_ROUTED := $(if $(and $(wildcard $(TOP_FINAL).odb),$(wildcard $(TOP_FINAL).v),$(wildcard $(TOP_FINAL_SPEF))),routed,)
 OWN_DB = $(if $(filter gondomar,$(DESIGN)),$(if $(TOP_ROUTED),$(TOP_FINAL).odb,$(TOP_PLACED_DB)),$(PARTITION_FINAL).odb)
 
 # rules
@@ -26,7 +27,7 @@ export CLOCK_STUB RULES_CLOCK_LAYERS RESERVED_LAYER CLOCK_PORTS SLVT_LIMIT
 # flat timing
 FLAT_DIR ?= $(BUILD)/gondomar/flat
 TOP_NETLIST ?= $(if $(TOP_ROUTED),$(TOP_FINAL).v,$(FLAT_DIR)/placed/gondomar.v)
-TOP_SPEF ?= $(if $(TOP_ROUTED),$(TOP_FINAL).spef,$(FLAT_DIR)/placed/gondomar.spef)
+TOP_SPEF ?= $(if $(TOP_ROUTED),$(TOP_FINAL_SPEF),$(FLAT_DIR)/placed/gondomar.spef)
 PARTITION_INSTANCES ?= u_antenna_0 u_antenna_1 u_antenna_2 u_antenna_3
 PARTITION_SPEFS ?= $(foreach instance,$(PARTITION_INSTANCES),$(PARTITION_FINAL).spef)
 FLAT_MODES ?= func shift

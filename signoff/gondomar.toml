@@ -1,4 +1,4 @@
-include = "signoff/gondomar.limits.toml"
+include = ["signoff/gondomar.limits.toml", "signoff/gondomar_bumps.toml"]
 design = "designs/gondomar.json"
 related_clocks = [["clk", "cfg_clk"]]
 
@@ -38,3 +38,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are word aligned and the interface ignores the byte offset of an address"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage"]
+reason = "the core reset pin is asynchronous and enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_sync_cfg.stage"]
+reason = "the configuration reset pin is asynchronous and enters only its two-stage synchronizer"
