@@ -15,6 +15,9 @@ place-2                antenna_partition  global placement, LANES 2   +48.6    0
 place-3                antenna_partition  global placement, LANES 3   +7.6     0         n/a      n/a       n/a         22,543 cells
 top-place-1            gondomar           global placement            -34.0    -80.3     +15.2    n/a       n/a         26,275 cells
 route-1                antenna_partition  sign-off (full2)            +22.0    0         +8.7     0         0           3,952
+route-2                antenna_partition  sign-off (full1, closure)   +76.4    0         +9.8     0         0           3,929
+top-route-1            gondomar           sign-off (full2)            -51.0    n/a       +13.1    0         3 router,   4,952
+                                                                                                            1 deck
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 Records
@@ -24,3 +27,5 @@ Records
 * ``partition_placement.rst``: the first placements of the partition.
 * ``top_placement.rst``: the first placement of the top level.
 * ``partition_route.rst``: the partition from clock tree to its first whole sign-off run.
+* ``partition_closure.rst``: the partition's IR-drop fix and the run that passed every check.
+* ``top_route.rst``: the top from clock tree to its first whole sign-off run, with the own checks.
