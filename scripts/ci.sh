@@ -28,7 +28,7 @@ signoff_step() {
   return $status
 }
 
-step lock_design_bench_mutants signoff_step signoff/gondomar.toml --only lock,design,bench,mutants --out build/ci/function
+step lock_design_bench_coverage_mutants signoff_step signoff/gondomar.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step partition_lock_design signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design
 step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
 step partition_place make --no-print-directory partition-place
