@@ -34,6 +34,7 @@
       "rtl/sram_128x64.sv",
       "rtl/reset_sync.sv",
       "rtl/bus_pipeline.sv",
+      "rtl/scan_pipeline.sv",
       "rtl/input_slice.sv",
       "rtl/axi_lite_slave.sv",
       "rtl/config_registers.sv",

@@ -17,6 +17,7 @@
     "rtl/antenna_partition.sv",
     "rtl/reset_sync.sv",
     "rtl/bus_pipeline.sv",
+    "rtl/scan_pipeline.sv",
     "rtl/input_slice.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/config_registers.sv",

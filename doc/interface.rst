@@ -62,7 +62,9 @@ bits       field
 =========  =====================================================
 
 The top's scan chains 28 to 34 are on ``clk`` and chain 35 on ``cfg_clk``.
-Chains 7a to 7a+6 belong to partition a.
+Chains 7a to 7a+6 belong to partition a; each of them passes one register on
+``clk`` between ``scan_in`` and the partition and one between the partition and
+``scan_out``, so it shifts two cycles more than the partition's chain has flops.
 
 FFT input
 ~~~~~~~~~

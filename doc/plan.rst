@@ -386,6 +386,16 @@ ICG behind ``clock_gate``, with the test enable from ``scan_en``. The ``shift``
 mode runs both clocks at 10 ns with scan_en at 1. The scan ports are declared
 in the RTL with outputs tied low, and the flow stitches the chains by location.
 
+Each partition chain has a register stage on each side of the corridor
+(``scan_pipeline``, one per partition): the scan input is registered on its way
+from the south-west scan pins to the partition, and the scan output on its way
+back. In mission mode a partition's scan inputs are still timed into its first
+scan flops, and a chain of the farthest partition runs about 480 um from the
+pins, more than the two 452 ps port budgets of the top and the partition leave
+for one register-to-register path. The stages are plain flops in the chain's
+own path, kept out of the top's chains, so each partition chain shifts two
+cycles longer than its flop count.
+
 Floorplan
 ---------
 

@@ -359,6 +359,8 @@ module gondomar (
   logic [3:0]        part_sts_release;
   logic [3:0]        part_sts_buffer;
   logic [3:0]        part_sts_busy;
+  logic [3:0][6:0]   part_scan_in;
+  logic [3:0][6:0]   part_scan_out;
 
   bus_pipeline u_bus_pipeline_0 (
     .clk              (clk),
@@ -424,8 +426,16 @@ module gondomar (
     .sts_buffer  (part_sts_buffer[0]),
     .sts_busy    (part_sts_busy[0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[6:0]),
-    .scan_out    (scan_out[6:0])
+    .scan_in     (part_scan_in[0]),
+    .scan_out    (part_scan_out[0])
+  );
+
+  scan_pipeline u_scan_pipeline_0 (
+    .clk           (clk),
+    .top_scan_in   (scan_in[6:0]),
+    .part_scan_in  (part_scan_in[0]),
+    .part_scan_out (part_scan_out[0]),
+    .top_scan_out  (scan_out[6:0])
   );
 
   bus_pipeline u_bus_pipeline_1 (
@@ -492,8 +502,16 @@ module gondomar (
     .sts_buffer  (part_sts_buffer[1]),
     .sts_busy    (part_sts_busy[1]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[13:7]),
-    .scan_out    (scan_out[13:7])
+    .scan_in     (part_scan_in[1]),
+    .scan_out    (part_scan_out[1])
+  );
+
+  scan_pipeline u_scan_pipeline_1 (
+    .clk           (clk),
+    .top_scan_in   (scan_in[13:7]),
+    .part_scan_in  (part_scan_in[1]),
+    .part_scan_out (part_scan_out[1]),
+    .top_scan_out  (scan_out[13:7])
   );
 
   bus_pipeline u_bus_pipeline_2 (
@@ -560,8 +578,16 @@ module gondomar (
     .sts_buffer  (part_sts_buffer[2]),
     .sts_busy    (part_sts_busy[2]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[20:14]),
-    .scan_out    (scan_out[20:14])
+    .scan_in     (part_scan_in[2]),
+    .scan_out    (part_scan_out[2])
+  );
+
+  scan_pipeline u_scan_pipeline_2 (
+    .clk           (clk),
+    .top_scan_in   (scan_in[20:14]),
+    .part_scan_in  (part_scan_in[2]),
+    .part_scan_out (part_scan_out[2]),
+    .top_scan_out  (scan_out[20:14])
   );
 
   bus_pipeline u_bus_pipeline_3 (
@@ -628,8 +654,16 @@ module gondomar (
     .sts_buffer  (part_sts_buffer[3]),
     .sts_busy    (part_sts_busy[3]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[27:21]),
-    .scan_out    (scan_out[27:21])
+    .scan_in     (part_scan_in[3]),
+    .scan_out    (part_scan_out[3])
+  );
+
+  scan_pipeline u_scan_pipeline_3 (
+    .clk           (clk),
+    .top_scan_in   (scan_in[27:21]),
+    .part_scan_in  (part_scan_in[3]),
+    .part_scan_out (part_scan_out[3]),
+    .top_scan_out  (scan_out[27:21])
   );
 
   assign scan_out[35:28] = 8'd0;
