@@ -114,8 +114,28 @@ lassign [[[lindex $loads 0] getInst] getLocation] x y
 balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_fine
 
 # memories
-# Each memory gets a buffer at its clock pin, fed from the nearby tree net that brings the pin
-# closest to a little ahead of the registers, which leaves hold margin into it.
+# Each memory gets a buffer at its clock pin, fed from the nearby tree net of clk that brings the
+# pin closest to a little ahead of the registers, which leaves hold margin into it. The memories are
+# all on clk, so a buffer of cfg_clk's tree, however near, is no candidate.
+
+# the port that a tree buffer is fed from through buffers and inverters; a clock gate on the way
+# makes it no candidate, since the memory would stop with the gated registers
+proc tree_port {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inst $driver
+  }
+  return ""
+}
+
 set register_mean [mean_clock_arrival clk slow]
 set macro_aim [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
 set reach [expr {round(100.0 * $dbu)}]
@@ -125,6 +145,7 @@ foreach pin $memory_pins {
   for {set limit $reach} {![llength $candidates] && $limit < 4 * $reach} {incr limit $reach} {
     foreach inst [$block getInsts] {
       if {![string match clkbuf* [$inst getName]]} continue
+      if {[tree_port $inst] ne "clk"} continue
       lassign [$inst getLocation] x y
       if {abs($x - [$box xMax]) + abs($y - [$box yMin]) > $limit} continue
       set arrival [arrival [get_pins [$inst getName]/Y] slow]
@@ -150,6 +171,7 @@ foreach pin $memory_pins {
   }
   $input disconnect
   $input connect [lindex $best 1]
+  if {[tree_port [$block findInst clkbuf_macro_$name]] ne "clk"} { error "memory clocks: $name is not on clk's tree" }
   puts "memory clocks: [[$pin getInst] getName] from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps off the aim"
 }
 
