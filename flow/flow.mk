@@ -306,7 +306,7 @@ $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS T
   SETUP_MARGIN ROUTE_HOLD_MARGIN))
 $(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
 $(eval $(call top_stage,15_extracted_eco,top_eco,14_detailed_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_DELAY_BUFFER \
-  PARTITION_CLOCK_MEAN HOLD_MARGIN))
+  PARTITION_CLOCK_MEAN SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call top_stage,16_finish,top_finish,15_extracted_eco,FILL_CELLS))
 
 # The routed layout is extracted by OpenROAD, as sign-off extracts it, for the ECO's hold repair.

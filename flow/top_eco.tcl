@@ -24,6 +24,9 @@ balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [
 set trimmed [get_cells -quiet cfg_clk_delay_extracted*]
 if {[llength $trimmed]} { set_dont_touch $trimmed }
 
+# setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
+# setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -40,5 +43,38 @@ detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64
 
 # a second call with another seed goes on from the wires of the first, around the new hold cells
 detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 7
+
+# The signal nets that the router's markers name are taken up and routed again on their guides,
+# once or twice, so that they can find another way past the crowded corridor cells.
+proc marked_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {srcs:(.*)} $line -> sources]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  close $file
+  return $names
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marked_nets $reports/15_extracted_eco_drc.rpt]
+  if {![llength $names]} break
+  global_route -start_incremental
+  set taken 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  global_route -end_incremental
+  puts "eco: round $round, [llength $names] nets named by markers, $taken taken up and routed again"
+  detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed [expr {7 + $round}]
+}
 
 save_stage
