@@ -454,7 +454,12 @@ reserved track (the kit's next width after 0.032 um is 0.16 um with 0.072 um
 spacing, against 0.224 um between reserved tracks), so the partition's M6
 straps are bundles of minimum-width wires on tracks 1 to 3 mod 4. The top has
 M8 and M9 straps over the whole die, joined to the partitions' M6 pins through
-M7 vias that avoid the reserved M7 tracks. The top is fed at bump sites on its
+M7 vias that avoid the reserved M7 tracks. M8 and M9 carry no signal, so each
+is half covered by 1.6 um straps 1.6 um apart (M8's width limit is 2 um), and
+the M7 bundles, three minimum-width wires a net like the partitions' M6
+straps, stand every 5.376 um. At about 70 mW a partition (about 2.9 W/mm2 over
+the die) a minimum-width M7 wire is the weak link: its current leaves the
+M8 straps within about 3 um of each partition M6 pin it serves. The top is fed at bump sites on its
 M9 straps, each rail's bumps 50 um apart and each bump a pad-sized area of
 about 16 um square, standing for the modem's bump array above the block.
 

@@ -225,20 +225,24 @@ flow-early: $(RESULTS)/10_place.odb
 	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS)/10_place.def
 
 # top grid above the partitions
+# The four partitions draw about 70 mW each through the top's grid, about 2.9 W/mm2 over the die.
+# M8 and M9 carry no signal, so each is half covered: 1.6 um straps (under M8's 2 um width limit)
+# 1.6 um apart. The M7 bundles, three minimum-width wires a net, stand every 5.376 um, so that the
+# current leaves M8 within a few micrometres of each partition's M6 pins.
 PDN_TOP_M6_WIDTH ?= 0.288
 PDN_TOP_M6_SPACING ?= 0.224
 PDN_TOP_M6_PITCH ?= 10.752
 PDN_TOP_M6_OFFSET ?= 0.192
-PDN_M7_PITCH ?= 10.752
+PDN_M7_PITCH ?= 5.376
 PDN_M7_GROUP_OFFSET ?= 2
-PDN_M7_GROUPS_APART ?= 21
+PDN_M7_GROUPS_APART ?= 10
 PDN_M8_WIDTH ?= 1.6
-PDN_M8_SPACING ?= 9.2
-PDN_M8_PITCH ?= 21.6
+PDN_M8_SPACING ?= 1.6
+PDN_M8_PITCH ?= 6.4
 PDN_M8_OFFSET ?= 4.0
 PDN_M9_WIDTH ?= 1.6
-PDN_M9_SPACING ?= 4.8
-PDN_M9_PITCH ?= 12.8
+PDN_M9_SPACING ?= 1.6
+PDN_M9_PITCH ?= 6.4
 PDN_M9_OFFSET ?= 2.0
 
 # top scan enable tree
