@@ -320,13 +320,18 @@ module gondomar (
     .eq_ready (eq_ready)
   );
 
-  // assertions start after the first reset, so a random start state is not judged
-  logic reset_seen = 1'b0;
+  // assertions start after a reset held for three cycles: from a random start state the
+  // registers ahead of a reset pin can hold it low for a cycle or two while their neighbours
+  // still carry random values, and such a start is not judged
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
-      reset_seen <= 1'b1;
+    if (reset_cycles != 2'd3)
+      reset_cycles <= core_rst_n ? 2'd0 : reset_cycles + 2'd1;
   end
+
+  assign reset_seen = reset_cycles == 2'd3;
 
   // the four partitions run in lockstep
   always_ff @(posedge clk) begin

@@ -73,13 +73,18 @@ module output_packer (
     end
   end
 
-  // assertions start after the first reset, so a random start state is not judged
-  logic reset_seen = 1'b0;
+  // assertions start after a reset held for three cycles: from a random start state the
+  // registers ahead of a reset pin can hold it low for a cycle or two while their neighbours
+  // still carry random values, and such a start is not judged
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (reset_cycles != 2'd3)
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
   end
+
+  assign reset_seen = reset_cycles == 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
