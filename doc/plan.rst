@@ -454,14 +454,24 @@ reserved track (the kit's next width after 0.032 um is 0.16 um with 0.072 um
 spacing, against 0.224 um between reserved tracks), so the partition's M6
 straps are bundles of minimum-width wires on tracks 1 to 3 mod 4. The top has
 M8 and M9 straps over the whole die, joined to the partitions' M6 pins through
-M7 vias that avoid the reserved M7 tracks. M8 and M9 carry no signal, so each
-is half covered by 1.6 um straps 1.6 um apart (M8's width limit is 2 um), and
-the M7 bundles, three minimum-width wires a net like the partitions' M6
-straps, stand every 5.376 um. At about 70 mW a partition (about 2.9 W/mm2 over
-the die) a minimum-width M7 wire is the weak link: its current leaves the
-M8 straps within about 3 um of each partition M6 pin it serves. The top is fed at bump sites on its
-M9 straps, each rail's bumps 50 um apart and each bump a pad-sized area of
-about 16 um square, standing for the modem's bump array above the block.
+M7 vias that avoid the reserved M7 tracks. M8 and M9 carry no signal: M9 is
+half covered by 1.6 um straps 1.6 um apart, and M8 by 0.8 um straps 0.5 um
+apart (wider M8 needs 1 um of spacing). The M7 power wires are bundles of
+three minimum-width wires, like the partitions' M6 straps. Outside the
+partitions a bundle of each net stands every 5.376 um, leaving M7 to the top's
+signals; over a partition, where the top routes no signal on M7, every group of
+four tracks holds a bundle, VDD and VSS in turn. At about 70 mW a partition
+(about 2.9 W/mm2 over the die) a minimum-width M7 wire is the weak link, and
+this way a partition's current reaches M8 within about a micrometre.
+
+The corridor under each partition's pin row keeps its M5 straps up to 6 um
+below the partition's edge, and that strip is kept free of cells by a soft
+placement blockage: the pins' wires come down on M5 through it, and every
+corridor cell under the pin row still has a strap within half a strap pitch.
+
+The top is fed at bump sites on its M9 straps, each rail's bumps 50 um apart
+and each bump a pad-sized area of about 16 um square, standing for the modem's
+bump array above the block.
 
 Static IR drop is at most 3% per rail in total, shared 2.0% to the top and
 1.0% to each partition, because the top carries all four partitions' current

@@ -27,7 +27,7 @@ SCAN_DOMAINS := clk {28 7} cfg_clk {35 1}
 PDN_SCRIPT := top_pdn
 PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_TOP_M6_WIDTH PDN_TOP_M6_SPACING \
   PDN_TOP_M6_PITCH PDN_TOP_M6_OFFSET PDN_M7_PITCH PDN_M7_GROUP_OFFSET PDN_M7_GROUPS_APART PDN_M8_WIDTH PDN_M8_SPACING \
-  PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH PDN_M9_OFFSET
+  PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH PDN_M9_OFFSET PDN_M7_UPPER_CUTS PDN_PIN_CLEARANCE
 PLACE_INITIAL_SCRIPT := top_place_initial
 PLACE_SCRIPT := top_place
 PLACE_SETTINGS := PLACE_DENSITY PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
@@ -226,9 +226,10 @@ flow-early: $(RESULTS)/10_place.odb
 
 # top grid above the partitions
 # The four partitions draw about 70 mW each through the top's grid, about 2.9 W/mm2 over the die.
-# M8 and M9 carry no signal, so each is half covered: 1.6 um straps (under M8's 2 um width limit)
-# 1.6 um apart. The M7 bundles, three minimum-width wires a net, stand every 5.376 um, so that the
-# current leaves M8 within a few micrometres of each partition's M6 pins.
+# M8 and M9 carry no signal: M9 is half covered by 1.6 um straps 1.6 um apart, M8 has 0.8 um straps
+# 0.5 um apart (its spacing rule steps up above 1 um of width). The M7 bundles, three minimum-width
+# wires a net, stand every 5.376 um outside the partitions and fill every group of four tracks over
+# them (top_pdn.tcl), so that a partition's current reaches M8 within about a micrometre.
 PDN_TOP_M6_WIDTH ?= 0.288
 PDN_TOP_M6_SPACING ?= 0.224
 PDN_TOP_M6_PITCH ?= 10.752
@@ -236,9 +237,11 @@ PDN_TOP_M6_OFFSET ?= 0.192
 PDN_M7_PITCH ?= 5.376
 PDN_M7_GROUP_OFFSET ?= 2
 PDN_M7_GROUPS_APART ?= 10
-PDN_M8_WIDTH ?= 1.6
-PDN_M8_SPACING ?= 1.6
-PDN_M8_PITCH ?= 6.4
+PDN_M7_UPPER_CUTS ?= 2
+PDN_PIN_CLEARANCE ?= 6.0
+PDN_M8_WIDTH ?= 0.8
+PDN_M8_SPACING ?= 0.5
+PDN_M8_PITCH ?= 2.6
 PDN_M8_OFFSET ?= 4.0
 PDN_M9_WIDTH ?= 1.6
 PDN_M9_SPACING ?= 1.6
@@ -261,7 +264,7 @@ PARTITION_LIB_SUM = $(firstword $(shell sha256sum $(PARTITION_LIB) 2>/dev/null))
 
 export PDN_TOP_M6_WIDTH PDN_TOP_M6_SPACING PDN_TOP_M6_PITCH PDN_TOP_M6_OFFSET PDN_M7_PITCH PDN_M7_GROUP_OFFSET
 export PDN_M7_GROUPS_APART PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING
-export PDN_M9_PITCH PDN_M9_OFFSET PARTITION_LIB SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH SCAN_TREE_BRANCH_LOADS
+export PDN_M9_PITCH PDN_M9_OFFSET PDN_M7_UPPER_CUTS PDN_PIN_CLEARANCE PARTITION_LIB SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH SCAN_TREE_BRANCH_LOADS
 export SCAN_TREE_ROOT_LOADS
 
 ifeq ($(DESIGN),gondomar)

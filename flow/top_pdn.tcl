@@ -49,9 +49,12 @@ foreach net_name {VDD VSS} {
 }
 
 # M5 straps under the partitions' pins
-# A strap that ends below a partition's south edge would sit in the column of one of its M5 pins, so
-# the straps and their vias are taken out of the corridor under each partition's pin row.
+# A strap that ended right below a partition's south edge would sit in the column of one of its M5
+# pins. Under each partition's pin row the straps therefore stop PDN_PIN_CLEARANCE below the edge,
+# and that strip is kept free of cells: the pins' wires come down on M5 through it, and every cell
+# under the pin row still has a strap within half a strap pitch.
 set margin [expr {round(1.0 * $dbu)}]
+set clearance [expr {round($::env(PDN_PIN_CLEARANCE) * $dbu)}]
 set windows {}
 foreach partition [macros_matching *u_antenna_*] {
   set box [$partition getBBox]
@@ -63,9 +66,15 @@ foreach partition [macros_matching *u_antenna_*] {
     lappend low [$pin xMin]
     lappend high [$pin xMax]
   }
-  lappend windows [list [expr {[tcl::mathfunc::min {*}$low] - $margin}] [expr {[tcl::mathfunc::max {*}$high] + $margin}] [$box yMin]]
+  set left [expr {[tcl::mathfunc::min {*}$low] - $margin}]
+  set right [expr {[tcl::mathfunc::max {*}$high] + $margin}]
+  lappend windows [list $left $right [$box yMin]]
+  # soft, since the taps in that strip stay where they are
+  set blockage [odb::dbBlockage_create $block $left [expr {[$box yMin] - $clearance}] $right [$box yMin]]
+  $blockage setSoft
 }
 set removed 0
+set shortened 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -80,16 +89,32 @@ foreach net_name {VDD VSS} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       foreach window $windows {
         lassign $window left right bottom_edge
-        if {$x > $left && $x < $right && [$box yMax] <= $bottom_edge} {
+        if {$x <= $left || $x >= $right || [$box yMax] > $bottom_edge} continue
+        set limit [expr {$bottom_edge - $clearance}]
+        # a via stack and its landing pieces go or stay together, by their centre
+        set small [expr {[$box yMax] - [$box yMin] < $margin}]
+        if {[$box isVia] || $small} {
+          if {([$box yMin] + [$box yMax]) / 2 > $limit} {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
+        } elseif {[$box yMax] > $limit} {
+          set layer [$box getTechLayer]
+          lassign [list [$box xMin] [$box yMin] [$box xMax]] x_low y_low x_high
           odb::dbSBox_destroy $box
-          incr removed
-          break
+          if {$limit - $y_low > $margin} {
+            odb::dbSBox_create $swire $layer $x_low $y_low $x_high $limit STRIPE
+            incr shortened
+          } else {
+            incr removed
+          }
         }
+        break
       }
     }
   }
 }
-puts "pdn: $removed strap pieces and vias taken out under the partitions' pins"
+puts "pdn: under the partitions' pin rows $shortened straps shortened, $removed pieces and vias taken out"
 
 # M7 bundles
 # A wide M7 strap would cover a reserved track, so each net gets bundles of three minimum-width wires
@@ -135,15 +160,48 @@ proc net_shapes {net_name layer} {
   return $shapes
 }
 
+# Bundles: over the die at PDN_M7_PITCH, and over each partition in every group of four tracks, VDD
+# and VSS in turn. The top routes no signal over a partition on M7, and there the bundles carry each
+# partition's current from its M6 pins up to M8 within about a micrometre of where it enters.
+set ::dense {}
+foreach partition [macros_matching *u_antenna_*] {
+  set box [$partition getBBox]
+  lappend ::dense [list [$box xMin] [$box xMax]]
+}
+proc over_partition {low high} {
+  foreach range $::dense {
+    if {$high > [lindex $range 0] && $low < [lindex $range 1]} { return 1 }
+  }
+  return 0
+}
+set bundles {}
+foreach net_name {VDD VSS} first [list $::env(PDN_M7_GROUP_OFFSET) [expr {$::env(PDN_M7_GROUP_OFFSET) + $::env(PDN_M7_GROUPS_APART)}]] {
+  for {set base [expr {$first_track + $first * $group}]} {$base + 3 * $track < [$die xMax]} {incr base $pitch} {
+    if {[over_partition $base [expr {$base + $group}]]} continue
+    lappend bundles [list $base $net_name]
+  }
+}
+foreach range $::dense {
+  lassign $range low high
+  set index [expr {($low - $first_track + $group - 1) / $group}]
+  for {set base [expr {$first_track + $index * $group}]} {$base + $group <= $high} {incr base $group} {
+    lappend bundles [list $base [expr {$index % 2 ? "VSS" : "VDD"}]]
+    incr index
+  }
+}
+set max_upper_cuts $::env(PDN_M7_UPPER_CUTS)
+
 set wires 0
 set cuts 0
-foreach net_name {VDD VSS} first [list $::env(PDN_M7_GROUP_OFFSET) [expr {$::env(PDN_M7_GROUP_OFFSET) + $::env(PDN_M7_GROUPS_APART)}]] {
+foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
   set lower [net_shapes $net_name $m6]
   set upper [net_shapes $net_name $m8]
   set bundle 0
-  for {set base [expr {$first_track + $first * $group}]} {$base + 3 * $track < [$die xMax]} {incr base $pitch} {
+  foreach entry $bundles {
+    lassign $entry base owner
+    if {$owner ne $net_name} continue
     foreach index {1 2 3} {
       set x [expr {$base + $index * $track}]
       odb::dbSBox_create $swire $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax] STRIPE
@@ -176,9 +234,11 @@ foreach net_name {VDD VSS} first [list $::env(PDN_M7_GROUP_OFFSET) [expr {$::env
         lassign $shape left bottom right top
         if {$left > $x - $enclosure || $right < $x + $enclosure} continue
         set start [expr {$bottom + $inset + ($outer ? 0 : $cut_step / 2)}]
-        for {set y $start} {$y + $inset <= $top} {incr y $cut_step} {
+        set placed 0
+        for {set y $start} {$y + $inset <= $top && $placed < $max_upper_cuts} {incr y $cut_step} {
           odb::dbSBox_create $swire $via78 $x $y STRIPE
           incr cuts
+          incr placed
         }
       }
     }
