@@ -281,13 +281,17 @@ endif
 
 # top back end: clock trunk, repair, routing, GDS with the partitions merged
 ifeq ($(DESIGN),gondomar)
-TOP_SIGNAL_LAYERS ?= M1-M7
+# signals from M2 up, as the platform routes: router patches on M1 beside the cells' own V0 cuts broke
+# the deck's V0-to-M1 width rule (V0.M1.AUX.3, four markers in the sign-off sample of run top-route-2)
+TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M6-M7
 CLOCK_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CLOCK_TRUNK_STEP ?= 150
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 # mean register latency behind the partition's clock pin at the slow and fast corners, from its routed tree
-PARTITION_CLOCK_MEAN ?= 150 103
+# (about 150 and 103 ps), less 10 and 7 ps: the top's register tree spreads later than the partitions',
+# and its latest registers set the skew against the partitions' early macro clock pins
+PARTITION_CLOCK_MEAN ?= 140 96
 TOP_ROUTING_ADJUSTMENT ?= 0.2
 PARTITION_VIEWS := $(BUILD)/antenna_partition/views/antenna_partition
 PARTITION_GDS := $(BUILD)/antenna_partition/final/antenna_partition.gds
