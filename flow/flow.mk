@@ -346,7 +346,22 @@ flow-top-reports: $(RESULTS)/16_finish.spef
 	  || { tail -n 20 $(RESULTS)/logs/16_report.log; exit 1; }
 	@head -n 2 $(RESULTS)/reports/16_finish_clock.rpt; cat $(RESULTS)/reports/16_finish_summary.rpt
 
-.PHONY: flow-top-route flow-top-gds flow-top-final flow-top-reports flow-top-picture
+# hand-off views of the top: abstract and netlist, then a timing model for each corner in its own session,
+# from the SDC without its driving cells, on the final extraction
+TOP_VIEWS := $(RESULTS)/views/$(DESIGN)
+$(TOP_VIEWS).lef: $(RESULTS)/16_finish.odb
+	@mkdir -p $(RESULTS)/views
+	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,\
+	  CORNER=abstract INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
+$(TOP_VIEWS)_%.lib: $(RESULTS)/16_finish.spef
+	@mkdir -p $(RESULTS)/views
+	@grep -v set_driving_cell $(SDC) > $(TOP_VIEWS)_views.sdc
+	@$(call rerun,top_liberty_$*,$(RESULTS)/16_finish.odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
+	  $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_finish.odb SPEF=$< \
+	  $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
+flow-top-views: $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_typical.lib $(TOP_VIEWS)_fast.lib
+
+.PHONY: flow-top-route flow-top-gds flow-top-final flow-top-reports flow-top-picture flow-top-views
 flow-top-route: $(RESULTS)/13_global_route.odb $(RESULTS)/14_detailed_route.odb $(RESULTS)/15_extracted_eco.odb
 flow-top-final: flow-top-gds
 
