@@ -57,7 +57,7 @@ handoff: top
 	mkdir -p $(HANDOFF)
 	$(FLOW) DESIGN=gondomar flow-top-views
 	cp build/gondomar/final/gondomar.gds build/gondomar/final/gondomar.v build/gondomar/final/gondomar.def $(HANDOFF)/
-	cp build/gondomar/views/gondomar.lef build/gondomar/views/gondomar_*.lib $(HANDOFF)/
+	cp build/gondomar/handoff/gondomar.lef build/gondomar/handoff/gondomar_*.lib $(HANDOFF)/
 	cp build/antenna_partition/final/antenna_partition.v build/antenna_partition/final/antenna_partition.spef $(HANDOFF)/
 	cp build/antenna_partition/views/antenna_partition.lef build/antenna_partition/views/antenna_partition_*.lib $(HANDOFF)/
 	cp build/gondomar/final/*.spef $(HANDOFF)/

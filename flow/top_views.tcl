@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/load.tcl
 # The top's hand-off views for chip integration: its abstract, once, and its timing model for one
 # corner a session, or the faster models take the slow clock-to-output. The partitions are timed by
 # their own views of the same corner.
-set views $::env(RESULTS)/views
+set views $::env(RESULTS)/handoff
 file mkdir $views
 set corner $::env(CORNER)
 if {$corner eq "abstract"} {
