@@ -47,6 +47,7 @@ signoff: top
 own-checks:
 	-$(MAKE) --no-print-directory -f scripts/owncheck.mk THREADS=$(THREADS) owncheck
 	-$(MAKE) --no-print-directory -f scripts/scan.mk DESIGN=antenna_partition THREADS=$(THREADS) SCAN_DB=build/antenna_partition/final/antenna_partition.odb scan
+	-$(MAKE) --no-print-directory -f scripts/scan.mk THREADS=$(THREADS) scan-top
 	-$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
 	-$(CHECKS) DESIGN=antenna_partition targets
 	-$(MAKE) --no-print-directory -f tools/equivalence.mk DESIGN=antenna_partition THREADS=$(THREADS) EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence

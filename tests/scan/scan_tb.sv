@@ -1,13 +1,60 @@
 `timescale 1ns/1ps
 
 module scan_tb;
+`ifdef SCAN_TOP
+  localparam int CHAINS = 36;
+`else
   localparam int CHAINS = 7;
+`endif
   localparam int PATTERN = 256;
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+`ifdef SCAN_TOP
+  // the top: both clocks at 10 ns with their edges together, functional inputs held, both resets
+  // asserted
+  logic cfg_clk = 1'b0;
+
+  gondomar dut (
+    .clk         (clk),
+    .rst_n       (1'b0),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (1'b0),
+    .fft_valid   (1'b0),
+    .fft_data    (96'd0),
+    .fft_ready   (),
+    .eq_valid    (),
+    .eq_data     (),
+    .eq_ready    (1'b0),
+    .axi_awvalid (1'b0),
+    .axi_awaddr  (16'd0),
+    .axi_awready (),
+    .axi_wvalid  (1'b0),
+    .axi_wdata   (32'd0),
+    .axi_wstrb   (4'd0),
+    .axi_wready  (),
+    .axi_bvalid  (),
+    .axi_bresp   (),
+    .axi_bready  (1'b0),
+    .axi_arvalid (1'b0),
+    .axi_araddr  (16'd0),
+    .axi_arready (),
+    .axi_rvalid  (),
+    .axi_rdata   (),
+    .axi_rresp   (),
+    .axi_rready  (1'b0),
+    .scan_en     (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  always #5 begin
+    clk = ~clk;
+    cfg_clk = ~cfg_clk;
+  end
+`else
   // functional inputs held, reset asserted
   antenna_partition dut (
     .clk         (clk),
@@ -36,6 +83,7 @@ module scan_tb;
   );
 
   always #5 clk = ~clk;
+`endif
 
   int expected [CHAINS];
   int measured [CHAINS];
@@ -84,6 +132,10 @@ module scan_tb;
       unknown[i] = 0;
     end
     limit = (flops > longest ? flops : longest) + 16;
+    // a tracer may bound the search for a chain that never delivers, below the count of flops
+    void'($value$plusargs("limit=%d", limit));
+    if (limit < longest + 16)
+      limit = longest + 16;
     make_patterns();
 
     // flush with zeros
