@@ -140,7 +140,9 @@ $(eval $(call stage,9_scan_stitch,scan_stitch,$(RESULTS)/8_place_initial.odb,SCA
 $(eval $(call stage,10_place,$(PLACE_SCRIPT),$(RESULTS)/9_scan_stitch.odb,$(PLACE_SETTINGS)))
 
 # back end: clock tree, repair, routing, fill
-SIGNAL_LAYERS ?= M1-M6
+# signals from M2 up: router patches on M1 beside the cells' own V0 cuts broke the deck's V0-to-M1 width
+# rule (V0.M1.AUX.3, one marker inside a partition in the top's sign-off sample of run top-route-3)
+SIGNAL_LAYERS ?= M2-M6
 CLOCK_TRUNK_LAYERS ?= M5-M6
 CLOCK_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CLOCK_BUFFERS ?= BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
@@ -226,8 +228,8 @@ flow-early: $(RESULTS)/10_place.odb
 
 # top grid above the partitions
 # The four partitions draw about 70 mW each through the top's grid, about 2.9 W/mm2 over the die.
-# M8 and M9 carry no signal: M9 is half covered by 1.6 um straps 1.6 um apart, M8 has 0.8 um straps
-# 0.5 um apart (its spacing rule steps up above 1 um of width). The M7 bundles, three minimum-width
+# M8 and M9 carry no signal: M9 has 1.6 um straps 1.0 um apart, M8 0.8 um straps 0.5 um apart (the
+# spacing rule steps up above 1 um of width). The M7 bundles, three minimum-width
 # wires a net, stand every 5.376 um outside the partitions and fill every group of four tracks over
 # them (top_pdn.tcl), so that a partition's current reaches M8 within about a micrometre.
 PDN_TOP_M6_WIDTH ?= 0.288
@@ -244,8 +246,8 @@ PDN_M8_SPACING ?= 0.5
 PDN_M8_PITCH ?= 2.6
 PDN_M8_OFFSET ?= 4.0
 PDN_M9_WIDTH ?= 1.6
-PDN_M9_SPACING ?= 1.6
-PDN_M9_PITCH ?= 6.4
+PDN_M9_SPACING ?= 1.0
+PDN_M9_PITCH ?= 5.2
 PDN_M9_OFFSET ?= 2.0
 
 # top scan enable tree

@@ -25,7 +25,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
   -halo {1.0 1.0}
+# M6 over the memories at twice the core pitch, so that the current of their M4 pins climbs the
+# M5 straps for a quarter of the M6 pitch at most
+add_pdn_stripe -grid memories -layer M6 -width $::env(PDN_TOP_M6_WIDTH) -spacing $::env(PDN_TOP_M6_SPACING) \
+  -pitch [expr {$::env(PDN_TOP_M6_PITCH) / 2}] -offset $::env(PDN_TOP_M6_OFFSET)
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen -dont_add_pins
 
