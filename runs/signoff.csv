@@ -1,14 +1,14 @@
 name,figure,value
 antenna_partition,bench_symbol_cycles,19656
-antenna_partition,cell_area_um2,3929.14
+antenna_partition,cell_area_um2,3975.37
 antenna_partition,core_area_um2,19752.3
 antenna_partition,die_area_um2,19752.3
 antenna_partition,excepted_endpoints,0
 antenna_partition,exceptions,1
-antenna_partition,hold_slack_ns,0.009786
+antenna_partition,hold_slack_ns,0.009017
 antenna_partition,period_ns,0.904
-antenna_partition,power_mw,69.887
-antenna_partition,setup_slack_ns,0.076397
+antenna_partition,power_mw,69.8349
+antenna_partition,setup_slack_ns,0.037038
 antenna_partition,synth_cells,21367
 antenna_partition,timed_endpoints,26844
-antenna_partition,wire_length_um,208316
+antenna_partition,wire_length_um,208556
