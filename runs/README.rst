@@ -18,6 +18,10 @@ route-1                antenna_partition  sign-off (full2)            +22.0    0
 route-2                antenna_partition  sign-off (full1, closure)   +76.4    0         +9.8     0         0           3,929
 top-route-1            gondomar           sign-off (full2)            -51.0    n/a       +13.1    0         3 router,   4,952
                                                                                                             1 deck
+top-route-2            gondomar           sign-off, commit 8fd806c    +3.5     0         +11.1    0         4 deck      5,130
+top-route-3            gondomar           sign-off, commit 11675eb    +26.4    0         +12.5    0         1 deck      5,020
+route-3                antenna_partition  sign-off, commit 8b239e8    +37.0    0         +9.0     0         0           3,975
+top-route-4            gondomar           sign-off, commit 8b239e8    +17.0    0         +12.0    0         0           5,016
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 Records
@@ -29,3 +33,5 @@ Records
 * ``partition_route.rst``: the partition from clock tree to its first whole sign-off run.
 * ``partition_closure.rst``: the partition's IR-drop fix and the run that passed every check.
 * ``top_route.rst``: the top from clock tree to its first whole sign-off run, with the own checks.
+* ``top_closure.rst``: the top's scan paths, memory clocks, IR drop and DRC fixes, runs top-route-2 to top-route-4, and the partition's route-3.
+* ``rtl_freeze.rst``: the RTL freeze and the partition outline at 52% utilization.
