@@ -13,44 +13,52 @@ macros.
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size, routed and streamed
-to GDS, and have been through whole sign-off runs. The partition passes every
-check of the sign-off command. The top level does not: its open items are in
-`signoff/pending` and below. RTL freeze has not been declared.
+Both levels are synthesized at full size, routed, streamed to GDS and signed
+off check by check. On the layouts of commit 8b239e8 the partition
+(route-3) and the top (top-route-4) pass every technical check of the sign-off
+command; the top's run failed only on the record of its partition's run,
+which is being renewed, so neither level has a recorded SIGNOFF PASS at that
+commit yet. The project's own checks pass except the two targets in
+`signoff/pending`: clock wiring that leaves the clock layers for more than
+1 um, and the length of the top's seven clk scan chains.
 
-The figures come from the runs named in the last column, made from commit
-dc362fd (layouts of both levels), and the records in `runs/` give their reports.
+RTL freeze is declared at commit 8f929c9 (`runs/rtl_freeze.rst`, with the
+partition outline that 52% utilization gives). A later RTL change needs a
+reason from a report, a review or a failing test.
+
+The figures come from the runs named in the last column, on the layouts of
+commit 8b239e8, and the records in `runs/` give their reports.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | bench `workload` |
-| setup at SS, partition | 0 ps or better | +76.4 ps | route-2 |
-| hold at every corner, partition | 0 ps or better | +9.8 ps (FF) | route-2 |
-| setup at SS, top (flat over both levels) | 0 ps or better | -51.0 ps (-61.4 ps flat), **open** | top-route-1, own flat timing |
-| hold at every corner, top | 0 ps or better | +13.1 ps (FF) | top-route-1 |
-| clock insertion from the corner pin, flat | at most 595 ps | 414 ps (SS), 306 ps (FF) | own flat clock check |
-| skew over all clk registers and macros, flat | at most 100 ps | 99.0 ps (SS) | own flat clock check |
-| cfg_clk against clk at the crossing registers | within 30 ps | 14.1 ps worst pair | own flat clock check |
-| static IR drop, partition | at most 1.0% | 0.63% | route-2 |
-| static IR drop, top | at most 2.0% | 10.6%, **open** | top-route-1 |
-| SLVT share | at most 25% | 8.9% partition, 11.1% top | own Vt check |
-| utilization of the partition at placement | 52% | 51.4% with padding | place-3 |
-| router markers, DRC and LVS, partition | none | 0, pass, pass | route-2 |
-| router markers, DRC and LVS, top | none | 3, 1 marker, 1 short, **open** | top-route-1 |
-| rules check (padding, clock layers, reserved tracks) | no violation | partition clean; top clock layers **open** | own rules check |
-| line and branch coverage | 90% | 98.9% and 97.4% | route-2 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | bench survivors run |
+| setup at SS, partition | 0 ps or better | +37.0 ps | route-3 |
+| hold at every corner, partition | 0 ps or better | +9.0 ps (FF) | route-3 |
+| setup at SS, top | 0 ps or better | +17.0 ps (+20.5 ps flat over both levels) | top-route-4, own flat timing |
+| hold at every corner, top | 0 ps or better | +12.0 ps (+9.2 ps flat, FF) | top-route-4, own flat timing |
+| clock insertion from the corner pin, flat | at most 595 ps | 425.1 ps (SS) | own flat clock check |
+| skew over all clk registers and macros, flat | at most 100 ps | 84.4 ps (SS) | own flat clock check |
+| cfg_clk against clk at the crossing registers | within 30 ps | 20.8 ps worst pair | own flat clock check |
+| static IR drop, partition | at most 1.0% | 0.69% VDD, 0.63% VSS | route-3 |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.86% VSS | top-route-4 |
+| power on the workload (TT) | | 69.8 mW partition, 304.7 mW top | route-3, top-route-4 |
+| SLVT share | at most 25% | 7.4% partition, 10.0% top | own Vt check |
+| utilization of the partition | 52% at placement | 51.4% placed, 56.0% routed | place-3, own check |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | route-3, top-route-4 |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | route-3, top-route-4 |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | 5 and 310 segments over 1 um elsewhere, **open** | own rules check |
+| padding and reserved tracks (rules check) | no violation | none at both levels | own rules check |
+| scan chains | 36 chains of about 700 flops or fewer | 696 to 697 cycles (partition chains), 844 to 845 (top clk chains, **open**), 372 (cfg_clk) | own scan shift run |
+| line and branch coverage | 90% | 99.1% and 96.4% | top-route-4 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | top-route-4, route-3 |
 
 The supplies are assumed to come from the modem's bump array above the block:
 each rail's bumps 50 um apart, each a 16 um square feed area on the M9 straps
-(`signoff/gondomar_bumps.toml`). The SRAM timing rests on the kit's typical-only
-models with a 10% derate, so every figure that involves a macro is an estimate.
-
-Open work, in order: a corridor register stage on the partitions' scan chain
-buses (the remaining setup misses are all func-mode scan paths across the die),
-the top's power path from the M7 bundles to the partitions' M6 pins, the three
-corridor router markers, the gate-level runs of the top, and the clock wires
-that leave M6 and M7 near the partitions' clock pins.
+(`signoff/gondomar_bumps.toml`, written by `flow/top_bumps.py`). The sign-off
+IR check draws each partition's power at the centre of each of its M6 pin
+wires, and the top's grid is built to carry it there (`doc/plan.rst`, Power).
+The SRAM timing and power rest on the kit's typical-only models with a 10%
+derate, so every figure that involves a macro is an estimate.
 
 ## Layout of the repository
 
@@ -81,11 +89,15 @@ with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
     make test
 
-runs the CI sequence: the lock, design, bench and mutant checks of the
-sign-off command, the four-state reset simulation, the partition's flow to checked global placement with its floorplan
+runs the CI sequence: the lock, design, bench, coverage and mutant checks of
+the sign-off command, the four-state reset simulation, the partition's flow to checked global placement with its floorplan
 and scan targets, equivalence of the placed netlist with the RTL, and the
 early sign-off runs of both levels. It prints one line per step and closes
 with a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-sign-off command and the project's own checks.
+sign-off command and the project's own checks (flat timing and clocks, rules,
+utilization and Vt mix, scan shift through every chain of both levels,
+four-state reset run, floorplan targets and equivalence of the partition).
+`make handoff` adds the views for chip integration: GDS, abstract LEF, one
+Liberty file per corner, netlists, SPEF and SDC of both levels.
