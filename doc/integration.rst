@@ -32,14 +32,14 @@ clock of ``clk``, its rising edges aligned with every other rising edge of
 have no synchronizer.
 
 The port delays of the specification count from the mean arrival of the clock
-at the block's registers, not from the clock pin. The block's tree is built
-for an insertion of about 540 ps from the corner pin to its registers (at most
-595 ps), so the modem's registers that drive ``fft_*`` and ``axi_*`` and that
-receive ``eq_*`` must be clocked at that same latency, within the skew that
-the modem's own budget allows. A neighbour clocked at the spine's end instead
-sees the block's outputs about 540 ps later than the budget assumes. The
-timing views carry the real latency, so a modem-level timing run shows the
-difference.
+at the block's registers, not from the clock pin. The block's registers see
+the clock about 370 ps after the corner pin at SS, on average (run
+top-route-4; the insertion may reach 595 ps), so the modem's registers that
+drive ``fft_*`` and ``axi_*`` and that receive ``eq_*`` must be clocked at that
+same latency, within the skew that the modem's own budget allows. A neighbour
+clocked at the spine's end instead sees the block's outputs about 370 ps later
+than the budget assumes. The timing views carry the real latency, so a
+modem-level timing run shows the difference.
 
 Start-up and resets
 -------------------

@@ -254,6 +254,29 @@ no reset of ``input_slice.out_valid``                     not visible. The stray
                                                           reports come two passes later
 ========================================================  ==========================================================
 
+The RTL freeze moved the draw, since the mutants are drawn from the RTL's
+content. On the frozen RTL the top's configuration caught 30 of 30 and 17 of
+20, the other three proved equivalent (run top-route-4). The partition's
+configuration caught 28 of 30 and 18 of 20 (run route-3). Its four survivors
+are listed below with a reading of the RTL. None of them has been shown
+invisible by a probe or a proof, and none has a test yet.
+
+========================================================  ==========================================================
+mutant                                                    reading, not yet shown by a test
+========================================================  ==========================================================
+``state[buffer] == FULL`` with bit 0 of the state         the comparison then also holds in ISSUED, where every
+stuck at 0 (``pass_scheduler``)                           built tone has already been issued, so no extra issue
+                                                          should follow
+``sts_release`` left out of the reset                     the corridor stage holds the partition's status at 0
+(``pass_scheduler``)                                      until two cycles after the partition's reset ends
+``operand_valid`` left out of the reset                   it takes the producer's state, which the reset clears at
+(``band_builder``)                                        the first edge, so only a one-cycle reset in the middle
+                                                          of a multiply could show it
+``sum_valid && sum_last`` stuck at 1 in the drain state   the producer leaves the drain state before the last sum
+(``band_builder``)                                        of the entry, which may change only when the next entry
+                                                          starts
+========================================================  ==========================================================
+
 Open points
 -----------
 
