@@ -14,9 +14,9 @@ and the AXI valid and ready inputs) also feed the next state of their own
 channel's registers, so that a ready or valid output can follow them in the
 next cycle.
 
-====================  ====  =====  =========  ======  ===============================================
+====================  ====  =====  =========  ======  =====================================================
 port                  dir   width  clock      side    meaning
-====================  ====  =====  =========  ======  ===============================================
+====================  ====  =====  =========  ======  =====================================================
 ``clk``               in    1                 south   core clock, 1105.92 MHz, at the south-west corner
 ``cfg_clk``           in    1                 south   configuration clock, 552.96 MHz, beside ``clk``
 ``rst_n``             in    1      async      south   core reset, low active
@@ -47,7 +47,7 @@ port                  dir   width  clock      side    meaning
 ``scan_en``           in    1      both       south   scan shift enable, 0 in mission mode
 ``scan_in``           in    36     by chain   south   chain inputs (0 to 27 partitions, 28 to 35 top)
 ``scan_out``          out   36     by chain   south   chain outputs, tied low until the chains are stitched
-====================  ====  =====  =========  ======  ===============================================
+====================  ====  =====  =========  ======  =====================================================
 
 Antenna a occupies ``fft_data[24a+23:24a]`` with I in the upper twelve bits and
 Q in the lower twelve. Antenna a occupies ``eq_data[48a+47:48a]``:
@@ -106,24 +106,24 @@ unmapped address answers SLVERR, and a read of it returns 0. Byte strobes are
 honoured on every read-write register. When a read and a write of one register
 complete in the same cycle, the read returns the value before the write.
 
-==========  ===============  ====  ============  ===========================================================
-address     name             kind  reset         fields
-==========  ===============  ====  ============  ===========================================================
-0x000       ``ID``           RO    0x47434531    block identifier
-0x004       ``CTRL``         WO    0             bit 0 START: 1 arms the input, reads as 0
-0x008       ``SYMBOL``       RW    0x00000111    bits 8:0 num_rb (1 to 273), bit 16 DMRS, bit 17 comb
-0x00C       ``DMRS_SEED``    RW    0             bits 30:0, x2(1600 + j) in bit j
-0x010       ``STATUS``       RO    see below     bit 0 core in reset, bit 1 started, bit 2 memory write
-                                                 pending, bits 31:16 symbols released
-0x020       ``TABLE_DATA0``  RW    0             staging word, bits 31:0
-0x024       ``TABLE_DATA1``  RW    0             staging word, bits 63:32
-0x028       ``TABLE_DATA2``  RW    0             staging word, bits 95:64
-0x02C       ``TABLE_DATA3``  RW    0             staging word, bits 127:96
-0x030       ``TABLE_WRITE``  WO    0             bits 7:0 address: writes the staging word to the leakage table
-0x040       ``WIENER_DATA0`` RW    0             staging word, bits 31:0
-0x044       ``WIENER_DATA1`` RW    0             staging word, bits 63:32
-0x048       ``WIENER_WRITE`` WO    0             bits 7:0 address: writes the staging word to the Wiener sets
-==========  ===============  ====  ============  ===========================================================
+==========  ================  ====  ============  ==============================================================
+address     name              kind  reset         fields
+==========  ================  ====  ============  ==============================================================
+0x000       ``ID``            RO    0x47434531    block identifier
+0x004       ``CTRL``          WO    0             bit 0 START: 1 arms the input, reads as 0
+0x008       ``SYMBOL``        RW    0x00000111    bits 8:0 num_rb (1 to 273), bit 16 DMRS, bit 17 comb
+0x00C       ``DMRS_SEED``     RW    0             bits 30:0, x2(1600 + j) in bit j
+0x010       ``STATUS``        RO    see below     bit 0 core in reset, bit 1 started, bit 2 memory write
+                                                  pending, bits 31:16 symbols released
+0x020       ``TABLE_DATA0``   RW    0             staging word, bits 31:0
+0x024       ``TABLE_DATA1``   RW    0             staging word, bits 63:32
+0x028       ``TABLE_DATA2``   RW    0             staging word, bits 95:64
+0x02C       ``TABLE_DATA3``   RW    0             staging word, bits 127:96
+0x030       ``TABLE_WRITE``   WO    0             bits 7:0 address: writes the staging word to the leakage table
+0x040       ``WIENER_DATA0``  RW    0             staging word, bits 31:0
+0x044       ``WIENER_DATA1``  RW    0             staging word, bits 63:32
+0x048       ``WIENER_WRITE``  WO    0             bits 7:0 address: writes the staging word to the Wiener sets
+==========  ================  ====  ============  ==============================================================
 
 The leakage table and the Wiener sets have no reset. Software must write all
 256 words of each before the first ``CTRL.START`` after power-up, because
@@ -210,23 +210,23 @@ taken, and the beat after it is tone 0.
 Shared resources and their outcome
 ----------------------------------
 
-=====================================  =====================================================================
-where requests meet                    outcome
-=====================================  =====================================================================
-grid buffer, writer and passes         never in one buffer, because the writer fills only a free buffer
+======================================  =====================================================================
+where requests meet                     outcome
+======================================  =====================================================================
+grid buffer, writer and passes          never in one buffer, because the writer fills only a free buffer
 band ring, builder write and lane read  the lanes' read goes first, the write in the same macro waits one
-                                       cycle
-estimate macro, builder read and       the write goes first, the read waits one cycle. A read for the next
-smoother write                         pass is made only after the pair it needs has been written
-DMRS correlation memory                read and write of one RB follow each other, RBs come in order, so
-                                       no two RBs overlap
-leakage table and Wiener sets, AXI     the update's reads go first, and a waiting write goes after both;
-write against a Doppler update         an update sees each memory as it stood at one instant
-parameter sets against symbol starts   symbol s uses the set of its grid buffer, loaded after symbol s - 2
-                                       was released, so s sees the state left by s - 2
-two AXI memory writes                  the second waits until the first is written
-AXI read and write of one register     the read returns the value before the write
-=====================================  =====================================================================
+                                        cycle
+estimate macro, builder read and        the write goes first, the read waits one cycle. A read for the next
+smoother write                          pass is made only after the pair it needs has been written
+DMRS correlation memory                 read and write of one RB follow each other, RBs come in order, so
+                                        no two RBs overlap
+leakage table and Wiener sets, AXI      the update's reads go first, and a waiting write goes after both;
+write against a Doppler update          an update sees each memory as it stood at one instant
+parameter sets against symbol starts    symbol s uses the set of its grid buffer, loaded after symbol s - 2
+                                        was released, so s sees the state left by s - 2
+two AXI memory writes                   the second waits until the first is written
+AXI read and write of one register      the read returns the value before the write
+======================================  =====================================================================
 
 Partition ports
 ---------------

@@ -208,12 +208,12 @@ With L = LANES lanes, a tone takes 6/L cycles in a pass. LANES is 3, the value
 whose first synthesis came nearest the planned 27,000 cells per partition
 (21,265 cells against 19,839 at L = 2, see runs/). The RTL also builds at 2.
 
-==  ========================  ===============================  ======================
+==  ========================  ================================  ======================
 L   cycles per tone and pass  busy cycles per symbol, N = 3276  share of 39,460 cycles
-==  ========================  ===============================  ======================
-2   3                         29,484                           75%
-3   2                         19,656                           50%
-==  ========================  ===============================  ======================
+==  ========================  ================================  ======================
+2   3                         29,484                            75%
+3   2                         19,656                            50%
+==  ========================  ================================  ======================
 
 A pass issues its first tone in the cycle after the previous pass issued its
 last one, and pass 1 of the next symbol follows pass 3 the same way when its
@@ -339,9 +339,9 @@ The clock budget holds at every corner, flat over both levels.
 figure                                                  budget
 ======================================================  ===========================
 insertion, corner pin to any register or macro pin      at most 595 ps
-  top trunk to a partition's clock pin                  260 ps
-  inside a partition                                    280 ps
-  margin                                                55 ps
+top trunk to a partition's clock pin                    260 ps
+inside a partition                                      280 ps
+margin                                                  55 ps
 skew over all clk registers and macro clock pins        at most 100 ps
 cfg_clk latency against clk at the crossing registers   within 30 ps
 ======================================================  ===========================
@@ -355,9 +355,9 @@ balanced to it. The integration notes state this.
 Timing budgets
 --------------
 
-===============================================================  =====================
+===============================================================  ======================
 item                                                             budget
-===============================================================  =====================
+===============================================================  ======================
 setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty                0.904 ns clk
 hold, FF, 5% OCV, 8 ps uncertainty                               0 ns
 FFT input and output delay                                       360 ps
@@ -368,7 +368,7 @@ asynchronous reset inputs into their synchronizers               set_max_delay 0
 partition ports, each way, half the period                       452 ps
 placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better
 Vt                                                               LVT, SLVT at most 25%
-===============================================================  =====================
+===============================================================  ======================
 
 The partition's ports are registered on both sides, so a path between a
 partition and the top crosses one corridor stage of the top and spends half
@@ -402,16 +402,16 @@ Floorplan
 The die is a rectangle of about 3:1 with the partitions in a row. The sizes
 below are derived from the first synthesis and recorded in runs/.
 
-=============  ==========================================  =====================================================
+=============  ==========================================  =======================================================
 region         position                                    contents
-=============  ==========================================  =====================================================
+=============  ==========================================  =======================================================
 west column    x from 0 to about 65 um, full height        top logic and the three top macros, FFT pins on its
                                                            west edge, AXI and clock pins on its south edge
 partitions     four in a row east of the west column       ``u_antenna_0`` nearest the clock corner
 channels       between neighbours, 10 um (at most 12 um)   corridor risers and repeaters
 corridor       along the south edge under the partitions   clock trunk, every bus's pipeline stage, reset pipeline
 east column    about 15 um wide, full height               output packer and its FIFO, equalizer pins on the east
-=============  ==========================================  =====================================================
+=============  ==========================================  =======================================================
 
 Inside a partition the eight 256x128 macros stand upright in four columns of
 two, two columns against the west edge and two against the east edge. The

@@ -19,12 +19,12 @@ with a late derate of 1.10 against the 1.05 that layout times with, so the
 adders are built for speed where the margin is thin. The same RTL then placed
 at +48.6 ps with 249 fewer cells.
 
-======  =======  ========  ============
-run     WNS ps   TNS ps    placed cells
-======  =======  ========  ============
+=======  =======  ========  ============
+run      WNS ps   TNS ps    placed cells
+=======  =======  ========  ============
 place-1  -42.9    -80.8     21,110
 place-2  +48.6    0         20,861
-======  =======  ========  ============
+=======  =======  ========  ============
 
 place-3 (LANES 3)
 -----------------

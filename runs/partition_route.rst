@@ -11,16 +11,16 @@ extracted wires, fill, GDS, abstract and Liberty per corner.
 Sign-off runs
 -------------
 
-=====  ===================================================  ===================================================
-run    failing items                                        fix that followed
-=====  ===================================================  ===================================================
-quick1 electrical: 7 inputs reached logic unbuffered        input buffers on every input
-full1  slack: hold -13 ps on 114 input-port paths            hold ECO pads the inputs 25 ps earlier than the
-                                                            router's extraction shows
-quick2 slack: setup -12 ps from scan_en to the scan flops    scan_en left out of the hold padding
-quick3 none of slack, electrical                            
-full2  ir, gatesim, record                                  see below
-=====  ===================================================  ===================================================
+======  ===================================================  ===================================================
+run     failing items                                        fix that followed
+======  ===================================================  ===================================================
+quick1  electrical: 7 inputs reached logic unbuffered        input buffers on every input
+full1   slack: hold -13 ps on 114 input-port paths           hold ECO pads the inputs 25 ps earlier than the
+                                                             router's extraction shows
+quick2  slack: setup -12 ps from scan_en to the scan flops   scan_en left out of the hold padding
+quick3  none of slack, electrical
+full2   ir, gatesim, record                                  see below
+======  ===================================================  ===================================================
 
 full2 (SIGNOFF FAIL, 25 checks passed)::
 
