@@ -20,8 +20,8 @@ top-route-1            gondomar           sign-off (full2)            -51.0    n
                                                                                                             1 deck
 top-route-2            gondomar           sign-off, commit 8fd806c    +3.5     0         +11.1    0         4 deck      5,130
 top-route-3            gondomar           sign-off, commit 11675eb    +26.4    0         +12.5    0         1 deck      5,020
-route-3                antenna_partition  sign-off, commit 8b239e8    +37.0    0         +9.0     0         0           3,975
-top-route-4            gondomar           sign-off, commit 8b239e8    +17.0    0         +12.0    0         0           5,016
+route-3                antenna_partition  SIGNOFF PASS, 8b239e8       +37.0    0         +9.0     0         0           3,975
+top-route-4            gondomar           SIGNOFF PASS, 8b239e8       +17.0    0         +12.0    0         0           5,016
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 Records

@@ -12,3 +12,17 @@ antenna_partition,setup_slack_ns,0.037038
 antenna_partition,synth_cells,21367
 antenna_partition,timed_endpoints,26844
 antenna_partition,wire_length_um,208556
+gondomar,bench_symbol_cycles,19656
+gondomar,cell_area_um2,5015.91
+gondomar,core_area_um2,108854
+gondomar,die_area_um2,108854
+gondomar,excepted_endpoints,8
+gondomar,exceptions,10
+gondomar,hold_slack_ns,0.011996
+gondomar,max_delays_ns,0.904
+gondomar,period_ns,0.904
+gondomar,power_mw,304.685
+gondomar,setup_slack_ns,0.017045
+gondomar,synth_cells,16212
+gondomar,timed_endpoints,27262
+gondomar,wire_length_um,355435

@@ -85,15 +85,20 @@ IR drop VDD / VSS       10.6% (1)     5.17 / 4.99%  1.75 / 2.32%  1.58 / 1.86%
 router markers          3             0             0             0
 DRC markers (sample)    1             4             1             0
 LVS                     1 short       pass          pass          pass
-checks passed           20            24            27            28
+checks passed           20            24            27            29
 ======================  ============  ============  ============  ============
 
 (1) with every M9 strap fed whole, before the bump feed areas.
 
 top-route-2 is the layout of commit 8fd806c, top-route-3 that of commit
-11675eb, and route-3 and top-route-4 those of commit 8b239e8. top-route-4
-failed only on the record of the partition's run, whose figures had moved with
-the new routing layers (``levels``), and has no record row yet (``record``).
+11675eb, and route-3 and top-route-4 those of commit 8b239e8 (bump feed points
+of commit 3e229b9). The first run of top-route-4 failed only on the record of
+the partition's run, whose figures had moved with the new routing layers
+(``levels``). After the partition's recorded run (SIGNOFF PASS, 27 checks),
+the top's recorded run gave::
+
+    SIGNOFF PASS gondomar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 The DRC deck runs on a sample of 220 of the top's 1,100 windows, so a clean
 sample is not a clean die.
 

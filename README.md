@@ -13,21 +13,21 @@ macros.
 
 ## Status
 
-Both levels are synthesized at full size, routed, streamed to GDS and signed
-off check by check. On the layouts of commit 8b239e8 the partition
-(route-3) and the top (top-route-4) pass every technical check of the sign-off
-command; the top's run failed only on the record of its partition's run,
-which is being renewed, so neither level has a recorded SIGNOFF PASS at that
-commit yet. The project's own checks pass except the two targets in
-`signoff/pending`: clock wiring that leaves the clock layers for more than
-1 um, and the length of the top's seven clk scan chains.
+Signed off at both levels: the sign-off command gives SIGNOFF PASS for
+`antenna_partition` (run route-3) and for `gondomar` (run top-route-4) on the
+layouts and configuration of commit 3e229b9, and both runs are recorded in
+`runs/signoff.csv` (excerpts in `runs/excerpts/`). Two targets of the
+project's own checks are still open and stand in `signoff/pending`: clock
+wiring that leaves the clock layers for more than 1 um, and the length of the
+top's seven clk scan chains. Four of the partition's mutants survive the bench
+above the bars and have no test yet (`doc/verification.rst`).
 
 RTL freeze is declared at commit 8f929c9 (`runs/rtl_freeze.rst`, with the
 partition outline that 52% utilization gives). A later RTL change needs a
 reason from a report, a review or a failing test.
 
 The figures come from the runs named in the last column, on the layouts of
-commit 8b239e8, and the records in `runs/` give their reports.
+commit 3e229b9, and the records in `runs/` give their reports.
 
 | target | specification | measured | run |
 |---|---|---|---|
