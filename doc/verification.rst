@@ -134,7 +134,8 @@ plusargs                           content                                      
 ``+test=reset_core +seed=5``       ``rst_n`` alone in mid-symbol with symbols in flight, SLVERR      R4
                                    for CTRL and the memory writes during the reset, the source
                                    keeps its position, START at its next boundary, then a second
-                                   reset with START taken in the first cycle after it
+                                   reset with START taken in the first cycle after it, then 300
+                                   one-cycle resets swept across a one-RB symbol
 ``+test=reset_cfg +seed=6``        ``cfg_rst_n`` alone in mid-symbol with a write and a read in
                                    flight, read in the first cycle after it, registers back at
                                    reset values, following symbols at num_rb 273 without DMRS
@@ -182,7 +183,7 @@ workload                    153,514        7        4         22,932   1.9
 params                      47,878         14       8         5,796    0.5
 small_rb                    92,292         21       16        12,648   1.0
 numrb_change                77,610         11       9         9,948    1.4
-reset_core                  34,445         4        8         3,312    0.5
+reset_core                  95,483         3        10        5,484    1.0
 reset_cfg                   52,995         6        3         7,992    0.7
 backpressure                66,873         8        5         5,916    0.9
 axi                         85,627         8        29        8,064    0.8
@@ -257,24 +258,81 @@ no reset of ``input_slice.out_valid``                     not visible. The stray
 The RTL freeze moved the draw, since the mutants are drawn from the RTL's
 content. On the frozen RTL the top's configuration caught 30 of 30 and 17 of
 20, the other three proved equivalent (run top-route-4). The partition's
-configuration caught 28 of 30 and 18 of 20 (run route-3). Its four survivors
-are listed below with a reading of the RTL. None of them has been shown
-invisible by a probe or a proof, and none has a test yet.
+configuration caught 28 of 30 and 18 of 20 (run route-3), and four mutants
+survived. The sign-off proof left each of them undecided after eight frames,
+because it works on one module with free inputs.
+
+Each survivor was applied by hand to a scratch copy of the partition's RTL,
+with probes on the signals it changes, and all eleven runs were repeated on
+it with the sign-off's Verilator command line. The sign-off's own mutated
+netlist was also run on the new ``reset_core`` run with
+``+signoff_mutant=N``. To reach the reset mutants,
+the ``reset_core`` run now ends with 300 core resets of one cycle (``rst_n``
+low across exactly one rising edge of ``clk``), one at every offset from 0 to
+299 cycles after the last beat of a one-RB DMRS symbol. The sweep spans the
+symbol's processing up to and past its release. Where ``rst_n`` rises with
+``cfg_clk`` high, START is written in the first cycle after the reset, else
+a few cycles later. Symbols of 24, 12 and 24 RBs then check that processing
+recovers. The run grew from 34,445 to 95,483 cycles and takes about 1 s.
+
+No survivor was caught. With the sweep in place, the partition's configuration
+still catches 28 of 30 and 18 of 20 (26 and 14 required), and the top's 30 of
+30 and 17 of 20. The table gives the reason each one is held to be
+invisible at the top's ports and the evidence for it. These reasons are
+readings of the RTL checked by the runs named. None of them was proved, and no
+sequential proof on the partition or the top was attempted.
 
 ========================================================  ==========================================================
-mutant                                                    reading, not yet shown by a test
+mutant                                                    outcome
 ========================================================  ==========================================================
-``state[buffer] == FULL`` with bit 0 of the state         the comparison then also holds in ISSUED, where every
-stuck at 0 (``pass_scheduler``)                           built tone has already been issued, so no extra issue
-                                                          should follow
-``sts_release`` left out of the reset                     the corridor stage holds the partition's status at 0
-(``pass_scheduler``)                                      until two cycles after the partition's reset ends
-``operand_valid`` left out of the reset                   it takes the producer's state, which the reset clears at
-(``band_builder``)                                        the first edge, so only a one-cycle reset in the middle
-                                                          of a multiply could show it
-``sum_valid && sum_last`` stuck at 1 in the drain state   the producer leaves the drain state before the last sum
-(``band_builder``)                                        of the entry, which may change only when the next entry
-                                                          starts
+``state[buffer] == FULL`` with bit 0 of the state         not visible. The comparison then also holds in ISSUED.
+stuck at 0 (``pass_scheduler``)                           The scheduler finds its buffer ISSUED only when it
+                                                          returns to a symbol that has not yet been released, so
+                                                          both symbols have been built and issued. The builder
+                                                          starts no symbol in a buffer that it built before the
+                                                          buffer's release, so ``built_count`` equals
+                                                          ``issued_count`` and no extra issue follows. The probe
+                                                          found the scheduler's buffer ISSUED in no cycle of the
+                                                          eleven runs, so the changed comparison was never
+                                                          exercised
+``sts_release`` left out of the reset                     visible at the partition's ``sts_release`` port, not at
+(``pass_scheduler``)                                      the top. The register takes a release that was due at
+                                                          the partition's first reset edge and shows it in the
+                                                          next cycle. The corridor stage (``bus_pipeline``) holds
+                                                          the partition's returns at 0 until two cycles after the
+                                                          reset at the partition's pin ends. The partition's
+                                                          registers see that reset one cycle late, so the stray
+                                                          cycle is covered for any reset length. The sweep met a
+                                                          release once and every run passed. With the corridor's
+                                                          last delay stage taken out of a scratch copy, the same
+                                                          run failed on the mutant (``input_slice`` assertion, a
+                                                          buffer returned while both were free) and passed on the
+                                                          real partition. Only a bench of the partition alone
+                                                          could catch it
+``operand_valid`` left out of the reset                   not visible. A stray operand passes only a one-cycle
+(``band_builder``)                                        partition reset that meets the producer in its multiply
+                                                          state, because a second reset cycle clears it. Its sum
+                                                          arrives three cycles after the reset edge, in a
+                                                          partition that holds no symbol. A stray last sum puts a
+                                                          set into the queue, which the next symbol start clears,
+                                                          and every coefficient word is rewritten before a set is
+                                                          used. In the sweep, 26 resets met the multiply state,
+                                                          25 let the operand through, 2 of them with a last sum,
+                                                          none while a symbol was being built. The next symbol
+                                                          started 23 cycles or more after the reset edge. Every
+                                                          run passed
+``sum_valid && sum_last`` stuck at 1 in the drain state   not visible. Read as the drain state's rule for
+(``band_builder``)                                        ``entry`` applying in every state, the mutant stops
+                                                          ``entry`` at the first zero entry of a pass instead of
+                                                          stepping on. Zero entries are those at or above the
+                                                          smaller of num_rb and the valid count, both fixed for a
+                                                          pass, so every later entry would be a zero set as well,
+                                                          and the sets are the same. The extra zero sets after
+                                                          the last one are dropped at the end of the pass, which
+                                                          also returns ``entry`` to 0. The probe counted 68 to
+                                                          1,502 zero sets per run taken with ``entry`` held below
+                                                          num_rb, and every run passed. The mapping of the
+                                                          mutation onto the sign-off netlist was not traced
 ========================================================  ==========================================================
 
 Open points

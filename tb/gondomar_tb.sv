@@ -20,6 +20,9 @@ module gondomar_tb;
   // wait from the last beat of a 4-RB symbol to a memory write that meets its update's reads
   localparam int RACE_DELAY = 62;
 
+  // one-cycle core resets in the reset_core run, one per cycle of offset
+  localparam int RESET_SWEEP = 300;
+
   // clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -1427,6 +1430,46 @@ module gondomar_tb;
     release_source();
     wait_drained();
     check_status(1'b0, 1'b1);
+
+    // one-cycle resets swept from the last beat of a one-RB symbol to past its release
+    for (int offset = 0; offset < RESET_SWEEP; offset++) begin
+      logic start_at_once;
+      add_symbol(1, 1'b1);
+      plan[plan.size() - 1].hold_after = 1'b1;
+      release_source();
+      wait_source_idle();
+      wait_cycles(offset);
+      pulse_core_reset(start_at_once);
+
+      // START in the first cycle out of reset where cfg_clk allows it, else a little later
+      if (start_at_once) begin
+        @(posedge cfg_clk);
+        axi_write_timed(ADDR_CTRL, 32'd1, 4'b0001, 0, 0, 0, response, dropped);
+        if (last_aw_cycle != core_release_cycle + 1)
+          fail($sformatf("bench: START taken at cycle %0d, core left reset at %0d", last_aw_cycle, core_release_cycle));
+      end
+      else begin
+        while (core_held)
+          @(posedge clk);
+        wait_cycles(2);
+        start_input();
+      end
+    end
+    add_symbol(24, 1'b1);
+    add_symbol(12, 1'b0);
+    add_symbol(24, 1'b1);
+    release_source();
+    wait_drained();
+    check_status(1'b0, 1'b1);
+  endtask
+
+  // rst_n low across exactly one rising clk edge
+  task automatic pulse_core_reset(output logic start_at_once);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_at_once = cfg_clk === 1'b1;
   endtask
 
   // cfg_rst_n alone, with a write and a read in progress
@@ -1661,6 +1704,7 @@ module gondomar_tb;
       "backpressure": watchdog_cycles = 160000;
       "axi": watchdog_cycles = 130000;
       "reset_cfg": watchdog_cycles = 120000;
+      "reset_core": watchdog_cycles = 200000;
       default: watchdog_cycles = 110000;
     endcase
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
