@@ -275,9 +275,12 @@ symbol's processing up to and past its release. Where ``rst_n`` rises with
 a few cycles later. Symbols of 24, 12 and 24 RBs then check that processing
 recovers. The run grew from 34,445 to 95,483 cycles and takes about 1 s.
 
-No survivor was caught. With the sweep in place, the partition's configuration
-still catches 28 of 30 and 18 of 20 (26 and 14 required), and the top's 30 of
-30 and 17 of 20. The table gives the reason each one is held to be
+The sweep alone caught none of them. A bench of the partition alone
+(``tb/partition_reset_tb.sv``, an extra bench of the partition's sign-off
+configuration) catches the ``sts_release`` mutant, and was seen to fail on a
+copy of the RTL with that mutation made by hand. With both, the partition's
+configuration catches 29 of 30 and 18 of 20 (26 and 14 required; 28 of 30 by
+the top-level bench alone), and the top's 30 of 30 and 17 of 20. The table gives the reason each one is held to be
 invisible at the top's ports and the evidence for it. These reasons are
 readings of the RTL checked by the runs named. None of them was proved, and no
 sequential proof on the partition or the top was attempted.
@@ -295,20 +298,15 @@ stuck at 0 (``pass_scheduler``)                           The scheduler finds it
                                                           found the scheduler's buffer ISSUED in no cycle of the
                                                           eleven runs, so the changed comparison was never
                                                           exercised
-``sts_release`` left out of the reset                     visible at the partition's ``sts_release`` port, not at
-(``pass_scheduler``)                                      the top. The register takes a release that was due at
-                                                          the partition's first reset edge and shows it in the
-                                                          next cycle. The corridor stage (``bus_pipeline``) holds
-                                                          the partition's returns at 0 until two cycles after the
-                                                          reset at the partition's pin ends. The partition's
-                                                          registers see that reset one cycle late, so the stray
-                                                          cycle is covered for any reset length. The sweep met a
-                                                          release once and every run passed. With the corridor's
-                                                          last delay stage taken out of a scratch copy, the same
-                                                          run failed on the mutant (``input_slice`` assertion, a
-                                                          buffer returned while both were free) and passed on the
-                                                          real partition. Only a bench of the partition alone
-                                                          could catch it
+``sts_release`` left out of the reset                     caught by the partition's own bench
+(``pass_scheduler``)                                      (``partition_reset_tb``). At the top's ports the
+                                                          corridor stage (``bus_pipeline``) holds the partition's
+                                                          returns at 0 until two cycles after the partition's
+                                                          reset ends, so the top's bench cannot see it. The
+                                                          partition bench sweeps one-cycle resets across the
+                                                          release of a one-RB symbol and requires no release and
+                                                          no busy buffer from the second edge after a reset edge,
+                                                          since the partition registers its reset pin once
 ``operand_valid`` left out of the reset                   not visible. A stray operand passes only a one-cycle
 (``band_builder``)                                        partition reset that meets the producer in its multiply
                                                           state, because a second reset cycle clears it. Its sum

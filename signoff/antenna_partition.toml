@@ -48,3 +48,11 @@ reason = "scan chains are stitched by the flow after global placement"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
+
+# the partition alone: one-cycle resets swept across a release, where the top's corridor stage
+# would hide a stray status pulse
+[[extra_bench]]
+top = "partition_reset_tb"
+files = ["tb/partition_reset_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
