@@ -99,8 +99,11 @@ the top's recorded run gave::
 
     SIGNOFF PASS gondomar: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The DRC deck runs on a sample of 220 of the top's 1,100 windows, so a clean
-sample is not a clean die.
+Both levels were run once more after the benches grew (a sweep of one-cycle
+core resets in the top's bench, and a partition bench of its own, commit
+32c2a48); both gave SIGNOFF PASS with the recorded figures (``record`` passed,
+30 checks at the top). The DRC deck runs on a sample of 220 of the top's 1,100
+windows, so a clean sample is not a clean die.
 
 Own checks on top-route-4 and route-3 (``make own-checks``)::
 

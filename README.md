@@ -14,13 +14,15 @@ macros.
 ## Status
 
 Signed off at both levels: the sign-off command gives SIGNOFF PASS for
-`antenna_partition` (run route-3) and for `gondomar` (run top-route-4) on the
-layouts and configuration of commit 3e229b9, and both runs are recorded in
-`runs/signoff.csv` (excerpts in `runs/excerpts/`). Two targets of the
+`antenna_partition` (run route-3) and for `gondomar` (run top-route-4). The
+layouts are those of commit 3e229b9, and the last runs of both levels, with
+the benches of commit 32c2a48, passed every check and matched the figures
+recorded in `runs/signoff.csv` (excerpts in `runs/excerpts/`). Two targets of the
 project's own checks are still open and stand in `signoff/pending`: clock
 wiring that leaves the clock layers for more than 1 um, and the length of the
-top's seven clk scan chains. Four of the partition's mutants survive the bench
-above the bars and have no test yet (`doc/verification.rst`).
+top's seven clk scan chains. Three of the partition's mutants survive its
+benches above the bars; `doc/verification.rst` argues each invisible at the
+ports from probe runs, without a proof.
 
 RTL freeze is declared at commit 8f929c9 (`runs/rtl_freeze.rst`, with the
 partition outline that 52% utilization gives). A later RTL change needs a
@@ -50,7 +52,7 @@ commit 3e229b9, and the records in `runs/` give their reports.
 | padding and reserved tracks (rules check) | no violation | none at both levels | own rules check |
 | scan chains | 36 chains of about 700 flops or fewer | 696 to 697 cycles (partition chains), 844 to 845 (top clk chains, **open**), 372 (cfg_clk) | own scan shift run |
 | line and branch coverage | 90% | 99.1% and 96.4% | top-route-4 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | top-route-4, route-3 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition, with its own bench) | top-route-4, route-3 (benches of commit 32c2a48) |
 
 The supplies are assumed to come from the modem's bump array above the block:
 each rail's bumps 50 um apart, each a 16 um square feed area on the M9 straps
