@@ -51,7 +51,7 @@ commit 3e229b9, and the records in `runs/` give their reports.
 | clock layers above the leaves (rules check) | M5-M6, M6-M7 | 5 and 310 segments over 1 um elsewhere, **open** | own rules check |
 | padding and reserved tracks (rules check) | no violation | none at both levels | own rules check |
 | scan chains | 36 chains of about 700 flops or fewer | 696 to 697 cycles (partition chains), 844 to 845 (top clk chains, **open**), 372 (cfg_clk) | own scan shift run |
-| line and branch coverage | 90% | 99.1% and 96.4% | top-route-4 |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | top-route-4, route-3 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition, with its own bench) | top-route-4, route-3 (benches of commit 32c2a48) |
 
 The supplies are assumed to come from the modem's bump array above the block:
@@ -69,7 +69,7 @@ derate, so every figure that involves a macro is an estimate.
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes, verification plan |
 | `rtl/` | the RTL, one module per file |
 | `model/` | bit-exact reference model used by the testbench |
-| `tb/` | self-checking top-level testbench and the behavioural models of the SRAM macros |
+| `tb/` | self-checking testbenches of the top level and of the partition alone, and the behavioural models of the SRAM macros |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by stage and their make rules |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions (`tools/README.rst`) |
