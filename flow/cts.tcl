@@ -33,12 +33,15 @@ proc pin_arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
-# inner nets of the tree, ahead of the aim by a buffer and a long wire
-set candidates {}
+# Each memory is aimed MACRO_CLOCK_LEAD ahead of the mean clock of the registers that write it, which
+# its 50 ps hold time asks for. It is fed from a tree net ahead of that aim through a chain of
+# repeaters on the straight way to the row spot nearest its clock pin, and the net and the repeater
+# count that bring the pin closest to the aim are kept. A single buffer fed from a tree net near
+# the root left the long wire to the northern memories unbuffered, and those came 15 to 45 ps after
+# the registers instead of ahead of them.
+set inner_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
-  set arrival [pin_arrival [$inst findITerm Y]]
-  if {$arrival < $macro_aim - 130 || $arrival > $macro_aim - 10} continue
   set net [[$inst findITerm Y] getNet]
   set inner 1
   foreach iterm [$net getITerms] {
@@ -47,59 +50,101 @@ foreach inst [$block getInsts] {
       set inner 0
     }
   }
-  if {$inner} { lappend candidates $net }
+  if {$inner} { lappend inner_nets [list $net [$inst getLocation] [pin_arrival [$inst findITerm Y]]] }
 }
-puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $candidates] candidate nets"
+puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $inner_nets] inner tree nets"
 
-# Each memory gets a buffer fed from the candidate that brings the pin closest to the aim. The
-# buffer stands beside the leaf nearest the midpoint between the root buffer and the clock pin,
-# so that the way to a northern memory is split between two wires. Placed beside the pin, it left
-# the candidate's wire to run the whole height, and that wire's delay, which does not shrink at
-# the fast corner, made those memories late there.
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} { set root [[$iterm getInst] getBBox] }
+proc writer_mean {pin} {
+  set inst [[$pin getInst] getName]
+  set total 0.0
+  set count 0
+  foreach start [get_fanin -to [get_pins $inst/*_in*] -startpoints_only -flat] {
+    if {![string match */CLK [get_full_name $start]]} continue
+    set total [expr {$total + [get_property $start arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} { error "macro clocks: no register writes $inst" }
+  expr {$total / $count}
 }
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf* [$inst getName]]} { lappend leaves [$inst getLocation] }
+
+proc row_spot {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set py [$box yMin]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  lrange $best 1 2
 }
-set buffers {}
+
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+proc repeaters {name source from to count} {
+  set block [ord::get_db_block]
+  set net $source
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {round($x0 + ($x1 - $x0) * $step / double($count))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $step / double($count))}]
+    set buffer [odb::dbInst_create $block $::buffer_master ${name}_$step]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${step}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  return $net
+}
+proc remove_repeaters {name count} {
+  set block [ord::get_db_block]
+  for {set step 1} {$step <= $count} {incr step} {
+    odb::dbNet_destroy [$block findNet ${name}_${step}_out]
+    odb::dbInst_destroy [$block findInst ${name}_$step]
+  }
+}
+
+set step_length [expr {$::env(MACRO_CLOCK_STEP) * $dbu}]
 foreach pin $macro_pins {
   set box [$pin getBBox]
-  set x [expr {([$root xMin] + [$box xMin]) / 2}]
-  set y [expr {([$root yMin] + [$box yMin]) / 2}]
-  set nearest ""
-  foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance {*}$leaf] }
-  }
+  set target [row_spot [$box xMin] [$box yMin]]
+  set aim [expr {[writer_mean $pin] - $::env(MACRO_CLOCK_LEAD)}]
   set name [[$pin getInst] getName]
   regsub -all {[^A-Za-z0-9]+} $name _ name
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_$name]
-  $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_macro_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  [$buffer findITerm A] connect [lindex $candidates 0]
-  lappend buffers $buffer $pin
+  set name clkbuf_macro_$name
+  set ranked {}
+  foreach candidate $inner_nets {
+    lassign $candidate net from arrival
+    if {$arrival > $aim - 15} continue
+    lassign $from x y
+    lappend ranked [list [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}] $net $from]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lassign $candidate distance net from
+    set fewest [expr {max(1, int(ceil($distance / (2.0 * $step_length))))}]
+    for {set count $fewest} {$count <= $fewest + 3} {incr count} {
+      $pin connect [repeaters $name $net $from $target $count]
+      estimate_parasitics -placement
+      set miss [expr {abs([pin_arrival $pin] - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $from $count] }
+      $pin disconnect
+      remove_repeaters $name $count
+    }
+  }
+  if {$best eq ""} { error "macro clocks: no tree net ahead of [format %.1f $aim] ps for [[$pin getInst] getName]" }
+  lassign $best miss net from count
+  $pin connect [repeaters $name $net $from $target $count]
+  puts "macro clocks: [[$pin getInst] getName] aimed at [format %.1f $aim] ps from [$net getName] through $count repeaters,\
+    [format %.1f $miss] ps off"
 }
 global_connect
 detailed_placement
-foreach {buffer pin} $buffers {
-  set best ""
-  foreach net $candidates {
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([pin_arrival $pin] - $macro_aim)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-  }
-  [$buffer findITerm A] connect [lindex $best 1]
-  puts "macro clocks: [[$pin getInst] getName] from [[lindex $best 1] getName]"
-}
-
 estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 # tree figures
 set reports $::env(RESULTS)/reports

@@ -20,7 +20,7 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_HOLD_MARGIN) $inputs
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 global_connect
 apply_padding
 detailed_placement

@@ -25,7 +25,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 global_connect
 apply_padding
 detailed_placement

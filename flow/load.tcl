@@ -36,6 +36,14 @@ set dbu [$block getDbUnitsPerMicron]
 # router commands without an OpenROAD equivalent
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
+# Hold repair may take the kit's delay cells, which the platform bars from every other step: their
+# small drive is a poor repeater, and the bar came from the router's pin access on the weakest cells.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 proc save_stage {} {
   write_db $::env(RESULTS)/$::env(STAGE).odb
   write_def $::env(RESULTS)/$::env(STAGE).def

@@ -32,11 +32,7 @@ foreach bterm [$block getBTerms] {
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# hold buffers on the grid's shared write buses drive all six memories
-repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 global_connect
 apply_padding
 detailed_placement

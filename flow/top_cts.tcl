@@ -182,6 +182,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # trunk and delay cells kept as built through the repairs
 set kept {}
 foreach inst [$block getInsts] {

@@ -47,10 +47,10 @@ set_dont_touch [get_cells cfg_clk_delay_trim*]
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 global_connect

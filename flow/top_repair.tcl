@@ -21,17 +21,17 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_path_exceptions -to [lindex $scan_paths 0]
 unset_path_exceptions -through [lindex $scan_paths 1]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 # The chains' hold is checked in the shift mode only, where scan_en is high, so it is repaired
 # under the shift constraints. The functional ones are read again on top for the checks below.
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 global_connect
 apply_padding
