@@ -35,7 +35,7 @@ def main():
     figures = [line for line in lines if line.startswith("figures:")]
 
     print(f"run {run}, excerpt written by scripts/excerpt.py from the run's output and report.json")
-    print(lines[0])
+    print(re.sub(r"logs in \S*?/(?=signoff/)", "logs in build/", lines[0]))
     print("\n".join(verdicts))
     print("\n".join(figures))
     print(final[0])

@@ -17,7 +17,7 @@ power grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.0 is commit dad4e95 (tag `release-1.0`). From a clean checkout of
+Release 1.0 is commit dad4e95. From a clean checkout of
 it, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and the
 sign-off command gave SIGNOFF PASS with the release bars for
 `antenna_partition` and for `gondomar`, with both outline goals met and every
