@@ -1,12 +1,14 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# hold read on extracted wires, where the tree comes out faster than its estimate
+# Hold is read on extracted wires, where the tree comes out faster than its estimate. Only an
+# extraction for timing reaches the timer: without it the repair read pins alone and took every
+# end 10 to 30 ps worse than sign-off does.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -20,7 +22,7 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_HOLD_MARGIN) $inputs
 
 global_route -start_incremental
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 global_connect
 apply_padding
 detailed_placement

@@ -19,6 +19,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$::env(DESIGN).spef
+read_spef $final/$::env(DESIGN).spef
 
 set reports $::env(RESULTS)/reports
 close [open $reports/16_final_clock.rpt w]
