@@ -34,9 +34,9 @@ proc pin_arrival {iterm} {
 }
 
 # Each memory is aimed MACRO_CLOCK_LEAD ahead of the mean clock of the registers that write it, which
-# its 50 ps hold time asks for. It is fed from a tree net ahead of that aim through a chain of
-# repeaters on the straight way to the row spot nearest its clock pin, and the net and the repeater
-# count that bring the pin closest to the aim are kept. A single buffer fed from a tree net near
+# its 50 ps hold time asks for. It is fed from the clock port or a tree net ahead of that aim through
+# a chain of repeaters on the row spots along the straight way to its clock pin, and the net and the
+# repeater count that bring the pin closest to the aim are kept. A single buffer fed from a tree net near
 # the root left the long wire to the northern memories unbuffered, and those came 15 to 45 ps after
 # the registers instead of ahead of them.
 set inner_nets {}
@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
   }
   if {$inner} { lappend inner_nets [list $net [$inst getLocation] [pin_arrival [$inst findITerm Y]]] }
 }
-puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $inner_nets] inner tree nets"
+set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+lappend inner_nets [list $clock_net [list [$port_box xMin] [$port_box yMin]] \
+  [get_property [get_ports $::env(CLOCK_PORT)] arrival_max_rise]]
+puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $inner_nets] inner tree nets and the port"
 
 proc writer_mean {pin} {
   set inst [[$pin getInst] getName]
@@ -86,8 +89,8 @@ proc repeaters {name source from to count} {
   lassign $from x0 y0
   lassign $to x1 y1
   for {set step 1} {$step <= $count} {incr step} {
-    set x [expr {round($x0 + ($x1 - $x0) * $step / double($count))}]
-    set y [expr {round($y0 + ($y1 - $y0) * $step / double($count))}]
+    lassign [row_spot [expr {round($x0 + ($x1 - $x0) * $step / double($count))}] \
+      [expr {round($y0 + ($y1 - $y0) * $step / double($count))}]] x y
     set buffer [odb::dbInst_create $block $::buffer_master ${name}_$step]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

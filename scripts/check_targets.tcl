@@ -106,8 +106,9 @@ foreach bterm [$block getBTerms] {
 }
 dict for {key count} $sides { puts "pins: $count on $key" }
 
-# macros: upright, pins toward the logic
+# macros: not turned, pins toward the logic, and in the partition clock pins toward its middle row
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach macro $macros {
   set name [$macro getName]
   set orient [$macro getOrient]
@@ -115,7 +116,12 @@ foreach macro $macros {
   if {[[$macro getMaster] getName] eq "antenna_partition"} {
     set wanted R0
   } elseif {$design eq "antenna_partition"} {
-    set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "MY" : "R0"}]
+    set west [expr {([$box xMin] + [$box xMax]) / 2 < $middle}]
+    if {([$box yMin] + [$box yMax]) / 2 < $middle_y} {
+      set wanted [expr {$west ? "MY" : "R0"}]
+    } else {
+      set wanted [expr {$west ? "R180" : "MX"}]
+    }
   } else {
     set wanted MY
   }
