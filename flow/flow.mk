@@ -152,8 +152,12 @@ MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 MACRO_CLOCK_LEAD ?= 35
 MACRO_CLOCK_STEP ?= 40
 SETUP_MARGIN ?= 10
-HOLD_MARGIN ?= 10
-ROUTE_HOLD_MARGIN ?= 5
+# Hold margins on top of the 8 ps uncertainty, one a stage: each covers the 99th percentile by
+# which that stage's wire model read hold better than the sign-off extraction, end by end, on the
+# routed layouts of both levels (make -f scripts/hold.mk hold-margins; runs/hold_recovery.rst).
+HOLD_MARGIN ?= 3
+ROUTE_HOLD_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 3
 PORT_HOLD_MARGIN ?= 25
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 ROUTING_ADJUSTMENT ?= 0.2
@@ -163,7 +167,7 @@ VIEWS := $(RESULTS)/views/$(DESIGN)
 ABSTRACT_STAGE ?= 16_fill
 
 export SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_STEP
-export SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN PORT_HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS HOLD_CELLS
+export SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN PORT_HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS HOLD_CELLS
 
 # $(call backend_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define backend_stage
@@ -175,7 +179,7 @@ $(eval $(call backend_stage,11_cts,cts,10_place,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS
 $(eval $(call backend_stage,12_repair,repair,11_cts,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS))
 $(eval $(call backend_stage,13_groute,groute,12_repair,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS))
 $(eval $(call backend_stage,14_route,route,13_groute,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS))
-$(eval $(call backend_stage,15_eco,eco,14_route,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS HOLD_MARGIN PORT_HOLD_MARGIN HOLD_CELLS))
+$(eval $(call backend_stage,15_eco,eco,14_route,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS ECO_HOLD_MARGIN PORT_HOLD_MARGIN HOLD_CELLS))
 $(eval $(call backend_stage,16_fill,finish,15_eco,FILL_CELLS))
 
 $(FINAL).def $(FINAL).spef: $(RESULTS)/16_fill.odb ;
@@ -332,7 +336,7 @@ $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS T
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS))
 $(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
 $(eval $(call top_stage,15_extracted_eco,top_eco,14_detailed_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_DELAY_BUFFER \
-  CLOCK_TRIM_BUFFERS PARTITION_CLOCK_MEAN ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS))
+  CLOCK_TRIM_BUFFERS PARTITION_CLOCK_MEAN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS))
 $(eval $(call top_stage,16_finish,top_finish,15_extracted_eco,FILL_CELLS))
 
 # The routed layout is extracted by OpenROAD, as sign-off extracts it, for the ECO's hold repair.

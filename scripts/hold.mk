@@ -37,3 +37,27 @@ hold-classes-selftest: $(HOLD_DIR)/classes.tsv
 	    echo "hold-classes-selftest: FAIL, the $$case list passed"; exit 1; fi; \
 	  echo "hold-classes-selftest: the $$case list fails: $$(tail -n 1 $(HOLD_DIR)/selftest/$$case.log)"; \
 	done; echo "hold-classes-selftest: PASS"
+
+# Hold at FF at every end of the final netlist under the wire model of each stage (placement estimate,
+# global routes, the router's extraction) against the sign-off extraction, from which each stage's
+# hold margin is set.
+MARGINS_DIR ?= $(RESULTS)/margins
+SIGNOFF_RUN ?= $(ROOT)/build/signoff/$(DESIGN)
+SIGNOFF_SPEF = $(SIGNOFF_RUN)/parasitics/FF.spef
+ifeq ($(DESIGN),gondomar)
+MARGIN_CLOCK_LAYERS := M6 M7
+MARGIN_LAYERS := $(TOP_SIGNAL_LAYERS)
+else
+MARGIN_CLOCK_LAYERS := M5
+MARGIN_LAYERS := $(SIGNAL_LAYERS)
+endif
+
+.PHONY: hold-margins
+hold-margins:
+	@mkdir -p $(MARGINS_DIR)
+	@test -f $(SIGNOFF_SPEF) || { echo "hold margins: FAIL, no sign-off extraction $(SIGNOFF_SPEF)"; exit 1; }
+	@INPUT_DB=$(HOLD_DB) CORNER_SCRIPT=$(HOLD_CORNERS) CLOCK_RC_LAYERS='$(MARGIN_CLOCK_LAYERS)' ROUTING_LAYERS=$(MARGIN_LAYERS) \
+	  MARGINS_DIR=$(MARGINS_DIR) SIGNOFF_SPEF=$(SIGNOFF_SPEF) $(PNR_RUN) $(ROOT)/scripts/hold_margins.tcl > $(MARGINS_DIR)/margins.log 2>&1 \
+	  || { tail -n 20 $(MARGINS_DIR)/margins.log; echo "hold margins: FAIL, the session stopped"; exit 1; }
+	@python3 $(ROOT)/scripts/hold_margins.py --level $(DESIGN) --dir $(MARGINS_DIR) --report $(MARGINS_DIR)/report.txt \
+	  --layouts $(basename $(HOLD_DB)).def $(SIGNOFF_RUN)/layout/final.def
