@@ -38,22 +38,37 @@ partition:
 top: partition
 	$(FLOW) DESIGN=gondomar flow-top-final
 
-# the sign-off command on each level, then the project's own checks; every miss is reported, none stops the rest
-# (SIGNOFF_FLAGS="--release --record" for a release)
+# the sign-off command on each level, then the project's own checks; every step runs whatever failed
+# before it, and the run ends with a verdict line for each and fails if any failed
+# (SIGNOFF_FLAGS=--release for a release, after a --record run of its own)
 SIGNOFF_FLAGS ?=
+SUMMARY ?= build/signoff_summary.txt
+STEP = bash scripts/run_step.sh $(SUMMARY)
 signoff: top
-	-signoff run signoff/antenna_partition.toml $(SIGNOFF_FLAGS)
-	-signoff run signoff/gondomar.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
+	@rm -f $(SUMMARY)
+	-@$(STEP) "sign-off antenna_partition" signoff run signoff/antenna_partition.toml $(SIGNOFF_FLAGS)
+	-@$(STEP) "sign-off gondomar" signoff run signoff/gondomar.toml $(SIGNOFF_FLAGS)
+	-@$(MAKE) --no-print-directory own-checks SUMMARY=$(SUMMARY) KEEP_SUMMARY=1
+	@bash scripts/run_step.sh --close $(SUMMARY)
 
+OWN = $(MAKE) --no-print-directory THREADS=$(THREADS)
 own-checks:
-	-$(MAKE) --no-print-directory -f scripts/owncheck.mk THREADS=$(THREADS) owncheck
-	-$(MAKE) --no-print-directory -f scripts/scan.mk DESIGN=antenna_partition THREADS=$(THREADS) SCAN_DB=build/antenna_partition/final/antenna_partition.odb scan
-	-$(MAKE) --no-print-directory -f scripts/scan.mk THREADS=$(THREADS) scan-top
-	-$(MAKE) --no-print-directory -f tools/xcheck.mk xcheck
-	-$(CHECKS) DESIGN=antenna_partition targets
-	-$(CHECKS) DESIGN=gondomar targets
-	-$(MAKE) --no-print-directory -f tools/equivalence.mk DESIGN=antenna_partition THREADS=$(THREADS) EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
+	@$(if $(KEEP_SUMMARY),,rm -f $(SUMMARY))
+	-@$(STEP) "rules antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition rules
+	-@$(STEP) "rules gondomar" $(OWN) -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/build/gondomar rules
+	-@$(STEP) "utilization and Vt antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition cell-mix
+	-@$(STEP) "utilization and Vt gondomar" $(OWN) -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/build/gondomar cell-mix
+	-@$(STEP) "flat timing" $(OWN) -f scripts/owncheck.mk flat-timing
+	-@$(STEP) "flat clocks" $(OWN) -f scripts/owncheck.mk flat-clocks
+	-@$(STEP) "scan shift antenna_partition" $(OWN) -f scripts/scan.mk DESIGN=antenna_partition \
+	  SCAN_DB=build/antenna_partition/final/antenna_partition.odb scan
+	-@$(STEP) "scan shift gondomar" $(OWN) -f scripts/scan.mk scan-top
+	-@$(STEP) "four-state reset" $(OWN) -f tools/xcheck.mk xcheck
+	-@$(STEP) "targets antenna_partition" $(OWN) -f scripts/checks.mk DESIGN=antenna_partition targets
+	-@$(STEP) "targets gondomar" $(OWN) -f scripts/checks.mk DESIGN=gondomar targets
+	-@$(STEP) "equivalence antenna_partition" $(OWN) -f tools/equivalence.mk DESIGN=antenna_partition \
+	  EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
+	@$(if $(KEEP_SUMMARY),,bash scripts/run_step.sh --close $(SUMMARY))
 
 # views for chip integration
 handoff: top
