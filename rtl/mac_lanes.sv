@@ -168,11 +168,20 @@ module mac_lanes #(
     operand_first <= (operand_step == 2'd0);
     for (int l = 0; l < LANES; l++) begin
       int j;
-      int position;
+      logic [6:0][23:0] tones;
       j = l * CYCLES + int'(operand_step);
-      position = (j < 3) ? j : ((j < 6) ? j + 1 : 6);
+      tones = (operand_step == 2'd0) ? window_next : window;
       operand_c[l] <= band_word[16*j +: 16];
-      operand_y[l] <= (operand_step == 2'd0) ? window_next[position] : window[position];
+
+      // window read by constant index, so that no computed index can pass its end
+      case (j)
+        0: operand_y[l] <= tones[0];
+        1: operand_y[l] <= tones[1];
+        2: operand_y[l] <= tones[2];
+        3: operand_y[l] <= tones[4];
+        4: operand_y[l] <= tones[5];
+        default: operand_y[l] <= tones[6];
+      endcase
     end
   end
 
