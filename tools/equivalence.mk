@@ -21,10 +21,11 @@ yaml_list = [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(1))))]
 
 # $(call equivalence_run,FOLDER,NETLIST OR EMPTY)
 # The reference and the netlist lose the scan outputs, and the check holds scan_en low and starts
-# from two cycles of reset. The RTL reads past the end of an array (mac_lanes), which the reference
-# writes as x, so golden_x is dont_care as the reference's findings ask. eqcheck takes no path
-# through a link and no input in its working folder, so it runs in the real folder with its inputs
-# in in/.
+# from two cycles of reset. golden_x is free, so that an x of the reference that reaches a register
+# or an output fails the check instead of letting any value pass. The x Const finding that remains
+# is the default arm of an if chain whose conditions the reference found exclusive, and the
+# register's hold or reset always covers it. eqcheck takes no path through a link and no input in
+# its working folder, so it runs in the real folder with its inputs in in/.
 define equivalence_run
 @rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
 @$(if $(2),cp $(2) $(1)/in/net.v,INPUT_DB=$(EQUIVALENCE_DB) NETLIST_OUT=$(1)/in/net.v REMOVE_PORTS='$(SCAN_OUTPUTS)*' \
@@ -47,7 +48,7 @@ define equivalence_run
    echo "mode: replace"; \
    echo "reset: {$(EQUIVALENCE_RESETS)}"; \
    echo "reset_cycles: 2"; \
-   echo "golden_x: dont_care"; \
+   echo "golden_x: free"; \
    echo "coarse_cells: true"; \
    echo "clock: $(call yaml_list,$(EQUIVALENCE_CLOCKS))"; \
    $(if $(word 2,$(EQUIVALENCE_CLOCKS)),echo "control_rule: off";) \
