@@ -34,28 +34,28 @@ proc pin_arrival {iterm} {
 }
 
 # Each memory is aimed MACRO_CLOCK_LEAD ahead of the mean clock of the registers that write it, which
-# its 50 ps hold time asks for. It is fed from the clock port or a tree net ahead of that aim through
-# a chain of repeaters on the row spots along the straight way to its clock pin, and the net and the
-# repeater count that bring the pin closest to the aim are kept. A single buffer fed from a tree net near
-# the root left the long wire to the northern memories unbuffered, and those came 15 to 45 ps after
-# the registers instead of ahead of them.
-set inner_nets {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set inner 1
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isOutputSignal] && ![string match clkbuf* [$load getName]] && ![string match ICG* [[$load getMaster] getName]]} {
-      set inner 0
-    }
-  }
-  if {$inner} { lappend inner_nets [list $net [$inst getLocation] [pin_arrival [$inst findITerm Y]]] }
+# its 50 ps hold time asks for. It is fed through a chain of repeaters on the row spots along the
+# straight way to its clock pin, and the repeater count that brings the pin closest to the aim is
+# kept. A single buffer fed from a tree net near the root left the long wire to the northern
+# memories unbuffered, and those came 15 to 45 ps after the registers instead of ahead of them.
+
+# The chains start at a buffer of their own beside the tree's root, fed from the clock port, so that
+# their long wires load neither the port's net nor the registers' tree.
+set tree_root ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { set tree_root [$iterm getInst] }
 }
-set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
-lappend inner_nets [list $clock_net [list [$port_box xMin] [$port_box yMin]] \
-  [get_property [get_ports $::env(CLOCK_PORT)] arrival_max_rise]]
-puts "macro clocks: register mean [format %.1f $register_mean] ps, [llength $inner_nets] inner tree nets and the port"
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_root]
+lassign [$tree_root getLocation] x y
+$macro_root setLocation $x [expr {$y + [[$tree_root getMaster] getHeight]}]
+$macro_root setPlacementStatus PLACED
+[$macro_root findITerm A] connect $clock_net
+set macro_root_net [odb::dbNet_create $block clknet_macro_root]
+$macro_root_net setSigType CLOCK
+[$macro_root findITerm Y] connect $macro_root_net
+estimate_parasitics -placement
+set inner_nets [list [list $macro_root_net [$macro_root getLocation] [pin_arrival [$macro_root findITerm Y]]]]
+puts "macro clocks: register mean [format %.1f $register_mean] ps, memory root at [format %.1f [lindex $inner_nets 0 2]] ps"
 
 proc writer_mean {pin} {
   set inst [[$pin getInst] getName]
@@ -137,7 +137,7 @@ foreach pin $macro_pins {
       remove_repeaters $name $count
     }
   }
-  if {$best eq ""} { error "macro clocks: no tree net ahead of [format %.1f $aim] ps for [[$pin getInst] getName]" }
+  if {$best eq ""} { error "macro clocks: the memory root is not ahead of [format %.1f $aim] ps for [[$pin getInst] getName]" }
   lassign $best miss net from count
   $pin connect [repeaters $name $net $from $target $count]
   puts "macro clocks: [[$pin getInst] getName] aimed at [format %.1f $aim] ps from [$net getName] through $count repeaters,\
