@@ -28,10 +28,10 @@ resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_
 # setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
 # setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 global_connect
