@@ -300,10 +300,14 @@ CLOCK_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CLOCK_TRUNK_STEP ?= 150
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 # mean register latency behind the partition's clock pin at the slow and fast corners, from its routed tree
-# (about 150 and 103 ps), less 10 and 7 ps: the top's register tree spreads later than the partitions',
+# (143.6 and 90.3 ps on the partition of run hold-6), less 10 and 7 ps: the top's register tree spreads later than the partitions',
 # and its latest registers set the skew against the partitions' early macro clock pins
-PARTITION_CLOCK_MEAN ?= 140 96
+PARTITION_CLOCK_MEAN ?= 134 83
 TOP_ROUTING_ADJUSTMENT ?= 0.2
+# The top's register tree reaches from the south-west corner to the output packer at the east
+# edge, and its upper levels drive wires of a hundred micrometres and more, so it may take the two
+# largest buffers too. Its latency sets the reset inputs' slack to their synchronizers.
+TOP_CLOCK_BUFFERS ?= BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL $(CLOCK_BUFFERS)
 # sizes the ECO tries on the last short stage of cfg_clk's delay line
 CLOCK_TRIM_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L \
   BUFx4f_ASAP7_75t_SL
@@ -318,7 +322,7 @@ TOP_INPUTS := $(EXTRA_LEFS) $(PARTITION_VIEWS)_slow.lib $(PARTITION_VIEWS)_fast.
   $(FLOW_DIR)/top_corners.tcl $(SDC) $(SHIFT_SDC)
 
 export TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN
-export TOP_ROUTING_ADJUSTMENT CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN PARTITION_VIEWS SHIFT_SDC
+export TOP_ROUTING_ADJUSTMENT CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN PARTITION_VIEWS SHIFT_SDC TOP_CLOCK_BUFFERS
 
 # The partition's views count by content only, so that a top run never starts the partition's flow.
 # $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
@@ -328,7 +332,7 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
 	  INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
-$(eval $(call top_stage,11_clock_tree,top_cts,10_place,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_ROOT_BUFFER CLOCK_BUFFERS \
+$(eval $(call top_stage,11_clock_tree,top_cts,10_place,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
   CLOCK_MAX_SKEW CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD \
   SCAN_DOMAINS))
 $(eval $(call top_stage,12_timing,top_repair,11_clock_tree,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS))

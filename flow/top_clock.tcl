@@ -136,3 +136,46 @@ proc partition_registers {scene} {
 }
 proc top_registers {scene} { mean_clock_arrival clk $scene }
 proc config_registers {scene} { mean_clock_arrival cfg_clk $scene }
+
+# Clock pins of the registers at the crossings between clk and cfg_clk, each clock's own. cfg_clk is
+# aimed at clk there rather than at the mean of every register: the clk registers at the crossings
+# sit in the west column, and their mean came 16 to 26 ps off the top's.
+proc crossing_pins {} {
+  if {[info exists ::crossing_pins]} { return $::crossing_pins }
+  set domains {}
+  foreach clock {clk cfg_clk} {
+    foreach pin [get_fanout -from [get_ports $clock] -endpoints_only] {
+      if {[regexp {/CLK$} [get_full_name $pin]]} { dict set domains [get_full_name $pin] $clock }
+    }
+  }
+  set found {clk {} cfg_clk {}}
+  dict for {pin clock} $domains {
+    if {$clock ne "cfg_clk"} continue
+    set inst [string range $pin 0 end-4]
+    set far {}
+    foreach end [get_fanout -from [get_pins -quiet $inst/QN] -endpoints_only] {
+      lappend far [regsub {/[^/]+$} [get_full_name $end] /CLK]
+    }
+    foreach start [get_fanin -to [get_pins -quiet $inst/D] -startpoints_only] {
+      lappend far [get_full_name $start]
+    }
+    foreach other $far {
+      if {[dict exists $domains $other] && [dict get $domains $other] eq "clk"} {
+        dict lappend found cfg_clk $pin
+        dict lappend found clk $other
+      }
+    }
+  }
+  foreach clock {clk cfg_clk} { dict set found $clock [lsort -unique [dict get $found $clock]] }
+  if {![llength [dict get $found clk]]} { error "no register pairs between clk and cfg_clk" }
+  puts "crossings: [llength [dict get $found cfg_clk]] cfg_clk and [llength [dict get $found clk]] clk registers"
+  set ::crossing_pins $found
+}
+proc crossing_mean {clock scene} {
+  set pins [dict get [crossing_pins] $clock]
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [arrival [get_pins $pin] $scene]}] }
+  expr {$total / [llength $pins]}
+}
+proc crossing_clk {scene} { crossing_mean clk $scene }
+proc crossing_config {scene} { crossing_mean cfg_clk $scene }

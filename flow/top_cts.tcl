@@ -38,7 +38,7 @@ set partition_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[
 # register trees of both clocks
 # The tree's nets carry no non-default rule. The router took those with the builder's double-spacing
 # rule off the clock layers, to M4 and M5, whatever set_routing_layers -clock asked.
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW) \
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(TOP_CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW) \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -56,7 +56,7 @@ set root_x [expr {[$port_box xMax] + round(2.0 * $dbu)}]
 set trunk_root [place_buffer clk_trunk_root $::env(CLOCK_TRUNK_BUFFER) $root_x [expr {round(2.0 * $dbu)}] $clock_net]
 set pin_x [lmap pin $partition_pins { expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2} }]
 set middle [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2}]
-set steps [expr {int(ceil(($middle - $root_x) / ($::env(CLOCK_TRUNK_STEP) * $dbu)))}]
+set steps [expr {int(ceil(($middle - $root_x) / double($::env(CLOCK_TRUNK_STEP) * $dbu)))}]
 set net $trunk_root
 for {set step 1} {$step <= $steps} {incr step} {
   set x [expr {$root_x + ($middle - $root_x) * $step / $steps}]
@@ -98,7 +98,7 @@ if {[partition_registers slow] > [top_registers slow]} {
     [lrepeat 16 [list [expr {$root_x + round(4.0 * $dbu)}] $trunk_y]] clk_delay_trunk
 }
 
-# cfg_clk's registers at clk's mean, for the crossings
+# cfg_clk's registers at the crossings aimed at the clk registers they meet there
 # The delay line is made of the trunk's cells and long wires, as the clk tree is, so that the two
 # keep in step from corner to corner. Its stages run up and down the west column.
 set config_net [[$block findBTerm cfg_clk] getNet]
@@ -111,10 +111,10 @@ for {set stage 0} {$stage < 24} {incr stage} {
   lappend places [list $x $y]
 }
 set loads [input_pins $config_net]
-balance $config_net $loads top_registers config_registers $::env(CLOCK_TRUNK_BUFFER) $places cfg_clk_delay
+balance $config_net $loads crossing_clk crossing_config $::env(CLOCK_TRUNK_BUFFER) $places cfg_clk_delay
 set line [[lindex $loads 0] getNet]
 lassign [[[lindex $loads 0] getInst] getLocation] x y
-balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_fine
+balance $line $loads crossing_clk crossing_config $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_fine
 
 # memories
 # Each memory gets a buffer at its clock pin, fed from the nearby tree net of clk that brings the

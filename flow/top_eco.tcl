@@ -16,14 +16,14 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 # cfg_clk trimmed to clk once more, on the extracted trees
-shorten {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim)} top_registers config_registers
+shorten {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim)} crossing_clk crossing_config
 set line [chain_end {^cfg_clk_delay}]
 set loads [input_pins $line]
 lassign [[[lindex $loads 0] getInst] getLocation] x y
-balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 4 [list $x $y]] cfg_clk_delay_extracted
+balance $line $loads crossing_clk crossing_config $::env(CLOCK_DELAY_BUFFER) [lrepeat 4 [list $x $y]] cfg_clk_delay_extracted
 set trimmed [get_cells -quiet cfg_clk_delay_extracted*]
 if {[llength $trimmed]} { set_dont_touch $trimmed }
-resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_TRIM_BUFFERS) top_registers config_registers
+resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_TRIM_BUFFERS) crossing_clk crossing_config
 
 # setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
 # setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup

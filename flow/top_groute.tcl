@@ -42,7 +42,7 @@ set parasitics {estimate_parasitics -global_routing}
 set line [chain_end {^cfg_clk_delay}]
 set loads [input_pins $line]
 lassign [[[lindex $loads 0] getInst] getLocation] x y
-balance $line $loads top_registers config_registers $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_trim
+balance $line $loads crossing_clk crossing_config $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_trim
 set_dont_touch [get_cells cfg_clk_delay_trim*]
 
 repair_design
