@@ -100,4 +100,23 @@ L2    serious   The committed SDC loads the sign-off command's own          The 
 L3    minor     The top's ECO repaired setup to a 10 ps margin on the       The top's ECO keeps a 30 ps setup margin.             sign-off slack, +13.8 ps at SS (top-route-6)
                 routed extraction, and eq_ready into the output packer
                 then read -0.4 ps in the flow's final report.
+L4    serious   ``make signoff`` ran every step after a failure, as it      Each step adds a verdict line to                      damaged configuration run of ``make signoff``, which
+                should, but exited 0 whatever failed, so a sign-off FAIL    ``build/signoff_summary.txt`` (a level counts only    ends with its FAIL lines and exit 2, and the release
+                or a failing own check left no trace in its exit status.    with SIGNOFF PASS), and the run ends with one line    1.1 run (``hold_recovery.rst``)
+                                                                            for each level and own check and exits non-zero if
+                                                                            any failed.
+L5    minor     The equivalence check let the reference's x take any        The operand window of ``mac_lanes`` is read by        equivalence of the partition with x held to every
+                value (``golden_x: dont_care``), because synthesis could    constant index, so the reference holds no x from an   value, in CI and in the release 1.1 run
+                not bound the signed index of that window's read and        index, and the check runs with ``golden_x: free``.
+                wrote it as x. The index never leaves 0 to 6, but a fault
+                that gave x in the netlist would have passed.
+L6    minor     The committed excerpts named the build folder by its        The excerpt script writes the logs' folder from the   excerpts of release 1.1 (``runs/excerpts/``)
+                absolute path in their ``logs in`` line.                    project's root (``build/signoff/NAME``).
+L7    minor     The README cited a tag ``release-1.0`` that the             Releases are named by their commit alone.             README
+                repository does not hold.
+L8    serious   The partition's ECO and its final reports read an           The ECO hands its extraction to the timer             own hold margin measurement (router extraction
+                extraction that was not handed to the timer, so both        (``-for_timing``), and the final reports read the     within 1.6 ps of sign-off at the 99th percentile),
+                timed pins without wires. The ECO saw -23 ps of hold where  written SPEF.                                         run hold-2 (``hold_recovery.rst``)
+                the extraction gives +2.5 ps, and repaired to that.
 ====  ========  ==========================================================  ====================================================  ====================================================
+

@@ -337,6 +337,21 @@ module              mutant                                outcome
                                                           was not traced
 ==================  ====================================  ================================================================
 
+Equivalence
+-----------
+
+The partition's placed netlist (in CI) and its final netlist (in ``make
+signoff``) are proved equal to the RTL, with ``scan_en`` held at 0, the scan
+outputs left out and two cycles of reset. An x of the reference netlist must be
+matched by the netlist whatever value it takes. The reference holds no x from
+an index: the operand window of ``mac_lanes`` is read by constant index, for
+every lane and step, where a computed signed index had given synthesis no bound
+on the read, though the index never left 0 to 6. The reference's other
+findings (``x Const`` at both levels) are the default arms that synthesis puts
+on if and case chains whose conditions it finds exclusive, each behind the hold
+or reset mux of a register, and the proof shows that none of them reaches a
+register or an output.
+
 Open points
 -----------
 

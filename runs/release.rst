@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit dad4e95 (tag ``release-1.0``). The run was made from a
+Release 1.0 is commit dad4e95. The run was made from a
 clean checkout of that commit with an empty ``build/``::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release

@@ -1,28 +1,28 @@
 name,figure,value
 antenna_partition,bench_symbol_cycles,19656
-antenna_partition,cell_area_um2,3971.66
+antenna_partition,cell_area_um2,3778.13
 antenna_partition,core_area_um2,19752.3
 antenna_partition,die_area_um2,19752.3
 antenna_partition,excepted_endpoints,0
 antenna_partition,exceptions,1
-antenna_partition,hold_slack_ns,0.00882
+antenna_partition,hold_slack_ns,0.007926
 antenna_partition,period_ns,0.904
-antenna_partition,power_mw,69.83
-antenna_partition,setup_slack_ns,0.04006
-antenna_partition,synth_cells,21367
+antenna_partition,power_mw,70.1638
+antenna_partition,setup_slack_ns,0.086626
+antenna_partition,synth_cells,21504
 antenna_partition,timed_endpoints,26844
-antenna_partition,wire_length_um,208354
+antenna_partition,wire_length_um,204877
 gondomar,bench_symbol_cycles,19656
-gondomar,cell_area_um2,5036.76
+gondomar,cell_area_um2,4169.75
 gondomar,core_area_um2,108854
 gondomar,die_area_um2,108854
 gondomar,excepted_endpoints,8
 gondomar,exceptions,10
-gondomar,hold_slack_ns,0.012662
+gondomar,hold_slack_ns,0.008869
 gondomar,max_delays_ns,0.904
 gondomar,period_ns,0.904
-gondomar,power_mw,304.842
-gondomar,setup_slack_ns,0.013801
+gondomar,power_mw,305.94
+gondomar,setup_slack_ns,0.03473
 gondomar,synth_cells,16240
 gondomar,timed_endpoints,27266
-gondomar,wire_length_um,339431
+gondomar,wire_length_um,344432
