@@ -346,10 +346,22 @@ skew over all clk registers and macro clock pins        at most 100 ps
 cfg_clk latency against clk at the crossing registers   within 30 ps
 ======================================================  ===========================
 
-The routed top of top-route-6 meets this budget with a greatest insertion of
-424.3 ps at SS. The skew is 90.6 ps at SS, 75.6 ps at TT and 70.2 ps at FF, and
-cfg_clk lies within 17.6 ps of clk at the crossing registers, with the worst
+The routed layouts of run hold-8 meet this budget with a greatest insertion of
+411.0 ps at SS. The skew is 83.0 ps at SS, 53.9 ps at TT and 44.2 ps at FF, and
+cfg_clk lies within 20.5 ps of clk at the crossing registers, with the worst
 pair at FF (own flat clock check).
+
+The top's trunk runs from the corner pin along the corridor with a repeater at
+most every 150 um, then splits twice into equal branches to the partitions'
+clock pins. The top's register tree starts beside the pin, and whichever of it
+and the partitions comes earlier is delayed to the other, counting the
+partitions' registers at their pin arrival plus 134 ps at SS and 83 ps at FF.
+cfg_clk reaches its registers through a delay line of the trunk's cells, aimed
+at the clk registers that it meets at the crossings. Inside a partition each
+memory is clocked through its own chain of repeaters from a buffer beside the
+root of the register tree, aimed 35 ps ahead of the mean clock of the
+registers that write it, because the memories ask 50 ps of hold at every
+corner.
 
 The port delays of the specification refer to the clock at the registers, the
 mean arrival of the clock tree (``at_mean_arrival``), not to the corner pin.
@@ -384,13 +396,14 @@ false or multicycle. The only exceptions are at the ports. The two reset pins
 carry the maximum delay above and no hold check, and ``scan_en`` is held at 0
 in mission mode and timed in the shift mode.
 
-The sign-off finds a setup slack at SS of +40.1 ps in the partition (route-4)
-and +13.8 ps at the top (top-route-6), where the worst path runs from
-``eq_ready`` into the output packer. Hold slack at FF is +8.8 ps in the
-partition and +12.7 ps at the top. Timed flat over both levels, the same
-layouts keep +12.1 ps of setup at SS and +9.0 ps of hold at FF (own flat timing
-check). SLVT cells are 7.4% of the partition's cells and 10.1% of the top's
-(own cell mix check).
+The sign-off finds a setup slack at SS of +86.6 ps in the partition and
++34.7 ps at the top (run hold-8), where the worst path is ``rst_n`` into its
+synchronizer. That path's slack is what the input's 452 ps and the 0.904 ns
+bound leave after the mean clock latency. Hold slack at FF is +7.9 ps in the
+partition and +8.9 ps at the top. Timed flat over both levels, the same layouts
+keep +37.6 ps of setup at SS and +8.1 ps of hold at FF in both modes (own flat
+timing check). SLVT cells are 10.2% of the partition's cells and 13.9% of the
+top's (own cell mix check).
 
 Test
 ----
@@ -405,8 +418,11 @@ shift run of top-route-6), so the top has nine chains on clk (eight would hold
 chains hold 694 or 695 flops and the top's clk chains 656 or 657. Clock gates
 are the kit's ICG behind ``clock_gate``, with the test enable from ``scan_en``.
 The ``shift`` mode runs both clocks at 10 ns with scan_en at 1. The scan ports
-are declared in the RTL with outputs tied low, and the flow stitches the chains
-by location.
+are declared in the RTL with outputs tied low. The flow stitches the chains by
+location after the first placement, and again in clock tree order once the tree
+is built: depth first, the flops of one leaf net in a row, so that the scan
+path from one flop to the next shares all but the last few picoseconds of its
+clock path and needs no hold repair.
 
 Each partition chain has a register stage on each side of the corridor
 (``scan_pipeline``, one per partition). The scan input is registered on its way
@@ -423,7 +439,8 @@ Size
 
 The first estimate was about 27,000 cells for each partition and 17,000 for the
 top, about 125,000 placed instances in all. The partition's logic is smaller.
-Synthesis of the frozen RTL gives 21,367 cells at LANES = 3 (route-4), a fifth
+Synthesis of the frozen RTL gave 21,367 cells at LANES = 3 (route-4), and
+21,504 since the operand window of the lanes is read by constant index, a fifth
 below the estimate, and LANES is already at the top of its range (Schedule).
 Padding reserves sites beside cells and adds no cell, and the function is fixed
 by this specification, so neither closes the gap. The partition is therefore
@@ -431,21 +448,21 @@ planned at its synthesized size, about 21,400 cells and nine macros, and its
 outline follows from that size at 52% utilization (Floorplan).
 
 Placement, the clock tree and timing repair add buffers, and the rows carry a
-tap cell every 25 um. The routed layouts of runs route-4 and top-route-6 hold
-the following instances, without fill cells. No decap is placed.
+tap cell every 25 um. The routed layouts of run hold-8 hold the following
+instances, without fill cells. No decap is placed.
 
 ===============  ===========  ============  ======  ======  =================  ========
 level            synthesized  placed cells  taps    macros  placed, no taps    estimate
 ===============  ===========  ============  ======  ======  =================  ========
-each partition   21,367       26,432        1,669   9       26,441             27,000
-top alone        16,240       36,003        7,927   3       36,006             17,000
-whole design     101,708      141,731       14,603  39      141,770            125,000
+each partition   21,504       23,944        1,669   9       23,953             27,000
+top alone        16,240       25,963        7,927   3       25,966             17,000
+whole design     102,256      121,739       14,603  39      121,778            125,000
 ===============  ===========  ============  ======  ======  =================  ========
 
-With its taps the whole design holds 156,373 instances. In the same layouts the
-routed partition comes near the estimate only through its 4,287 buffers, 3,522
-of them from hold repair. The top holds twice its estimate, because 19,740 of
-its placed cells are buffers, 11,853 of them from hold repair.
+With its taps the whole design holds 136,381 instances. In the same layouts the
+partition holds 2,000 buffers, 1,039 of them from hold repair, and the top
+9,697, 1,287 of them from hold repair. The top stays half again over its
+estimate, mostly in the repeaters on its nets over the partitions.
 
 Floorplan
 ---------
@@ -473,7 +490,8 @@ The partition's outline follows from its synthesized size at the starting
 utilization of 52%, and the top's outline from the partition's. The floorplan
 of route-4 reports these figures, and the rounding of the width to the site
 grid leaves the partition at 50.0%. The clock tree and timing repair bring the
-routed partition of route-4 to 56.0% with padding (own cell mix check).
+routed partition to 56.0% with padding in route-4 and to 53.5% in hold-8 (own
+cell mix check).
 
 =================  ============  ======================================================================
 figure             value         derivation
@@ -499,7 +517,11 @@ face east, and the east columns hold grid buffer 1 and band macro 1, unmirrored
 so that their pins face west. A band macro takes the inner column, nearest the
 lanes, with the third grid macro of its buffer. A channel of about 5 um
 separates the two columns of each side. The 256x64 estimate macro stands at the
-north end of the centre column beside the band builder and estimator. From
+north end of the centre column beside the band builder and estimator. The
+northern row of each column, and the estimate macro, are also flipped top to
+bottom (R180 in the west, MX in the east), because the kit's macros have their
+clock pin at the north end of the pin edge. Every macro clock pin then lies near
+the middle of the partition, within reach of its rows. From
 south to north the centre column holds the boundary registers and grid writer,
 then the window and lanes between the inner macro columns, then the estimator
 and band builder. The partition's pins are all on its south edge, over the
@@ -521,7 +543,7 @@ um at the pins. The trees are built without a non-default rule, and the routing
 stages give these nets their layers by name, because the router would otherwise
 route nets with such a rule, and the nets into the partitions' clock pins, on
 other layers. The rules check finds no segment off these layers in the layouts
-of route-4 and top-route-6.
+of route-4 and top-route-6, nor in those of hold-8.
 
 Padding. One placement site on each side of every flop, clock gate and cell
 with four or more M1 signal pins, set by a query over the LEF masters and kept
@@ -545,7 +567,7 @@ um of spacing). The M7 power wires are bundles of three minimum-width wires,
 like the partitions' M6 straps. Outside the partitions a bundle of each net
 stands every 5.376 um, leaving M7 to the top's signals. Over a partition, where
 the top routes no signal on M7, every group of four tracks holds a bundle, VDD
-and VSS in turn. A partition draws 69.8 mW on the workload at TT (route-4),
+and VSS in turn. A partition draws 70.2 mW on the workload at TT (hold-8),
 about 3.5 W/mm2 over its outline, so a minimum-width M7 wire is the weak link,
 and this way a partition's current reaches M8 within about a micrometre.
 

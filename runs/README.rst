@@ -29,6 +29,16 @@ route-4                antenna_partition  SIGNOFF PASS, 75d51df (3)   +40.1    0
 top-route-6            gondomar           SIGNOFF PASS, 75d51df (3)   +13.8    0         +12.7    0         0           5,037
 release-1.0            antenna_partition  --release PASS, dad4e95     +40.1    0         +8.8     0         0           3,972
 release-1.0            gondomar           --release PASS, dad4e95     +13.8    0         +12.7    0         0           5,037
+hold-1                 antenna_partition  slack only, 62743f2 (4)     +69.1    0         +9.2     0         0 router    not measured
+hold-1                 gondomar           slack only, 62743f2 (4)     +14.7    0         +11.9    0         8 router    not measured
+hold-4                 antenna_partition  slack only, 45f974e (4)     +73.7    0         +7.6     0         0 router    not measured
+hold-4                 gondomar           slack only, 45f974e (4)     -15.4    -15.4     +8.0     0         0 router    not measured
+hold-5                 gondomar           slack only, a262662 (4)     +6.9     0         +8.4     0         0 router    not measured
+hold-6                 antenna_partition  slack only, 4ee21e6 (4)     +86.6    0         +7.9     0         0 router    not measured
+hold-6                 gondomar           slack only, a65b47c (4)     +6.4     0         +8.9     0         0 router    not measured
+hold-7                 gondomar           slack only (4)              +31.0    0         +8.3     0         0 router    not measured
+hold-8                 antenna_partition  SIGNOFF PASS, 0fa893b (5)   +86.6    0         +7.9     0         0           3,778
+hold-8                 gondomar           SIGNOFF PASS, 0fa893b (5)   +34.7    0         +8.9     0         0           4,170
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -46,6 +56,14 @@ adds only the record and excerpts to these layout inputs. Run
 handoff-1 (``handoff.rst``) wrote and loaded the hand-off views of route-3 and
 top-route-4.
 
+(4) Hold recovery, checked by the sign-off command's slack, clocks and
+electrical groups and the own flat checks (``hold_recovery.rst``). Runs
+hold-2 and hold-3 were built at the partition alone. The top's router markers
+of hold-1 lie against the partitions' abstracts beside their pins.
+
+(5) ``make signoff SIGNOFF_FLAGS=--record`` on the build of commit 0fa893b,
+where every own check passed. Commit 3db1161 adds the record and excerpts.
+
 Records
 -------
 
@@ -61,3 +79,4 @@ Records
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
 * ``release.rst``: release 1.0 from a clean checkout, with its sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, run handoff-1.
+* ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
