@@ -272,7 +272,7 @@ top grid                     M9 straps 1.6 um wide and 1.0 um apart, M8 straps 0
                              bundles down to the partitions
 partition supply pins        the M6 straps, bundles of three minimum-width wires on tracks 1 to 3 mod 4
 IR drop budget per rail      3% in all, 2.0% in the top and 1.0% in each partition
-IR drop, partition           0.68% VDD, 0.63% VSS (route-4)
-IR drop, top                 1.58% VDD, 1.85% VSS (top-route-6)
-power on the workload at TT  69.8 mW a partition (route-4), 304.8 mW the whole block (top-route-6)
+IR drop, partition           0.54% VDD, 0.76% VSS (hold-8, release 1.1)
+IR drop, top                 1.59% VDD, 1.85% VSS (hold-8, release 1.1)
+power on the workload at TT  70.2 mW a partition, 305.9 mW the whole block (hold-8, release 1.1)
 ===========================  ====================================================================================

@@ -200,7 +200,9 @@ the last reset.
 
 In the same runs the coverage group counts 98.9% of lines and 96.2% of
 branches in the partition (route-4) and 99.1% and 96.4% at the top
-(top-route-6), against 90% required. The gate-level group passes all 22 runs
+(top-route-6), against 90% required. Release 1.1, whose operand window of the
+lanes no longer has an arm that no run reaches, gives 98.9% and 96.4% in the
+partition and 99.1% and 96.6% at the top, with the same mutants caught. The gate-level group passes all 22 runs
 at both levels, the eleven runs on the synthesized netlist and again on the
 final one.
 

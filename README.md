@@ -12,67 +12,85 @@ macros.
 ![floorplan of the routed top level](runs/gondomar_floorplan.png)
 
 The floorplan above is drawn by `make picture` from the routed top of run
-top-route-6, with the partitions' cells and macros in place and without the
-power grid. The pins are marked outside the die by group.
+hold-8, with the partitions' cells and macros in place and without the power
+grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.0 is commit dad4e95. From a clean checkout of
-it, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and the
-sign-off command gave SIGNOFF PASS with the release bars for
-`antenna_partition` and for `gondomar`, with both outline goals met and every
-figure matching the record (`runs/release.rst`, excerpts in `runs/excerpts/`).
-Every project check passed in the same run: flat timing and clocks, rules
-(padding, clock layers, reserved tracks), utilization and Vt mix, scan shift
-through all 38 chains, the four-state reset run, the floorplan and scan
-targets of both levels, and equivalence of the partition. `make handoff`
-built and loaded every view. `signoff/pending` is empty.
+Release 1.1 is commit 3db1161. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both levels and the sign-off command gave
+SIGNOFF PASS with the release bars for `antenna_partition` and for `gondomar`,
+with both outline goals met and every figure matching the record of run hold-8
+(`runs/release.rst`, excerpts in `runs/excerpts/`). Every project check passed
+in the same run: flat timing and clocks, rules (padding, clock layers, reserved
+tracks), utilization and Vt mix, scan shift through all 38 chains, the
+four-state reset run, the floorplan and scan targets of both levels, and
+equivalence of the partition with the reference's x held to every value. The
+run ends with a verdict line for each level and own check, and `make signoff`
+now exits non-zero when any of them fails.
 
-The figures below are those of runs route-4 and top-route-6, which recorded
-the same layouts in `runs/signoff.csv`, and of the release run.
+Release 1.1 cuts the hold-repair buffers from 11,853 to 1,287 at the top and
+from 3,522 to 1,039 in each partition, and the placed instances of the whole
+design from 141,770 to 121,778, with every figure of release 1.0 held
+(`runs/hold_recovery.rst`). One target of the release is missed and stands in
+`signoff/pending`: the power on the workload is 0.3 mW above release 1.0 in the
+partition and 1.1 mW at the top, because the buffers removed drew almost
+nothing on that workload while the new memory clock chains and repairs drew
+more. Nothing of the specification is open.
 
-Nothing of the specification is open. Three of the partition's mutants
-survive its benches above the bars, and `doc/verification.rst` argues each
-invisible at the ports from probe runs, without a proof. A fourth is caught
-only by the partition's own bench, which a release does not count, because
-the top's corridor stage hides the stray status pulse it makes.
+Release 1.0 is commit dad4e95 (`runs/release.rst`).
 
-RTL freeze is declared at commit 8f929c9 (`runs/rtl_freeze.rst`). One change
-followed it: the top's scan ports were widened from 36 to 38 chains at commit
+Three of the partition's mutants survive its benches above the bars, and
+`doc/verification.rst` argues each invisible at the ports from probe runs,
+without a proof. A fourth is caught only by the partition's own bench, which a
+release does not count, because the top's corridor stage hides the stray status
+pulse it makes.
+
+RTL freeze is declared at commit 8f929c9 (`runs/rtl_freeze.rst`). Two changes
+followed it. The top's scan ports were widened from 36 to 38 chains at commit
 6f35e7a, because the scan shift run found the top's seven clk chains at 844
-and 845 flops (`runs/scan_chains.rst`).
+and 845 flops (`runs/scan_chains.rst`). At commit 498083c the operand window of
+`mac_lanes` is read by constant index, because the equivalence reference found
+an x in that read, which synthesis could not bound (`doc/design_review.rst`,
+L5). Neither changed the function.
 
-| target | specification | measured | run |
+The figures of release 1.1 are those of run hold-8, whose layouts the release
+run rebuilt and matched, and the own-check figures those of the release run.
+
+| target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | bench `workload`, top-route-6 |
-| setup at SS, partition | 0 ps or better | +40.1 ps | route-4 |
-| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | route-4 |
-| setup at SS, top | 0 ps or better | +13.8 ps (+12.1 ps flat over both levels) | top-route-6, own flat timing |
-| hold at every corner, top | 0 ps or better | +12.7 ps (+9.0 ps flat, FF) | top-route-6, own flat timing |
-| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | own flat clock check |
-| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | own flat clock check |
-| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | own flat clock check |
-| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | route-4 |
-| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | top-route-6 |
-| power on the workload (TT) | | 69.8 mW partition, 304.8 mW top | route-4, top-route-6 |
-| SLVT share | at most 25% | 7.4% partition, 10.1% top | own Vt check |
-| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | route-4 |
-| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | top-route-6 |
-| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | route-4, own check |
-| placed instances, partition | about 27,000 | 26,441 (26,432 cells, 9 macros) and 1,669 taps, from 21,367 synthesized cells | route-4, `make counts` |
-| placed instances, whole design | about 125,000 (17,000 at the top) | 141,770 and 14,603 taps (top alone 36,006, from 16,240 synthesized cells) | route-4, top-route-6, `make counts` |
-| router markers, DRC and LVS | none | 0, pass, pass at both levels | route-4, top-route-6 |
-| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | route-4, top-route-6 |
-| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere at either level | own rules check |
-| padding and reserved tracks (rules check) | no violation | none at both levels | own rules check |
-| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition chains), 656 to 657 (top clk chains), 372 (cfg_clk) | own scan shift run |
-| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | top-route-6, route-4 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition, with its own bench); 28 of 30, 18 of 20 (partition, top-level bench alone) | top-route-6, route-4, release run |
+| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles |
+| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps |
+| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) |
+| setup at SS, top | 0 ps or better | +13.8 ps | +34.7 ps |
+| setup at SS, flat over both levels | 0 ps or better | +12.1 ps | +37.6 ps |
+| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) |
+| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps |
+| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) |
+| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) |
+| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) |
+| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
+| power on the workload (TT) | below release 1.0 (this release) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) |
+| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top |
+| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same |
+| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same |
+| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% |
+| hold-repair buffers | 1,200 partition, 4,000 top (this release) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top |
+| placed instances, partition | about 27,000; 24,500 (this release) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 |
+| placed instances, top | about 17,000; 28,500 (this release) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 |
+| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
+| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels |
+| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) |
+| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) |
 
-The own-check figures are those of the release run.
-The placed-instance counts leave out fill cells and count tap cells apart.
-The top is twice its estimate, mostly in hold buffers (11,853 of its cells,
-`make counts`).
+The placed-instance counts leave out fill cells and count tap cells apart
+(`make counts`). The top stays half again over its estimate, mostly in the
+repeaters on its nets over the partitions.
 
 The supplies are assumed to come from the modem's bump array above the block:
 each rail's bumps 50 um apart, each a 16 um square feed area on the M9 straps
@@ -122,8 +140,10 @@ with a count of passed and failed steps.
 sign-off command and the project's own checks (flat timing and clocks, rules,
 utilization and Vt mix, scan shift through every chain of both levels,
 four-state reset run, floorplan and scan targets of both levels, and
-equivalence of the partition). `make signoff SIGNOFF_FLAGS=--release` applies
-the release bars.
+equivalence of the partition). Every step runs whatever failed before it, and
+the run ends with one verdict line for each level and own check and exits
+non-zero if any failed. `make signoff SIGNOFF_FLAGS=--release` applies the
+release bars.
 
 `make handoff` adds the views for chip integration in `build/handoff/`: GDS,
 abstract LEF with the reserved tracks open, one Liberty file per corner, the
@@ -131,6 +151,11 @@ routed netlists, SPEF and a stand-alone SDC for each mode and corner, for both
 levels, and loads each view back into a fresh session (`doc/integration.rst`,
 Hand-off views). `make rules` runs the rules check on both routed levels and
 puts its reports beside the views.
+
+`make -f scripts/hold.mk DESIGN=antenna_partition` (or `gondomar`) sorts
+the hold-repair buffers of a routed level by the class of the end they serve
+and the stage that placed them, and its `hold-margins` target measures each
+stage's wire model against the sign-off extraction.
 
 `make picture` draws the floorplan picture above from the routed layouts in
 `build/`, and `make counts` prints their placed instances beside the
