@@ -28,6 +28,27 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 foreach query $unmatched { lappend faults "sdc matches nothing: $query" }
 
+# A memory flipped top to bottom cannot have both its origin on the row grid and its pins on their
+# layer's tracks in the partition's height, and the router needs the pins on tracks.
+proc pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} { return 0 }
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$layer getDirection] eq "HORIZONTAL" && $centre ni [$grid getGridY]} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
 # macros: placed, upright or mirrored, on the site and manufacturing grids, apart
 set site [core_site]
 set core [$block getCoreArea]
@@ -42,8 +63,9 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "macro $name outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-    lappend faults "macro $name off the placement grid"
+  if {([$box xMin] - [$core xMin]) % [$site getWidth]} { lappend faults "macro $name off the site grid" }
+  if {([$box yMin] - [$core yMin]) % [$site getHeight] && ![pins_on_tracks $inst]} {
+    lappend faults "macro $name neither on the row grid nor with its pins on tracks"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro $name off the manufacturing grid" }
   foreach {other other_box} $boxes {
