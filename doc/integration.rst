@@ -83,34 +83,35 @@ written in as numbers. Every delay counts from the rising edge of ``clk`` or
 register latency below. Input maximum and output minimum delays take the late
 mean and input minimum and output maximum delays the early mean, as the
 sign-off times a port against a register of the block. For example, the
-budget of 360 ps on ``fft_data`` becomes ``set_input_delay -max 754.6`` at the
-slow corner (360 + 394.6), and the one on ``fft_ready`` becomes
-``set_output_delay -max 17.0`` (360 - 343.0).
+budget of 360 ps on ``fft_data`` becomes ``set_input_delay -max 748.6`` at the
+slow corner (360 + 388.6), and the one on ``fft_ready`` becomes
+``set_output_delay -max 21.7`` (360 - 338.3).
 
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). The figures below are those of the hand-off
-views of route-4 and top-route-6. They are the same in both modes.
+views of release 1.1 (the layouts of run hold-8). They are the same in both
+modes.
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
 =====================  =========  =======  ==============  ===============  ===========
-``gondomar``           clk        slow     394.6           343.0            5,975
-``gondomar``           clk        typical  318.6           278.4            5,975
-``gondomar``           clk        fast     278.6           244.2            5,975
-``gondomar``           cfg_clk    slow     390.3           341.6            373
-``gondomar``           cfg_clk    typical  321.0           282.2            373
-``gondomar``           cfg_clk    fast     283.8           250.1            373
-``antenna_partition``  clk        slow     168.0           140.8            4,869
-``antenna_partition``  clk        typical  129.4           109.3            4,869
-``antenna_partition``  clk        fast     109.9           93.3             4,869
+``gondomar``           clk        slow     388.6           338.3            5,975
+``gondomar``           clk        typical  309.6           270.3            5,975
+``gondomar``           clk        fast     268.0           234.5            5,975
+``gondomar``           cfg_clk    slow     389.7           341.4            373
+``gondomar``           cfg_clk    typical  320.9           282.0            373
+``gondomar``           cfg_clk    fast     283.9           250.1            373
+``antenna_partition``  clk        slow     155.1           130.8            4,869
+``antenna_partition``  clk        typical  117.5           100.1            4,869
+``antenna_partition``  clk        fast     97.5            83.8             4,869
 =====================  =========  =======  ==============  ===============  ===========
 
 The modem's registers that drive ``fft_*`` and ``axi_*`` and that receive
-``eq_*`` must therefore be clocked at that same latency, about 370 ps after
+``eq_*`` must therefore be clocked at that same latency, about 365 ps after
 the corner pin at the slow corner, within the skew that the modem's own budget
 allows. A neighbour clocked at the spine's end instead sees the block's
-outputs about 370 ps later than the budget assumes. The timing views carry the
+outputs about 365 ps later than the budget assumes. The timing views carry the
 real latency, so a modem-level timing run shows the difference.
 
 Start-up and resets

@@ -39,6 +39,8 @@ hold-6                 gondomar           slack only, a65b47c (4)     +6.4     0
 hold-7                 gondomar           slack only (4)              +31.0    0         +8.3     0         0 router    not measured
 hold-8                 antenna_partition  SIGNOFF PASS, 0fa893b (5)   +86.6    0         +7.9     0         0           3,778
 hold-8                 gondomar           SIGNOFF PASS, 0fa893b (5)   +34.7    0         +8.9     0         0           4,170
+release-1.1            antenna_partition  --release PASS, 13d60ba     +86.6    0         +7.9     0         0           3,778
+release-1.1            gondomar           --release PASS, 13d60ba     +34.7    0         +8.9     0         0           4,170
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -77,6 +79,6 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: release 1.0 from a clean checkout, with its sign-off lines and own checks.
+* ``release.rst``: releases 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, run handoff-1.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.

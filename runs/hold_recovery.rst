@@ -78,7 +78,11 @@ pins lay 45 um of wire from the nearest row, and the single buffer that fed
 each memory from a tree net could not bring them early. The northern row is
 now flipped top to bottom (R180 in the west, MX in the east, and the estimate
 memory R180), which puts every memory clock pin near the partition's middle,
-and the targets check asks for that orientation. Each memory is fed from a
+and the targets check asks for that orientation. A flipped memory cannot have
+both its origin on the row grid and its pins on the M4 tracks within the
+partition's height, so the placement tool puts its pins on tracks 24 nm off the
+rows, and the placed-layout check of CI accepts a macro off the row grid where
+its pins lie on tracks (seen to fail on a copy with one memory moved by 24 nm). Each memory is fed from a
 buffer of its own beside the tree's root, through repeaters on row spots, and
 aimed 35 ps ahead of the mean clock of the registers that write it. Hung on
 the port's net and the first tree nets, the chains slowed the partition's

@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 13d60ba. The run was made from a clean checkout of that
+commit with an empty ``build/``::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+Both levels were rebuilt from the RTL and gave the layouts of run hold-8
+(``hold_recovery.rst``), whose figures commit 3db1161 recorded in
+``runs/signoff.csv``. The sign-off command applied the release bars and
+compared every figure with that record. Both levels gave SIGNOFF PASS::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks ran in the same ``make signoff``, and the run ended with its
+verdict lines and exit 0::
+
+    PASS sign-off antenna_partition: SIGNOFF PASS antenna_partition: 29 passed; ...
+    PASS sign-off gondomar: SIGNOFF PASS gondomar: 30 passed; ...
+    PASS rules antenna_partition
+    PASS rules gondomar
+    PASS utilization and Vt antenna_partition
+    PASS utilization and Vt gondomar
+    PASS flat timing
+    PASS flat clocks
+    PASS scan shift antenna_partition
+    PASS scan shift gondomar
+    PASS four-state reset
+    PASS targets antenna_partition
+    PASS targets gondomar
+    PASS equivalence antenna_partition
+    14 passed, 0 failed
+
+Flat timing gave +37.6 ps of setup at SS and +8.1 ps of hold at FF in both
+modes. The flat clocks gave a greatest insertion of 411.0 ps at SS, a skew of
+83.0, 53.9 and 44.2 ps at SS, TT and FF, and cfg_clk within 20.5 ps of clk at
+the crossing registers. SLVT cells are 10.2% of the partition's and 13.9% of
+the top's. The excerpts ``excerpts/*_release-1.1.txt`` hold each sign-off
+check's line and the selected items.
+
+The figures are those of hold-8 (``hold_recovery.rst``, Before and after).
+At the release the partition's mutants were judged by the top-level bench
+alone, 28 of 30 and 18 of 20, and the top caught 30 of 30 and 17 of 20.
+Coverage was 98.9% of lines and 96.4% of branches in the partition and 99.1%
+and 96.6% at the top. ``signoff/pending`` holds one row of the project's own,
+``workload_power``, for the power target of this release, which the release
+bars accept.
+
+A failing step
+~~~~~~~~~~~~~~
+
+``make signoff`` was also run on the build of an earlier clean checkout of
+the same layouts (commit 3db1161), with an unknown setting added to both
+sign-off configurations. Both sign-off calls stopped with SIGNOFF ERROR, every
+own check still ran, and the run ended::
+
+    FAIL sign-off antenna_partition: SIGNOFF ERROR: unknown setting extra_bench[].unknown_setting ..., exit 2
+    FAIL sign-off gondomar: SIGNOFF ERROR: unknown setting crossing[].unknown_setting ..., exit 2
+    PASS rules antenna_partition
+    ...
+    PASS equivalence antenna_partition
+    12 passed, 2 failed
+    make exit 2
+
+Before this release the same run exited 0.
+
+Not run
+~~~~~~~
+
+``make handoff THREADS=6`` was run on the build of the clean checkout of
+commit 3db1161, which holds the same layouts. It wrote the 26 views and its 22
+load checks passed, and the integration notes carry its latencies. It was not
+repeated on the build of the release run. ``make rules`` and ``make counts``
+were not run apart, since the release run's own checks and run hold-8 give
+their figures. The own checks' self-tests were not part of the release run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit dad4e95. The run was made from a
 clean checkout of that commit with an empty ``build/``::
@@ -22,7 +103,7 @@ The excerpts ``excerpts/antenna_partition_release-1.0.txt`` and
 items.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 ======================================  ======================  ======================
 figure                                  antenna_partition       gondomar
@@ -43,7 +124,7 @@ It caught 28 of 30 (bar 85%) and 18 of 20 (bar 70%). The partition's own
 bench, which catches survivor 27 as well, counts only outside a release.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks ran in the same ``make signoff`` and all passed. ::
 
@@ -63,7 +144,7 @@ The own checks ran in the same ``make signoff`` and all passed. ::
 The SLVT share is 7.4% in the partition and 10.1% at the top.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` wrote the GDS, abstract LEF, Liberty at three corners,
 routed netlist, SPEF and stand-alone SDC of each mode and corner for both
@@ -72,7 +153,7 @@ levels, and its 22 load checks passed. ``make rules`` passed at both levels.
 and 141,770 for the whole design (14,603 taps apart).
 
 Not run
--------
+~~~~~~~
 
 The hand-off self-tests (``make handoff-selftest``) and the own checks'
 self-tests were not part of this run. The sign-off DRC deck ran on its usual

@@ -17,7 +17,7 @@ grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.1 is commit 3db1161. From a clean checkout of it, `make signoff
+Release 1.1 is commit 13d60ba. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels and the sign-off command gave
 SIGNOFF PASS with the release bars for `antenna_partition` and for `gondomar`,
 with both outline goals met and every figure matching the record of run hold-8
@@ -27,7 +27,8 @@ tracks), utilization and Vt mix, scan shift through all 38 chains, the
 four-state reset run, the floorplan and scan targets of both levels, and
 equivalence of the partition with the reference's x held to every value. The
 run ends with a verdict line for each level and own check, and `make signoff`
-now exits non-zero when any of them fails.
+now exits non-zero when any of them fails. `make handoff` built and loaded
+every view of the same layouts.
 
 Release 1.1 cuts the hold-repair buffers from 11,853 to 1,287 at the top and
 from 3,522 to 1,039 in each partition, and the placed instances of the whole
