@@ -122,7 +122,8 @@ router extraction   top          626         0.2     0.8     0.9
 ==================  ===========  ==========  ======  ======  =======
 
 The margins are now 3 ps after the tree, 4 ps on global routes and 3 ps on the
-extraction. The partition's input padding of 25 ps stays: it stands for a
+extraction. Measured again on the top of hold-8, the 99th percentiles are 1.8,
+2.0 and 1.1 ps over 829 ends, within those margins. The partition's input padding of 25 ps stays: it stands for a
 difference in how the tools count an input's reference register, which this
 measurement does not reach, and it was not measured on its own.
 

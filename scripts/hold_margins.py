@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
-import re
 import statistics
 import sys
+
+from hold_report import components
 
 MODELS = ["placement", "global_routing", "router_extraction"]
 
@@ -29,22 +30,7 @@ def read(folder, model):
 
 
 def cells(def_path):
-    path = pathlib.Path(def_path)
-    if not path.is_file():
-        fail(f"no layout {def_path}")
-    names = set()
-    inside = False
-    with path.open() as layout:
-        for line in layout:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                return names
-            elif inside:
-                found = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
-                if found and not found.group(2).startswith(("FILLER", "TAPCELL")):
-                    names.add(found.group(1))
-    fail(f"{def_path} has no complete COMPONENTS section")
+    return {name for name, master in components(def_path, fail) if not master.startswith(("FILLER", "TAPCELL"))}
 
 
 def main():

@@ -15,34 +15,34 @@ TITLES = {
     "register": "functional register to register",
 }
 COLUMNS = ["buffer", "master", "mode", "class", "slack_ps", "skew_ps", "same_leaf", "endpoint", "startpoint", "start_clock", "end_clock"]
-COMPONENT = re.compile(r"^\s*-\s+(hold\d+)\s+(\S+)")
 
 
 def fail(message):
     sys.exit(f"hold report: FAIL, {message}")
 
 
-def hold_buffers(def_path):
+def components(def_path, fail=fail):
     path = pathlib.Path(def_path)
     if not path.is_file():
         fail(f"no layout {def_path}")
-    names = set()
+    found = []
     inside = False
-    closed = False
     with path.open() as layout:
         for line in layout:
             if line.startswith("COMPONENTS"):
                 inside = True
             elif line.startswith("END COMPONENTS"):
-                closed = True
-                break
+                return found
             elif inside:
-                found = COMPONENT.match(line)
-                if found and re.match(r"^(BUF|HB)", found.group(2)):
-                    names.add(found.group(1))
-    if not closed:
-        fail(f"{def_path} has no complete COMPONENTS section")
-    return names
+                match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    found.append(match.groups())
+    fail(f"{def_path} has no complete COMPONENTS section")
+
+
+def hold_buffers(def_path):
+    return {name for name, master in components(def_path)
+            if re.match(r"^hold\d+$", name) and re.match(r"^(BUF|HB)", master)}
 
 
 def read_classes(path):
