@@ -120,3 +120,42 @@ L8    serious   The partition's ECO and its final reports read an           The 
                 the extraction gives +2.5 ps, and repaired to that.
 ====  ========  ==========================================================  ====================================================  ====================================================
 
+
+Release 1.2: the ``DOPPLER`` register
+-------------------------------------
+
+Before the change was written, a reader who had only the specification and the
+requested change worked through a read in each cycle of an update, each reset
+alone with an access right after it, a write to 0x014 and the crossing's
+timing. The specification was then fixed as below.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+D1    serious   Two rules for the crossing that differ by one ``cfg_clk``   One rule in edges for ``STATUS`` and ``DOPPLER``: a   bench reads of ``DOPPLER`` around updates and
+                cycle. ``STATUS`` was read across "with one ``cfg_clk``     read returns the ``clk`` value held just before the   around each reset, at every ``cfg_clk`` offset
+                cycle of delay", and ``DOPPLER`` as the copy sampled at     ``cfg_clk`` edge that accepts its address.
+                the accepting edge. An update ending at ``clk`` edge 11
+                and a read at edge 12 gave the new fields by one and the
+                old by the other.
+D2    serious   The switch to a new update was tied to nothing at the       E is the 44th ``clk`` edge after ``STATUS`` counts    bench polling of ``STATUS`` and ``DOPPLER`` through
+                ports. After the last symbol of a stream a read could       the symbol (36, 32 or 24 when the division            every update of the ``doppler`` run, each read
+                return the previous update for any time, so no bench        saturates), and symbols are released at least 72      checked against the edge that E gives
+                could assert the new fields.                                cycles apart, so an update never waits.
+D3    minor     The loading edge was unclear ("the cycle that ends the      u[7:1], g0 and bit 31 are taken together at one       every ``DOPPLER`` read compared with a whole word of
+                update" against "the edge that ends it"), and bit 31 had    edge E, which the read rule and the table of shared   the model, bit 31 included
+                no edge, so new fields with bit 31 still low were not       resources use.
+                excluded.
+D4    minor     The general reset sentences contradicted the register:      A configuration reset returns the read-write          ``reset_core`` and ``reset_cfg`` runs, with a read
+                "the registers return to their reset values" at a           registers only. ``ID``, ``STATUS`` and ``DOPPLER``    in the first ``cfg_clk`` cycle after each reset
+                configuration reset, and "the configuration registers are   follow the core, and ``DOPPLER``'s reset is given as
+                not reset" at a core reset.                                 0 at a core reset.
+D5    minor     No value before the first core reset, if only the           Both resets are asserted together after power-up,     four-state reset run of the patched RTL
+                configuration reset follows power-up.                       and ``STATUS`` and ``DOPPLER`` are undefined until
+                                                                            the first core reset.
+====  ========  ==========================================================  ====================================================  ====================================================
+
+The reader also worked the saturated fields (u = 255 reads 0x7F, g0 = 4095
+reads 0xFFF), a symbol with Pw = 0 and the first DMRS symbol after a reset
+(neither updates), a write to 0x014 with every strobe pattern (OKAY, no
+change) and reads of 0x018 and 0x01C (still SLVERR) without finding a fault.

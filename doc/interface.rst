@@ -121,6 +121,8 @@ address     name              kind  reset         fields
 0x00C       ``DMRS_SEED``     RW    0             bits 30:0, x2(1600 + j) in bit j
 0x010       ``STATUS``        RO    0             bit 0 core in reset, bit 1 started, bit 2 memory write
                                                   pending, bits 31:16 symbols released
+0x014       ``DOPPLER``       RO    0 at a core   bits 6:0 offset index u[7:1], bits 27:16 gain g0, bit 31
+                                        reset         updated since the core reset (release 1.2)
 0x020       ``TABLE_DATA0``   RW    0             staging word, bits 31:0
 0x024       ``TABLE_DATA1``   RW    0             staging word, bits 63:32
 0x028       ``TABLE_DATA2``   RW    0             staging word, bits 95:64
@@ -136,8 +138,8 @@ The leakage table and the Wiener sets have no reset. Software must write all
 every Doppler update reads two words of each.
 
 Bits not listed read as 0 and are ignored on writes. Reads of write-only
-registers return 0 with OKAY. A write to ``ID`` or ``STATUS`` answers OKAY and
-changes nothing.
+registers return 0 with OKAY. A write to ``ID``, ``STATUS`` or ``DOPPLER``
+answers OKAY and changes nothing.
 
 ``SYMBOL``. A write whose resulting num_rb is 0 or above 273 answers SLVERR and
 leaves the whole register unchanged.
@@ -162,8 +164,33 @@ request is waiting.
 
 ``STATUS`` bits 31:16 count the symbols released by the partitions, which is
 after their last pass-3 tone has left the lanes. The count wraps and restarts
-from 0 at a core reset. It is read across from the ``clk`` domain with one
-``cfg_clk`` cycle of delay, and so are bits 0 and 1.
+from 0 at a core reset. It is read across from the ``clk`` domain, and so are
+bits 0 and 1. A copy of each is sampled at every ``cfg_clk`` edge, so a read
+returns the values that the ``clk`` domain held just before the ``cfg_clk``
+edge that accepts its address.
+
+``DOPPLER`` was added in release 1.2. It shows the last update of the Doppler
+state (Gondomar-CE specification, Doppler estimator and parameters): u[7:1] in
+bits 6:0 and g0 in bits 27:16. Bit 31 is set by the first update after a core
+reset, and the register reads 0 from the core reset until then. A DMRS symbol
+that ends with Pw = 0 makes no update and leaves the register unchanged, and so
+does the first DMRS symbol after a core reset, which only stores its values.
+
+The estimator finds u and g0 in different cycles, so the register takes u[7:1],
+g0 and bit 31 together at one ``clk`` rising edge, the edge E that ends the
+update, when the new L and w are complete. E is the 44th ``clk`` rising edge
+after the edge at which ``STATUS`` bits 31:16 count the symbol. When the
+division saturates at its first step, E comes earlier: at the 36th edge for
+u = 255, the 32nd for g0 = 4095 and the 24th for both. Symbols are released at
+least 72 ``clk`` cycles apart (three passes of at least 12 tones at two cycles
+a tone), so an update never waits for the parameter write of the symbol before
+it, and the symbol's parameter set is written and its grid buffer given back
+13 cycles after E.
+
+``DOPPLER`` is read across from the ``clk`` domain as the ``STATUS`` bits are.
+A read whose address is accepted at edge E or earlier returns the fields of
+the previous update, and a read accepted at a later edge returns the new
+fields. All three fields of one read always come from the same update.
 
 Resets
 ------
@@ -172,7 +199,8 @@ Each reset pin is asynchronous and passes a two-stage synchronizer in its own
 domain. The domain's registers take their reset values at the third rising
 edge of its clock after the pin falls, and run normally from the third rising
 edge after the pin rises. The partitions follow the core reset two cycles
-later.
+later. Both resets must be asserted together after power-up, and ``STATUS``
+and ``DOPPLER`` are undefined until the first core reset.
 
 Core reset (``rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,6 +215,10 @@ Mprev start at 0. The leakage table and Wiener sets keep their contents.
 
 The configuration registers are not reset and keep answering. ``STATUS`` bit 0
 reads 1 during the reset, and the count of released symbols restarts from 0.
+``STATUS`` and ``DOPPLER`` show the core's state and follow it. ``DOPPLER``
+returns to 0 at the edge at which the ``clk`` domain's registers take their
+reset values, and a read accepted at a later ``cfg_clk`` edge returns 0 until
+the first update after the reset.
 ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` answer SLVERR while the core is
 in reset. A memory write that was waiting is lost.
 
@@ -200,7 +232,8 @@ beat after START.
 Configuration reset (``cfg_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI4-Lite slave and the registers return to their reset values.
+The AXI4-Lite slave and the read-write registers return to their reset values.
+``ID``, ``STATUS`` and ``DOPPLER`` show the core's state and are not reset.
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low during the reset, and a transaction in progress is
 dropped, so the master must be reset with it. The core keeps running. Symbols
@@ -208,7 +241,9 @@ whose first beat is accepted from four ``clk`` cycles after the registers take
 their reset values take the reset values of ``SYMBOL`` and ``DMRS_SEED``
 (num_rb = 273, no DMRS).
 A memory write already handed to the ``clk`` domain completes. The started
-state of the input is in the core and is kept.
+state of the input is in the core and is kept. ``DOPPLER`` is held in the
+``clk`` domain, and the first read after the reset returns the last update's
+fields.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,6 +283,8 @@ START and FFT beats               ``CTRL.START`` takes effect at most four ``clk
                                   outcome unspecified until a core reset.
 read and write of one register    A read whose address is accepted no later than the last beat of the write returns
                                   the value before the write, and a later read the new value.
+``DOPPLER`` read and update      A read whose address is accepted no later than the edge E that ends the update
+                                  returns the previous update's fields, and a later read the new ones.
 ================================  ====================================================================================
 
 Partition ports

@@ -181,6 +181,10 @@ ones. A table word holds the six entries d = -3, -2, -1, 1, 2, 3 at bits
 20j+19 to 20j for j = 0 to 5, I in the upper ten bits of each entry. A Wiener
 word holds taps 4h to 4h+3 with tap 4h+i at bits 16i+15 to 16i. After reset
 the state is all zero (L = 0, w = 0), and it changes only at an update.
+Since release 1.2 the register ``DOPPLER`` shows u[7:1] and g0 of the last
+update to the modem's frequency tracking. Both are taken in the cycle that ends
+the update and read across to ``cfg_clk`` as the ``STATUS`` bits are (interface
+specification, Configuration registers).
 
 Each partition holds two parameter sets, one for each grid buffer. When a
 partition releases a buffer (after the last tone of its symbol has left every
