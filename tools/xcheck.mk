@@ -5,7 +5,8 @@ BUILD ?= $(ROOT)/build
 XCHECK_DIR ?= $(BUILD)/gondomar/xcheck
 XCHECK_REPLACE ?=
 XCHECK_SEED ?= 1
-XCHECK_RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/gondomar.json))
+XCHECK_DESIGN ?= designs/gondomar.json
+XCHECK_RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/$(XCHECK_DESIGN)))
 XCHECK_FILES := $(foreach file,$(XCHECK_RTL),$(or $(filter %/$(notdir $(file)),$(XCHECK_REPLACE)),$(file))) \
   $(wildcard $(ROOT)/tb/macros/*.v)
 
