@@ -91,21 +91,24 @@ own-checks:
 	  EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
 	@$(if $(KEEP_SUMMARY),,bash scripts/run_step.sh --close $(SUMMARY))
 
-# views for chip integration
-handoff: top
-	$(FLOW) DESIGN=gondomar flow-top-views
-	$(MAKE) --no-print-directory -f flow/handoff.mk THREADS=$(THREADS) handoff
+# views for chip integration, of the partition and the ECO top of release 1.2
+HANDOFF_TOP = TOP_BUILD=$(CURDIR)/$(ECO_TOP) TOP_FINISH=19_finish
+handoff: eco
+	$(ECO_FLOW) flow-top-views
+	$(MAKE) --no-print-directory -f flow/handoff.mk THREADS=$(THREADS) $(HANDOFF_TOP) handoff
 
 handoff-selftest: handoff
-	$(MAKE) --no-print-directory -f flow/handoff.mk THREADS=$(THREADS) handoff-selftest
+	$(MAKE) --no-print-directory -f flow/handoff.mk THREADS=$(THREADS) $(HANDOFF_TOP) handoff-selftest
 
-# the rules check on both routed levels, each report beside the views; a miss fails only after both ran
-rules: top
+# the rules check on the routed partition and ECO top, each report beside the views; a miss fails only after both ran
+rules: eco
 	@mkdir -p build/handoff; status=0; \
-	for design in antenna_partition gondomar; do \
-	  $(MAKE) --no-print-directory -f scripts/owncheck.mk DESIGN=$$design THREADS=$(THREADS) rules || status=1; \
-	  cp build/$$design/rules/report.txt build/handoff/$${design}_rules.txt || status=1; \
-	done; exit $$status
+	$(MAKE) --no-print-directory -f scripts/owncheck.mk DESIGN=antenna_partition THREADS=$(THREADS) rules || status=1; \
+	cp build/antenna_partition/rules/report.txt build/handoff/antenna_partition_rules.txt || status=1; \
+	$(MAKE) --no-print-directory -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/$(ECO_TOP) $(TOP_OWN) THREADS=$(THREADS) rules \
+	  || status=1; \
+	cp $(ECO_TOP)/rules/report.txt build/handoff/gondomar_rules.txt || status=1; \
+	exit $$status
 
 # floorplan picture and instance counts of the routed layouts
 picture counts:

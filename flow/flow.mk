@@ -372,15 +372,16 @@ flow-top-reports: $(RESULTS)/16_finish.spef
 # hand-off views of the top: abstract and netlist, then a timing model for each corner in its own session,
 # from the SDC without its driving cells, on the final extraction
 TOP_VIEWS := $(RESULTS)/handoff/$(DESIGN)
-$(TOP_VIEWS).lef: $(RESULTS)/16_finish.odb FORCE
+FINISH_STAGE ?= 16_finish
+$(TOP_VIEWS).lef: $(RESULTS)/$(FINISH_STAGE).odb FORCE
 	@mkdir -p $(RESULTS)/handoff
 	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,\
 	  CORNER=abstract INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
-$(TOP_VIEWS)_%.lib: $(RESULTS)/16_finish.spef FORCE
+$(TOP_VIEWS)_%.lib: $(RESULTS)/$(FINISH_STAGE).spef FORCE
 	@mkdir -p $(RESULTS)/handoff
 	@grep -v set_driving_cell $(SDC) > $(TOP_VIEWS)_views.sdc
-	@$(call rerun,top_liberty_$*,$(RESULTS)/16_finish.odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_finish.odb SPEF=$< \
+	@$(call rerun,top_liberty_$*,$(RESULTS)/$(FINISH_STAGE).odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
+	  $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
 	  $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 flow-top-views: $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_typical.lib $(TOP_VIEWS)_fast.lib
 

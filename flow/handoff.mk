@@ -7,7 +7,9 @@ override THREADS := 4
 HANDOFF := $(RESULTS)
 CHECKS_DIR := $(HANDOFF)/checks
 PARTITION_BUILD := $(BUILD)/antenna_partition
-TOP_BUILD := $(BUILD)/gondomar
+# the top of the latest release, by default the frozen one
+TOP_BUILD ?= $(BUILD)/gondomar
+TOP_FINISH ?= 16_finish
 LEVELS := antenna_partition gondomar
 MODES := func shift
 CORNERS := slow typical fast
@@ -26,7 +28,7 @@ gondomar_GDS := $(TOP_BUILD)/final/gondomar.gds
 gondomar_LEF := $(TOP_BUILD)/handoff/gondomar.lef
 gondomar_LIB := $(TOP_BUILD)/handoff/gondomar
 gondomar_NETLIST := $(TOP_BUILD)/final/gondomar.v
-gondomar_SPEF := $(TOP_BUILD)/16_finish.spef
+gondomar_SPEF := $(TOP_BUILD)/$(TOP_FINISH).spef
 gondomar_DEF := $(TOP_BUILD)/final/gondomar.def
 
 # the top sees each partition by its hand-off abstract and Liberty
