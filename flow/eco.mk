@@ -8,6 +8,7 @@ ECO_DIR := $(ROOT)/eco/$(ECO)
 ECO_DESIGN := $(ROOT)/designs/gondomar_$(ECO).json
 DESIGN := gondomar
 RESULTS := $(ROOT)/build/gondomar_$(ECO)
+FINISH_STAGE := 19_finish
 RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 include $(ROOT)/flow/flow.mk
 
@@ -59,3 +60,11 @@ eco-final: $(RESULTS)/19_finish.spef
 	@$(call rerun,20_gds,$(RESULTS)/19_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_DIR MACROS,\
 	  klayout -zz -rd def=$(FINAL).def -rd gds=$(FINAL).gds -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' \
 	  -rd block_lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
+
+# the ECO's cells over the west column, where all of them lie
+ECO_PICTURE ?= $(ROOT)/runs/eco_$(ECO).png
+ECO_PICTURE_AREA ?= 0 0 65 100
+eco-picture: $(RESULTS)/19_finish.odb
+	@$(PYTHON_EXE) $(ECO_DIR)/picture.py --def $(FINAL).def --area $(ECO_PICTURE_AREA) --image $(ECO_PICTURE) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
