@@ -146,13 +146,13 @@ D3    minor     The loading edge was unclear ("the cycle that ends the      u[7:
                 update" against "the edge that ends it"), and bit 31 had    edge E, which the read rule and the table of shared   the model, bit 31 included
                 no edge, so new fields with bit 31 still low were not       resources use.
                 excluded.
-D4    minor     The general reset sentences contradicted the register:      A configuration reset returns the read-write          ``reset_core`` and ``reset_cfg`` runs, with a read
-                "the registers return to their reset values" at a           registers only. ``ID``, ``STATUS`` and ``DOPPLER``    in the first ``cfg_clk`` cycle after each reset
-                configuration reset, and "the configuration registers are   follow the core, and ``DOPPLER``'s reset is given as
-                not reset" at a core reset.                                 0 at a core reset.
-D5    minor     No value before the first core reset, if only the           Both resets are asserted together after power-up,     four-state reset run of the patched RTL
-                configuration reset follows power-up.                       and ``STATUS`` and ``DOPPLER`` are undefined until
-                                                                            the first core reset.
+D4    minor     The general reset sentences contradicted the register:      A configuration reset returns the read-write          six core and two configuration resets of the
+                "the registers return to their reset values" at a           registers only. ``ID``, ``STATUS`` and ``DOPPLER``    ``doppler`` run, each with a read in the first
+                configuration reset, and "the configuration registers are   follow the core, and ``DOPPLER``'s reset is given as  ``cfg_clk`` cycle after it, and the comparison after
+                not reset" at a core reset.                                 0 at a core reset.                                    every release in ``reset_core`` and ``reset_cfg``
+D5    minor     No value before the first core reset, if only the           Both resets are asserted together after power-up,     ``axi`` run, which reads 0x014 as 0 after both resets
+                configuration reset follows power-up.                       and ``STATUS`` and ``DOPPLER`` are undefined until    (two-state). The four-state reset run of the patched
+                                                                            the first core reset.                                 RTL does not read the register.
 ====  ========  ==========================================================  ====================================================  ====================================================
 
 The reader also worked the saturated fields (u = 255 reads 0x7F, g0 = 4095

@@ -65,6 +65,21 @@ extraction of the partition, which gives about 9% more wire capacitance than
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the read-only register ``DOPPLER`` at 0x014 (interface
+specification, Configuration registers), which software reads for the
+modem's frequency tracking. A read or write of 0x014 now answers OKAY, where
+release 1.1 answered SLVERR, and every other address answers as before. The
+ports, pins, outline, power pins and reserved tracks of both levels are
+unchanged, and so are the partition's views. The top's netlist, GDS, SPEF,
+Liberty and SDC views are those of the ECO top and replace the views of
+release 1.1. The ECO hung 20 new registers on existing leaf nets of
+``cfg_clk``, so its mean register latency is 3.8 ps later at the slow corner
+and 3.0 ps later at the fast corner than in release 1.1, which the hand-off
+SDC below carries. The ``clk`` latencies moved by 0.3 ps or less.
+
 Clocks and port timing
 ----------------------
 
@@ -90,18 +105,18 @@ slow corner (360 + 388.6), and the one on ``fft_ready`` becomes
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). The figures below are those of the hand-off
-views of release 1.1 (the layouts of run hold-8). They are the same in both
-modes.
+views of release 1.2 (the ECO top of run eco-1 with the partitions of run
+hold-8). They are the same in both modes.
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
 =====================  =========  =======  ==============  ===============  ===========
-``gondomar``           clk        slow     388.6           338.3            5,975
-``gondomar``           clk        typical  309.6           270.3            5,975
-``gondomar``           clk        fast     268.0           234.5            5,975
-``gondomar``           cfg_clk    slow     389.7           341.4            373
-``gondomar``           cfg_clk    typical  320.9           282.0            373
-``gondomar``           cfg_clk    fast     283.9           250.1            373
+``gondomar``           clk        slow     389.0           338.6            5,995
+``gondomar``           clk        typical  309.9           270.6            5,995
+``gondomar``           clk        fast     268.3           234.7            5,995
+``gondomar``           cfg_clk    slow     393.5           344.8            393
+``gondomar``           cfg_clk    typical  324.2           284.9            393
+``gondomar``           cfg_clk    fast     286.9           252.8            393
 ``antenna_partition``  clk        slow     155.1           130.8            4,869
 ``antenna_partition``  clk        typical  117.5           100.1            4,869
 ``antenna_partition``  clk        fast     97.5            83.8             4,869
