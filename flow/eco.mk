@@ -51,7 +51,7 @@ $(RESULTS)/19_finish.spef: $(RESULTS)/19_finish.odb
 	@$(call rerun,19_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR MACROS,\
 	  DEF=$(FINAL).def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-picture
+.PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-paths
 eco-source: $(SOURCE)/applied
 eco-synth: $(NETLIST)
 eco-layout: $(RESULTS)/17_eco.odb
@@ -68,3 +68,9 @@ eco-picture: $(RESULTS)/19_finish.odb
 	@$(PYTHON_EXE) $(ECO_DIR)/picture.py --def $(FINAL).def --area $(ECO_PICTURE_AREA) --image $(ECO_PICTURE) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# slack of the paths into and out of the ECO's registers, on the final extraction
+eco-paths: $(RESULTS)/19_finish.spef
+	@INPUT_DB=$(RESULTS)/19_finish.odb PATHS_SPEF=$< PATHS_REPORT=$(RESULTS)/reports/19_paths.txt \
+	  $(PNR_RUN) $(ECO_DIR)/paths.tcl > $(RESULTS)/logs/19_paths.log 2>&1 || { tail -n 20 $(RESULTS)/logs/19_paths.log; exit 1; }
+	@grep -v '^    ' $(RESULTS)/reports/19_paths.txt
