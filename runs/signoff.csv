@@ -26,3 +26,17 @@ gondomar,setup_slack_ns,0.03473
 gondomar,synth_cells,16240
 gondomar,timed_endpoints,27266
 gondomar,wire_length_um,344432
+gondomar_doppler_status,bench_symbol_cycles,19656
+gondomar_doppler_status,cell_area_um2,4192.54
+gondomar_doppler_status,core_area_um2,108854
+gondomar_doppler_status,die_area_um2,108854
+gondomar_doppler_status,excepted_endpoints,8
+gondomar_doppler_status,exceptions,10
+gondomar_doppler_status,hold_slack_ns,0.005598
+gondomar_doppler_status,max_delays_ns,0.904
+gondomar_doppler_status,period_ns,0.904
+gondomar_doppler_status,power_mw,305.998
+gondomar_doppler_status,setup_slack_ns,0.033985
+gondomar_doppler_status,synth_cells,16382
+gondomar_doppler_status,timed_endpoints,27426
+gondomar_doppler_status,wire_length_um,347244

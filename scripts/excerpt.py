@@ -16,6 +16,7 @@ SELECTED = {
     "levels": None,
     "goals": None,
     "record": None,
+    "frozen": None,
 }
 
 
