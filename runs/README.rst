@@ -41,6 +41,8 @@ hold-8                 antenna_partition  SIGNOFF PASS, 0fa893b (5)   +86.6    0
 hold-8                 gondomar           SIGNOFF PASS, 0fa893b (5)   +34.7    0         +8.9     0         0           4,170
 release-1.1            antenna_partition  --release PASS, 13d60ba     +86.6    0         +7.9     0         0           3,778
 release-1.1            gondomar           --release PASS, 13d60ba     +34.7    0         +8.9     0         0           4,170
+eco-1                  gondomar_doppler_  SIGNOFF PASS, 1893fa7 (6)   +34.0    0         +5.6     0         0           4,193
+                       status
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -66,6 +68,13 @@ of hold-1 lie against the partitions' abstracts beside their pins.
 (5) ``make signoff SIGNOFF_FLAGS=--record`` on the build of commit 0fa893b,
 where every own check passed. Commit 3db1161 adds the record and excerpts.
 
+(6) The ECO top of release 1.2 with the partition of hold-8, signed off with
+``--record`` under its own configuration, ``gondomar_doppler_status``, where
+every own check passed on it. Commit e79ef16 adds the record and excerpt. Its
+frozen check gave 125 cells added and 225 nets rerouted against the top of
+release 1.1 (``eco_doppler_status.rst``). ``make handoff`` on the same build
+wrote the 26 views and passed its 22 load checks.
+
 Records
 -------
 
@@ -82,3 +91,4 @@ Records
 * ``release.rst``: releases 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, run handoff-1.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
+* ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
