@@ -354,6 +354,55 @@ on if and case chains whose conditions it finds exclusive, each behind the hold
 or reset mux of a register, and the proof shows that none of them reaches a
 register or an output.
 
+Release 1.2: the DOPPLER register
+---------------------------------
+
+``DOPPLER`` is verified by a patch to this bench and its model
+(``eco/doppler_status``), applied to a copy of the sources as the ECO's other
+patches are. The model keeps the register's word after each symbol and, for
+each update, the earliest and latest end edge E that the interface
+specification allows (44 edges after the counted release, fewer when a
+division saturates). The bench adds these checks:
+
+* After every release, in every run, a STATUS read is followed at least 44
+  cycles later by a DOPPLER read and a second STATUS read, and the register
+  must equal the model's word for that count when the count did not move in
+  between. The ``workload`` run fails unless all seven releases were compared.
+* A twelfth run, ``+test=doppler +seed=12``, plays 4-RB symbols on a zero
+  leakage table that make updates end at each of the four possible edges, and
+  polls STATUS and then DOPPLER back to back around 97 updates. Every read must
+  be the whole old or the whole new word, switch once and never go back, be
+  old up to the last old count plus the earliest end edge and new from the
+  first new count plus the latest end edge. The start of the polling moves by
+  up to two ``cfg_clk`` cycles from update to update, and the run fails unless
+  reads were accepted in every ``cfg_clk`` cycle within six of the end and
+  every end edge occurred. It also holds a DMRS symbol with Pw = 0, which must
+  leave the register unchanged.
+* The same run applies six core resets, on either ``clk`` phase and at three
+  read phases, and two configuration resets. The register must read the old
+  word up to the edge that takes the reset values and 0 after it, and 0 in the
+  first ``cfg_clk`` cycle after the core reset ends. After a configuration
+  reset the first read, two ``cfg_clk`` edges after its release as in the
+  ``reset_cfg`` run, returns the held word.
+* Writes to 0x014 to 0x017 with six strobe patterns answer OKAY and leave the
+  word, in the ``axi`` run (word 0) and in the ``doppler`` run (a nonzero
+  word), and 0x018 and 0x01C still answer SLVERR. 0x014 left the ``axi`` run's
+  list of unmapped addresses, which is the only expectation of the frozen
+  bench that changed.
+
+Each check was seen to fail on a copy of the patched RTL with one fault: the
+update taken a cycle early or late (caught by the ``doppler`` run in each of 11
+seeds), the gain taken at the update's start, bit 31 never set or set by a
+symbol without an update, the register kept by a core reset or cleared by a
+configuration reset, 0x014 answering SLVERR, and a write clearing bit 31 (the
+``doppler`` run only). The reads of one STATUS and DOPPLER pair take three
+``cfg_clk`` cycles each, so the edge E is bracketed to about six ``clk`` cycles
+in one update, and a one-cycle fault is caught over many updates rather than in
+each. In run eco-1 the twelve runs passed on the patched RTL and on both
+netlists, lines and branches reached 99.1% and 96.7%, and the mutants were
+caught 30 of 30 and 17 of 20, with the same three control survivors as in
+release 1.1.
+
 Open points
 -----------
 

@@ -17,18 +17,31 @@ grid. The pins are marked outside the die by group.
 
 ## Status
 
+Release 1.2 adds the read-only register `DOPPLER` at
+0x014, which shows the offset index and gain of the last Doppler update to the
+modem's frequency tracking (`doc/interface.rst`). The register was made as an
+ECO on the routed top of release 1.1, whose sources, flow and sign-off
+configurations stay as they were: the RTL, model and testbench changes are
+patches in `eco/doppler_status`, and its layout script adds 125 cells to the
+routed top (40 of them scan flops on existing clock leaf nets and chains),
+moves, removes and resizes none and reroutes 225 nets
+(`runs/eco_doppler_status.rst`). Its own configuration,
+`signoff/gondomar_doppler_status.toml`, holds the same limits, a frozen table
+against the top of release 1.1 and the ECO's goals. Run eco-1 gave SIGNOFF PASS
+on it, with equivalence against the patched synthesis, the RTL check against
+the patched RTL and the bench, gate-level runs, coverage and mutants of the
+patched bench, and every own check passed on the ECO top with the partitions
+of release 1.1. `make handoff` builds and loads the views of the partition and
+of the ECO top. Every target of the release is met, with the power on the
+workload 0.02% above release 1.1.
+
 Release 1.1 is commit 13d60ba. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels and the sign-off command gave
 SIGNOFF PASS with the release bars for `antenna_partition` and for `gondomar`,
 with both outline goals met and every figure matching the record of run hold-8
 (`runs/release.rst`, excerpts in `runs/excerpts/`). Every project check passed
-in the same run: flat timing and clocks, rules (padding, clock layers, reserved
-tracks), utilization and Vt mix, scan shift through all 38 chains, the
-four-state reset run, the floorplan and scan targets of both levels, and
-equivalence of the partition with the reference's x held to every value. The
-run ends with a verdict line for each level and own check, and `make signoff`
-now exits non-zero when any of them fails. `make handoff` built and loaded
-every view of the same layouts.
+in the same run. The layouts of release 1.1 are still built by `make top`, and
+the release 1.2 run signs them off again.
 
 Release 1.1 cuts the hold-repair buffers from 11,853 to 1,287 at the top and
 from 3,522 to 1,039 in each partition, and the placed instances of the whole
@@ -57,37 +70,43 @@ L5). Neither changed the function.
 
 The figures of release 1.1 are those of run hold-8, whose layouts the release
 run rebuilt and matched, and the own-check figures those of the release run.
+The figures of release 1.2 are those of run eco-1 and of the own checks on it,
+from the layouts of commit 1893fa7, and its partitions are those of release
+1.1.
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles |
-| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps |
-| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) |
-| setup at SS, top | 0 ps or better | +13.8 ps | +34.7 ps |
-| setup at SS, flat over both levels | 0 ps or better | +12.1 ps | +37.6 ps |
-| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) |
-| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps |
-| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) |
-| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) |
-| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) |
-| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS |
-| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
-| power on the workload (TT) | below release 1.0 (this release) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) |
-| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top |
-| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same |
-| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same |
-| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% |
-| hold-repair buffers | 1,200 partition, 4,000 top (this release) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top |
-| placed instances, partition | about 27,000; 24,500 (this release) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 |
-| placed instances, top | about 17,000; 28,500 (this release) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 |
-| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps |
-| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels |
-| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels |
-| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
-| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels |
-| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order |
-| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) |
-| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) |
+| target | specification | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles |
+| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same |
+| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same |
+| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps |
+| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps |
+| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) |
+| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps |
+| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) |
+| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) |
+| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) |
+| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
+| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) |
+| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top |
+| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same |
+| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same |
+| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same |
+| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells |
+| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same |
+| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) |
+| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
+| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels |
+| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before |
+| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before |
+| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 |
+| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 |
+| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 |
 
 The placed-instance counts leave out fill cells and count tap cells apart
 (`make counts`). The top stays half again over its estimate, mostly in the
@@ -114,6 +133,7 @@ derate, so every figure that involves a macro is an estimate.
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
+| `eco/` | each ECO's RTL, model and testbench patches and its layout scripts |
 | `scripts/` | the project's own checks (floorplan and scan targets, CI sequence) |
 | `tests/` | test inputs (`tests/cases/`) and the scan and four-state benches |
 | `runs/` | record of the runs, their figures, excerpts and pictures |
@@ -132,32 +152,38 @@ All of them are expected on the PATH, with the ASAP7 platform under
     make test
 
 runs the CI sequence: the lock, design, bench, coverage and mutant checks of
-the sign-off command, the four-state reset simulation, the partition's flow to checked global placement with its floorplan
-and scan targets, equivalence of the placed netlist with the RTL, and the
-early sign-off runs of both levels. It prints one line per step and closes
+the sign-off command, the four-state reset simulation, the ECO's patches
+applied and the lock, design and bench checks of its configuration, the
+partition's flow to checked global placement with its floorplan and scan
+targets, equivalence of the placed netlist with the RTL, and the early
+sign-off runs of both levels. It prints one line per step and closes
 with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-sign-off command and the project's own checks (flat timing and clocks, rules,
-utilization and Vt mix, scan shift through every chain of both levels,
-four-state reset run, floorplan and scan targets of both levels, and
-equivalence of the partition). Every step runs whatever failed before it, and
+`make signoff` rebuilds both levels of release 1.1 and the ECO top of release
+1.2 (`make eco`) from a clean checkout to GDS, signs off all three
+(`antenna_partition`, `gondomar` and `gondomar_doppler_status`) and runs the
+project's own checks (flat timing and clocks, rules, utilization and Vt mix,
+scan shift through every chain, four-state reset run of the patched RTL,
+floorplan and scan targets of both levels, and equivalence of the partition),
+those of the top on the ECO top with the partitions. Every step runs whatever failed before it, and
 the run ends with one verdict line for each level and own check and exits
 non-zero if any failed. `make signoff SIGNOFF_FLAGS=--release` applies the
 release bars.
 
 `make handoff` adds the views for chip integration in `build/handoff/`: GDS,
 abstract LEF with the reserved tracks open, one Liberty file per corner, the
-routed netlists, SPEF and a stand-alone SDC for each mode and corner, for both
-levels, and loads each view back into a fresh session (`doc/integration.rst`,
-Hand-off views). `make rules` runs the rules check on both routed levels and
-puts its reports beside the views.
+routed netlists, SPEF and a stand-alone SDC for each mode and corner, for the
+partition and the ECO top, and loads each view back into a fresh session
+(`doc/integration.rst`, Hand-off views). `make rules` runs the rules check on
+the routed partition and ECO top and puts its reports beside the views.
 
 `make -f scripts/hold.mk DESIGN=antenna_partition` (or `gondomar`) sorts
 the hold-repair buffers of a routed level by the class of the end they serve
 and the stage that placed them, and its `hold-margins` target measures each
 stage's wire model against the sign-off extraction.
 
-`make picture` draws the floorplan picture above from the routed layouts in
+`make -f flow/eco.mk eco-picture` draws the ECO's area and `eco-paths` times
+its new paths (`runs/eco_doppler_status.rst`). `make picture` draws the
+floorplan picture above from the routed layouts in
 `build/`, and `make counts` prints their placed instances beside the
 synthesized cell counts.
