@@ -283,7 +283,7 @@ START and FFT beats               ``CTRL.START`` takes effect at most four ``clk
                                   outcome unspecified until a core reset.
 read and write of one register    A read whose address is accepted no later than the last beat of the write returns
                                   the value before the write, and a later read the new value.
-``DOPPLER`` read and update      A read whose address is accepted no later than the edge E that ends the update
+``DOPPLER`` read and update       A read whose address is accepted no later than the edge E that ends the update
                                   returns the previous update's fields, and a later read the new ones.
 ================================  ====================================================================================
 

@@ -41,8 +41,7 @@ hold-8                 antenna_partition  SIGNOFF PASS, 0fa893b (5)   +86.6    0
 hold-8                 gondomar           SIGNOFF PASS, 0fa893b (5)   +34.7    0         +8.9     0         0           4,170
 release-1.1            antenna_partition  --release PASS, 13d60ba     +86.6    0         +7.9     0         0           3,778
 release-1.1            gondomar           --release PASS, 13d60ba     +34.7    0         +8.9     0         0           4,170
-eco-1                  gondomar_doppler_  SIGNOFF PASS, 1893fa7 (6)   +34.0    0         +5.6     0         0           4,193
-                       status
+eco-1                  ECO top            SIGNOFF PASS, 1893fa7 (6)   +34.0    0         +5.6     0         0           4,193
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical

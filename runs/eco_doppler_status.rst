@@ -44,30 +44,28 @@ synthesis, so the ECO flops carry exactly the names that the equivalence
 checks pair. Every flop of the layout is a scan flop with an inverted output
 (QN) only, which sets most of the cell choices below.
 
-================================  ==================================================  ====================================
-RTL of the patch                  edit in the routed top                              cells
-================================  ==================================================  ====================================
-load condition of the view        ``state == LOOKUP && lookup_done`` and the core     NOR3, OR4, OR2
-                                  reset, from the QN of ``state[0]``, ``state[1]``,
-                                  ``lookup_done`` and ``rst_n_sync``, as a load and a
-                                  hold term
-``last_index``, ``last_gain``     scan flop beside the ``lookup_*`` register it       19 SDFHx1 and OAI22, 1 SDFHx1 and
-and ``updated``                   copies, its next state (load & source) | (hold &    OAI21
-                                  own) in one gate of the QN nets
-``status_*`` samples              scan flop beside the read data register of its      20 SDFHx1, 20 INVx1
-                                  bit, fed the view's true value through an
-                                  inverter
-word 5 on a read, and on a write  decode of ``read_addr`` and ``write_addr`` bits     AND5, AND5, AND3, NAND3 and OR4;
-                                  2 to 15 with the channel state (address held, no    AND5, AND5, AND3, NAND3 and OR5
-                                  response pending), as "no DOPPLER access" terms
-read data of bits 6:0, 27:16      ``axi_rdata`` takes (DOPPLER read & sample) as      12 OA21 ahead of the inverter
-and 31                            well: where its hold gate is an AO21 fed through    that feeds an AO21 (bits 1 to 6
-                                  an inverter, the inverter's input is ANDed with     and 18 to 23); 8 NOR2 and OR2 at
-                                  (no DOPPLER read | sample low); elsewhere the       the D pin (bits 0, 16, 17, 24 to
-                                  term is ORed in at the register's D pin             27 and 31)
-OKAY for 0x014                    the error bit of ``axi_rresp`` and ``axi_bresp`` is  2 AND2
-                                  ANDed with the "no DOPPLER access" term
-================================  ==================================================  ====================================
+==================================  ==========================================================  ========================================
+RTL of the patch                    edit in the routed top                                      cells
+==================================  ==========================================================  ========================================
+load condition of the view          ``state == LOOKUP && lookup_done`` and the core reset,      NOR3, OR4, OR2
+                                    from the QN of ``state[0]``, ``state[1]``, ``lookup_done``
+                                    and ``rst_n_sync``, as a load and a hold term
+``last_index``, ``last_gain``       scan flop beside the ``lookup_*`` register it               19 SDFHx1 and OAI22, 1 SDFHx1 and
+and ``updated``                     copies, its next state (load & source) | (hold & own) in    OAI21
+                                    one gate of the QN nets
+``status_*`` samples                scan flop beside the read data register of its bit, fed     20 SDFHx1, 20 INVx1
+                                    the view's true value through an inverter
+word 5 on a read, and on a write    decode of ``read_addr`` and ``write_addr`` bits 2 to 15     AND5, AND5, AND3, NAND3 and OR4; AND5,
+                                    with the channel state (address held, no response           AND5, AND3, NAND3 and OR5
+                                    pending), as "no DOPPLER access" terms
+read data of bits 6:0, 27:16        ``axi_rdata`` takes (DOPPLER read & sample) as              12 OA21 ahead of the inverter
+and 31                              well: where its hold gate is an AO21 fed through an         that feeds an AO21 (bits 1 to 6 and 18
+                                    inverter, the inverter's input is ANDed with (no DOPPLER    to 23); 8 NOR2 and OR2 at the D pin
+                                    read | sample low); elsewhere the term is ORed in at the    (bits 0, 16, 17, 24 to 27 and 31)
+                                    register's D pin
+OKAY for 0x014                      the error bit of ``axi_rresp`` and ``axi_bresp`` is ANDed   2 AND2
+                                    with the "no DOPPLER access" term
+==================================  ==========================================================  ========================================
 
 Old read data is 0 for word 5, and a write to it needs no memory slot, so the
 OR and the AND above give exactly the patched register's next state. The
