@@ -42,6 +42,9 @@ hold-8                 gondomar           SIGNOFF PASS, 0fa893b (5)   +34.7    0
 release-1.1            antenna_partition  --release PASS, 13d60ba     +86.6    0         +7.9     0         0           3,778
 release-1.1            gondomar           --release PASS, 13d60ba     +34.7    0         +8.9     0         0           4,170
 eco-1                  ECO top            SIGNOFF PASS, 1893fa7 (6)   +34.0    0         +5.6     0         0           4,193
+release-1.2            antenna_partition  --release PASS, 06723c5     +86.6    0         +7.9     0         0           3,778
+release-1.2            gondomar           --release PASS, 06723c5     +34.7    0         +8.9     0         0           4,170
+release-1.2            ECO top            --release PASS, 06723c5     +34.0    0         +5.6     0         0           4,193
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -87,7 +90,7 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: releases 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
+* ``release.rst``: releases 1.2, 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, run handoff-1.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.

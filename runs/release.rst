@@ -1,6 +1,64 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 06723c5. The run was made from a clean checkout of that
+commit with an empty ``build/``::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt the partition and the top of release 1.1 from the RTL, applied the
+ECO's patches to a copy of the sources, synthesized the copy and ran the ECO
+on the rebuilt top (``eco_doppler_status.rst``). The sign-off command applied
+the release bars to all three configurations and compared every figure with
+the records of hold-8 (``antenna_partition`` and ``gondomar``) and eco-1
+(``gondomar_doppler_status``, recorded in commit e79ef16). All three gave
+SIGNOFF PASS, each record check matching every figure::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gondomar_doppler_status: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's configuration also passed its frozen check against the rebuilt top of
+release 1.1 (125 cells added, none moved, removed or resized, 225 nets
+rerouted) and its goals. The own checks ran on the ECO top with the partitions
+and on the patched RTL, and the run ended with exit 0::
+
+    PASS sign-off antenna_partition: SIGNOFF PASS antenna_partition: 29 passed; ...
+    PASS sign-off gondomar: SIGNOFF PASS gondomar: 30 passed; ...
+    PASS sign-off gondomar_doppler_status: SIGNOFF PASS gondomar_doppler_status: 31 passed; ...
+    PASS rules antenna_partition
+    PASS rules gondomar_doppler_status
+    PASS utilization and Vt antenna_partition
+    PASS utilization and Vt gondomar_doppler_status
+    PASS flat timing
+    PASS flat clocks
+    PASS scan shift antenna_partition
+    PASS scan shift gondomar_doppler_status
+    PASS four-state reset
+    PASS targets antenna_partition
+    PASS targets gondomar
+    PASS equivalence antenna_partition
+    15 passed, 0 failed
+
+Flat timing gave +34.0 ps of setup at SS and +5.6 ps of hold at FF in both
+modes, and the flat clocks a greatest insertion of 413.5 ps at SS, a skew of
+85.1, 54.7 and 44.1 ps at SS, TT and FF, and cfg_clk within 23.9 ps of clk at
+the crossing registers, all as in eco-1. The scan shift run traced and shifted
+all 38 chains of the ECO top, and the four-state run used the patched RTL.
+``targets gondomar`` checks the top's placed layout of release 1.1, which the
+ECO keeps. The excerpts ``excerpts/*_release-1.2.txt`` hold each sign-off
+check's line and the selected items. ``signoff/pending`` still holds the
+power row of release 1.1, which the release bars accept.
+
+CI (``.ci/run``) passed on a clean clone of the same commit with an empty
+``HOME``, 11 steps of 11, among them the ECO's patches and the lock, design
+and bench checks of its configuration. ``make handoff`` was run on the build
+of eco-1, whose layouts the release run rebuilt and matched, and not repeated
+on the release build.
+
 Release 1.1
 -----------
 

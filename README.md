@@ -17,7 +17,12 @@ grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.2 adds the read-only register `DOPPLER` at
+Release 1.2 is commit 06723c5. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the partition, the top of release 1.1 and the
+ECO top, and the sign-off command gave SIGNOFF PASS with the release bars for
+`antenna_partition`, `gondomar` and `gondomar_doppler_status`, every figure
+matching the records of runs hold-8 and eco-1, and every own check passed
+(`runs/release.rst`). Release 1.2 adds the read-only register `DOPPLER` at
 0x014, which shows the offset index and gain of the last Doppler update to the
 modem's frequency tracking (`doc/interface.rst`). The register was made as an
 ECO on the routed top of release 1.1, whose sources, flow and sign-off
