@@ -65,8 +65,7 @@ signoff: eco
 	@bash scripts/run_step.sh --close $(SUMMARY)
 
 # The top's checks run on the ECO top of release 1.2 with the partitions of release 1.1, and the
-# four-state run on the patched RTL. The targets of the top are those of its placed layout, which
-# the ECO keeps, and its chains are traced again on the ECO's final netlist by the scan shift run.
+# four-state run on the patched RTL.
 OWN = $(MAKE) --no-print-directory THREADS=$(THREADS)
 TOP_OWN = TOP_FINAL=$(CURDIR)/$(ECO_TOP)/final/gondomar TOP_FINAL_SPEF=$(CURDIR)/$(ECO_TOP)/19_finish.spef \
   FLAT_DIR=$(CURDIR)/$(ECO_TOP)/flat
@@ -86,7 +85,8 @@ own-checks:
 	-@$(STEP) "four-state reset" $(OWN) -f tools/xcheck.mk XCHECK_DESIGN=designs/gondomar_doppler_status.json \
 	  XCHECK_DIR=$(CURDIR)/$(ECO_TOP)/xcheck xcheck
 	-@$(STEP) "targets antenna_partition" $(OWN) -f scripts/checks.mk DESIGN=antenna_partition targets
-	-@$(STEP) "targets gondomar" $(OWN) -f scripts/checks.mk DESIGN=gondomar targets
+	-@$(STEP) "targets gondomar_doppler_status" $(OWN) -f scripts/checks.mk DESIGN=gondomar RESULTS=$(CURDIR)/$(ECO_TOP) \
+	  TARGETS_DB=$(CURDIR)/$(ECO_TOP)/final/gondomar.odb targets
 	-@$(STEP) "equivalence antenna_partition" $(OWN) -f tools/equivalence.mk DESIGN=antenna_partition \
 	  EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
 	@$(if $(KEEP_SUMMARY),,bash scripts/run_step.sh --close $(SUMMARY))

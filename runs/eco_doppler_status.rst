@@ -207,11 +207,13 @@ corner with the samples on two of its leaf nets. Each stays within its limit
 Not run
 -------
 
-The floorplan and scan targets check runs on the top's placed layout, which
-the ECO does not change. On a routed layout its chain trace stops in the hold
-buffers that routing adds to some chains (four chains of the frozen top as well
-as of the ECO top), so it was not run on the ECO top. The scan shift run traces
-and shifts all 38 chains of the ECO top's final netlist instead. The self-tests
+The floorplan and scan targets check ran on the top's placed layout in run
+eco-1 and in the release run, because its chain trace stopped on routed
+layouts: it followed at most eight buffers, and a scan output whose buffers
+also feed a memory's data pin was taken as a chain through that block. With
+both mended, it finds 0 misses on the ECO top (chains 30 and 37 at 677 and 392
+flops), and ``make signoff`` runs it there. The scan shift run traces and
+shifts all 38 chains of the ECO top's final netlist as well. The self-tests
 of the own checks were not run on the ECO top. The testbench patch's checks
 were each seen to fail on a faulty copy of the patched RTL (the update taken a
 cycle early or late, the gain taken at the wrong time, bit 31 never set or set

@@ -48,8 +48,13 @@ modes, and the flat clocks a greatest insertion of 413.5 ps at SS, a skew of
 85.1, 54.7 and 44.1 ps at SS, TT and FF, and cfg_clk within 23.9 ps of clk at
 the crossing registers, all as in eco-1. The scan shift run traced and shifted
 all 38 chains of the ECO top, and the four-state run used the patched RTL.
-``targets gondomar`` checks the top's placed layout of release 1.1, which the
-ECO keeps. The excerpts ``excerpts/*_release-1.2.txt`` hold each sign-off
+``targets gondomar`` checked the top's placed layout of release 1.1, which the
+ECO keeps, because the check's chain trace then stopped in the hold buffers of
+routed layouts. After the release the trace was made to follow up to 24 cells
+and to take a block's pin as a chain's way through only for a scan input, and
+the check then found 0 misses on the ECO top of the release build (chains 30
+and 37 at 677 and 392 flops), as it does on the placed and routed tops of
+release 1.1. ``make signoff`` now runs it on the ECO top. The excerpts ``excerpts/*_release-1.2.txt`` hold each sign-off
 check's line and the selected items. ``signoff/pending`` still holds the
 power row of release 1.1, which the release bars accept.
 

@@ -129,11 +129,12 @@ foreach macro $macros {
 }
 puts "macros: [llength $macros] checked"
 
-# scan chains, traced from each scan input through repair buffers
+# Scan chains, traced from each scan input through repair buffers. A routed layout holds hold
+# buffers on some scan paths as well, so the trace goes up to 24 cells deep.
 proc readers_through_buffers {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach one $nets {
       foreach bterm [$one getBTerms] { lappend found [list port [$bterm getName]] }
@@ -167,7 +168,9 @@ foreach bterm [$block getBTerms] {
     foreach reader [readers_through_buffers $net] {
       lassign $reader kind object
       if {$kind eq "port" && $object eq "scan_out\[$index\]"} { set reached $object }
-      if {$kind eq "pin" && [[[$object getInst] getMaster] isBlock]} { set reached "through [[$object getInst] getName]" }
+      if {$kind eq "pin" && [[[$object getInst] getMaster] isBlock] && [string match scan_in* [[$object getMTerm] getName]]} {
+        set reached "through [[$object getInst] getName]"
+      }
       if {$kind ne "pin" || [[$object getMTerm] getName] ne "SI"} continue
       set flop [$object getInst]
       if {[dict exists $on_chain [$flop getName]]} {
