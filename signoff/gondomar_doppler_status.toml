@@ -8,7 +8,8 @@ def = "build/gondomar_doppler_status/final/gondomar.def"
 gds = "build/gondomar_doppler_status/final/gondomar.gds"
 
 # The ECO starts from the routed top of release 1.1 as make builds it, and its new registers join
-# the clock tree on existing leaf nets.
+# the clock tree on existing leaf nets. The check does not count fill cells, so the fill taken out
+# under the new cells needs no entry (a FILLER_* entry failed as matching no change).
 [frozen]
 start = "build/gondomar/final/gondomar.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
