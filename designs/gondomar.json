@@ -74,7 +74,8 @@
       "+test=axi +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=doppler +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

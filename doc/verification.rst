@@ -357,9 +357,8 @@ register or an output.
 Release 1.2: the DOPPLER register
 ---------------------------------
 
-``DOPPLER`` is verified by a patch to this bench and its model
-(``eco/doppler_status``), applied to a copy of the sources as the ECO's other
-patches are. The model keeps the register's word after each symbol and, for
+``DOPPLER`` is verified by checks in this bench and its model, added in release
+1.2 (then as patches of the ECO, since release 1.3 in the sources themselves). The model keeps the register's word after each symbol and, for
 each update, the earliest and latest end edge E that the interface
 specification allows (44 edges after the counted release, fewer when a
 division saturates). The bench adds these checks:

@@ -16,7 +16,11 @@ module doppler_estimator (
   output logic         lookup_start,
   output logic [6:0]   lookup_index,
   output logic [11:0]  lookup_gain,
-  input  logic         lookup_done
+  input  logic         lookup_done,
+
+  output logic [6:0]   last_index,
+  output logic [11:0]  last_gain,
+  output logic         updated
 );
 
   localparam int ACC = 48;
@@ -334,6 +338,19 @@ module doppler_estimator (
           end
         end
       endcase
+    end
+  end
+
+  // index and gain of the last update, taken together as it ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_index <= 7'd0;
+      last_gain <= 12'd0;
+      updated <= 1'b0;
+    end else if (state == LOOKUP && lookup_done) begin
+      last_index <= lookup_index;
+      last_gain <= lookup_gain;
+      updated <= 1'b1;
     end
   end
 

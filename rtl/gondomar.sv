@@ -74,6 +74,9 @@ module gondomar (
   logic         wiener_accept;
   logic         started;
   logic [15:0]  released;
+  logic [6:0]   doppler_index;
+  logic [11:0]  doppler_gain;
+  logic         doppler_updated;
 
   axi_lite_slave u_axi_lite_slave (
     .cfg_clk      (cfg_clk),
@@ -131,7 +134,10 @@ module gondomar (
     .mem_data      (mem_data),
     .mem_accept    (table_accept | wiener_accept),
     .started       (started),
-    .released      (released)
+    .released      (released),
+    .doppler_index (doppler_index),
+    .doppler_gain  (doppler_gain),
+    .doppler_updated (doppler_updated)
   );
 
   // fft input
@@ -210,7 +216,10 @@ module gondomar (
     .lookup_start   (lookup_start),
     .lookup_index   (lookup_index),
     .lookup_gain    (lookup_gain),
-    .lookup_done    (lookup_done)
+    .lookup_done    (lookup_done),
+    .last_index     (doppler_index),
+    .last_gain      (doppler_gain),
+    .updated        (doppler_updated)
   );
 
   sram_128x64 u_dmrs_corr (

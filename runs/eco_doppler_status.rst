@@ -1,6 +1,10 @@
 ECO: the DOPPLER register
 =========================
 
+The files and make targets named here (``eco/doppler_status``, ``flow/eco.mk``,
+``signoff/gondomar_doppler_status.toml``) are those of release 1.2, commit
+06723c5; since release 1.3 the register is part of the sources themselves.
+
 Release 1.2 adds the read-only register ``DOPPLER`` at 0x014, which shows u[7:1]
 and g0 of the last Doppler update with a bit that says an update has completed
 since the core reset (interface specification, Configuration registers). It was

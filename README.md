@@ -17,36 +17,33 @@ grid. The pins are marked outside the die by group.
 
 ## Status
 
+The sources now hold release 1.2's function: the `DOPPLER` register at 0x014
+(`doc/interface.rst`) is part of the RTL, the model and the top testbench, whose
+twelfth run (`+test=doppler +seed=12`) checks it. The next full spin of both
+levels from these sources, with spare-cell groups and decap fill, is under way
+and not yet signed off; until it is, the figures below are those of the
+releases named in each column.
+
 Release 1.2 is commit 06723c5. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt the partition, the top of release 1.1 and the
 ECO top, and the sign-off command gave SIGNOFF PASS with the release bars for
 `antenna_partition`, `gondomar` and `gondomar_doppler_status`, every figure
 matching the records of runs hold-8 and eco-1, and every own check passed
-(`runs/release.rst`). Release 1.2 adds the read-only register `DOPPLER` at
-0x014, which shows the offset index and gain of the last Doppler update to the
-modem's frequency tracking (`doc/interface.rst`). The register was made as an
-ECO on the routed top of release 1.1, whose sources, flow and sign-off
-configurations stay as they were: the RTL, model and testbench changes are
-patches in `eco/doppler_status`, and its layout script adds 125 cells to the
-routed top (40 of them scan flops on existing clock leaf nets and chains),
-moves, removes and resizes none and reroutes 225 nets
-(`runs/eco_doppler_status.rst`). Its own configuration,
-`signoff/gondomar_doppler_status.toml`, holds the same limits, a frozen table
-against the top of release 1.1 and the ECO's goals. Run eco-1 gave SIGNOFF PASS
-on it, with equivalence against the patched synthesis, the RTL check against
-the patched RTL and the bench, gate-level runs, coverage and mutants of the
-patched bench, and every own check passed on the ECO top with the partitions
-of release 1.1. `make handoff` builds and loads the views of the partition and
-of the ECO top. Every target of the release is met, with the power on the
-workload 0.02% above release 1.1.
+(`runs/release.rst`). Release 1.2 added the register as an ECO on the routed
+top of release 1.1: the RTL, model and testbench changes were patches, and the
+layout script added 125 cells to the routed top (40 of them scan flops on
+existing clock leaf nets and chains), moved, removed and resized none and
+rerouted 225 nets (`runs/eco_doppler_status.rst`). The ECO's patches, layout
+scripts, make rules and its own sign-off configuration with the frozen table
+live in that commit only; `make signoff` in a checkout of it rebuilds release
+1.2 whole.
 
 Release 1.1 is commit 13d60ba. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels and the sign-off command gave
 SIGNOFF PASS with the release bars for `antenna_partition` and for `gondomar`,
 with both outline goals met and every figure matching the record of run hold-8
 (`runs/release.rst`, excerpts in `runs/excerpts/`). Every project check passed
-in the same run. The layouts of release 1.1 are still built by `make top`, and
-the release 1.2 run signs them off again.
+in the same run. `make signoff` in a checkout of commit 13d60ba rebuilds it.
 
 Release 1.1 cuts the hold-repair buffers from 11,853 to 1,287 at the top and
 from 3,522 to 1,039 in each partition, and the placed instances of the whole
@@ -57,7 +54,8 @@ partition and 1.1 mW at the top, because the buffers removed drew almost
 nothing on that workload while the new memory clock chains and repairs drew
 more. Nothing of the specification is open.
 
-Release 1.0 is commit dad4e95 (`runs/release.rst`).
+Release 1.0 is commit dad4e95 (`runs/release.rst`); `make signoff` in a
+checkout of it rebuilds it.
 
 Three of the partition's mutants survive its benches above the bars, and
 `doc/verification.rst` argues each invisible at the ports from probe runs,
@@ -138,7 +136,6 @@ derate, so every figure that involves a macro is an estimate.
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `eco/` | each ECO's RTL, model and testbench patches and its layout scripts |
 | `scripts/` | the project's own checks (floorplan and scan targets, CI sequence) |
 | `tests/` | test inputs (`tests/cases/`) and the scan and four-state benches |
 | `runs/` | record of the runs, their figures, excerpts and pictures |
@@ -157,38 +154,34 @@ All of them are expected on the PATH, with the ASAP7 platform under
     make test
 
 runs the CI sequence: the lock, design, bench, coverage and mutant checks of
-the sign-off command, the four-state reset simulation, the ECO's patches
-applied and the lock, design and bench checks of its configuration, the
+the sign-off command, the four-state reset simulation, the
 partition's flow to checked global placement with its floorplan and scan
 targets, equivalence of the placed netlist with the RTL, and the early
 sign-off runs of both levels. It prints one line per step and closes
 with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels of release 1.1 and the ECO top of release
-1.2 (`make eco`) from a clean checkout to GDS, signs off all three
-(`antenna_partition`, `gondomar` and `gondomar_doppler_status`) and runs the
-project's own checks (flat timing and clocks, rules, utilization and Vt mix,
-scan shift through every chain, four-state reset run of the patched RTL,
-floorplan and scan targets of both levels, and equivalence of the partition),
-those of the top on the ECO top with the partitions. Every step runs whatever failed before it, and
-the run ends with one verdict line for each level and own check and exits
+`make signoff` rebuilds both levels from a clean checkout to GDS, signs off
+both (`antenna_partition` and `gondomar`) and runs the project's own checks
+(flat timing and clocks, rules, utilization and Vt mix, scan shift through
+every chain, four-state reset run, floorplan and scan targets of both levels,
+and equivalence of the partition). Every step runs whatever failed before it,
+and the run ends with one verdict line for each level and own check and exits
 non-zero if any failed. `make signoff SIGNOFF_FLAGS=--release` applies the
 release bars.
 
 `make handoff` adds the views for chip integration in `build/handoff/`: GDS,
 abstract LEF with the reserved tracks open, one Liberty file per corner, the
-routed netlists, SPEF and a stand-alone SDC for each mode and corner, for the
-partition and the ECO top, and loads each view back into a fresh session
+routed netlists, SPEF and a stand-alone SDC for each mode and corner, for
+both levels, and loads each view back into a fresh session
 (`doc/integration.rst`, Hand-off views). `make rules` runs the rules check on
-the routed partition and ECO top and puts its reports beside the views.
+both routed levels and puts its reports beside the views.
 
 `make -f scripts/hold.mk DESIGN=antenna_partition` (or `gondomar`) sorts
 the hold-repair buffers of a routed level by the class of the end they serve
 and the stage that placed them, and its `hold-margins` target measures each
 stage's wire model against the sign-off extraction.
 
-`make -f flow/eco.mk eco-picture` draws the ECO's area and `eco-paths` times
-its new paths (`runs/eco_doppler_status.rst`). `make picture` draws the
+`make picture` draws the
 floorplan picture above from the routed layouts in
 `build/`, and `make counts` prints their placed instances beside the
 synthesized cell counts.
