@@ -159,3 +159,57 @@ The reader also worked the saturated fields (u = 255 reads 0x7F, g0 = 4095
 reads 0xFFF), a symbol with Pw = 0 and the first DMRS symbol after a reset
 (neither updates), a write to 0x014 with every strobe pattern (OKAY, no
 change) and reads of 0x018 and 0x01C (still SLVERR) without finding a fault.
+
+Release 1.3: spare cells and decap
+----------------------------------
+
+Before the layout work, a reader who had only the specification with the spare
+and decap plan worked through a register bit in the partition corner farthest
+from its clock pin, an inversion on a ``clk`` to ``cfg_clk`` crossing path, a
+fix at the top's east edge, a spare flop's padding beside a padded flop and a
+decap cell beside a clock buffer. The plan was then fixed as below.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+S1    serious   A spare flop took its clock from "the nearest leaf net",    The clock comes from a leaf of the register tree      for the ECO release: flat clocks (skew, crossings)
+                which near the partition's north end can be a memory        that clocks the registers the bit exchanges data      and flat timing in both modes; this release: the
+                clock chain aimed 35 ps early or a gated leaf, and the      with, one sink and at most 30 um of wire added; a     spare check (each flop's CLK on its tie net)
+                plan gave no way to repair hold with spares.                hold miss takes the group's inverters or buffer.
+S2    serious   The plan used the flop's scan mux as a load enable and      A used spare flop is threaded into a chain of its     scan shift run of both levels (no spare on a chain
+                let a used spare stay off the chains, which breaks the      own clock, SE on scan_en, any enable built on D;      in this release), targets check (a spare flop on a
+                rule that scan flops replace every flop.                    unused spares are no functional flops.                chain is a miss)
+S3    minor     A spare register bit had no reset, on a flop without a      The reset value comes through the next-state term     for the ECO release: the bench and gate-level runs
+                reset pin.                                                  on D from the domain's synchronous reset.             and equivalence
+S4    serious   Reach near macros was undefined: a north corner of the      Reach counts every free row site before placement,    spare check on the routed layout of each level
+                partition lies on macros, the fallback had no bound, and    the fallback stops the flow when no group fits        (worst reach, group completeness)
+                "complete group" was not defined.                           within 29 um, a complete group has all 12 cells
+                                                                            unused and tied, and the group's size is given.
+S5    serious   No group was sure to stand in the top's east column,        Every row site counts for reach, so the east column   spare check on the routed top (the east column's
+                which only groups inside it can serve, and ECO logic        gets groups wherever none is within reach; ECO logic  cells within 30 um of a group)
+                could go between an output register and its port.           stays ahead of the port registers.
+S6    minor     With a fixed pitch the amount could fall outside 1.5% to    Reach first, then candidates dropped down to 2.2% of  spare check (share at each level)
+                2.5%, and which rule gives way was not said.                the cells before placement; spares count in
+                                                                            utilization.
+S7    minor     Unused spare flops were not protected, their output was     The stitching leaves out ``spare_g*`` by name, no     scan shift run and spare check (every group's 16
+                said to rest at a fixed level, and the stitching could      step removes a cell that drives nothing, an unused    cells on the routed layout)
+                take them.                                                  flop's QN is undefined and drives nothing.
+S8    minor     The mix claimed a missed pipeline stage and had too few     One or two single-bit registers a group; NAND2 or     none in this release (the next ECO is the test)
+                inverters for two bits with Q and a mux select.             NOR2 with a tied input also inverts.
+S9    minor     One or two free sites between adjacent padded spares was    One shared site, held by the same rule as every       rules check (padding, spares and decap counted)
+                not said.                                                   other cell.
+S10   minor     Fill under the corridor strips, the flavour of fill         Fill is allowed there, flavour of the left            spare check (decap share), cell mix (SLVT without
+                between two flavours, the SLVT share and the decap share    neighbour, fill out of the SLVT share, decap share    fill), LVS
+                were not settled.                                           measured at each level.
+S11   minor     Decap and spare leakage had no place in the power and IR    Spare leakage is counted, decap has no Liberty view   sign-off power and IR; the release record says
+                figures.                                                    and is left out, and the records say so.              what was left out
+S12   minor     A metal-only ECO had no sign-off list.                      The plan lists it.                                    the ECO release
+S13   minor     Roles were only partly named and a flat search at the top   Every role is listed, and top searches exclude        spare check at the top
+                would count the partitions' spares.                         ``u_antenna_*/spare_g*``.
+====  ========  ==========================================================  ====================================================  ====================================================
+
+The reader worked the crossing inversion (only delay on a single-cycle path
+between synchronous clocks), a placed padded flop beside a group (its own
+padding site faces the group's unpadded end cell) and a decap cell beside a
+clock buffer (an unpadded cell, so the decap may abut it) without finding a
+fault.

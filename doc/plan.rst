@@ -559,6 +559,120 @@ under triple patterning (Kuang, Chow and Young, "Triple Patterning Lithography
 Aware Optimization and Detailed Placement Algorithms for Standard Cell-Based
 Designs", IEEE Trans. VLSI Systems 24(4), 2016, section I).
 
+Spare cells (since release 1.3). Each level carries groups of spare cells for
+a later metal-only ECO, which may use only these cells and the tie cells of
+their groups. A group holds 12 cells of the kit's LVT flavour in two abutting
+rows, 3.132 um wide, with these roles (instance ``spare_gNNN_ROLE``):
+
+=======  ===========================================  ==================================================
+row      roles                                        cells
+=======  ===========================================  ==================================================
+lower    tie_high, inv0, nand, flop, aoi22, buf       TIEHIx1, INVx1, NAND2x1, SDFHx1, AOI22x1, BUFx4f
+upper    tie_low, inv1, oai22, ao22, xnor, nor        TIELOx1, INVx1, OAI22x1, AO22x1, XNOR2x1, NOR2x1
+=======  ===========================================  ==================================================
+
+The mix follows the fixes that a metal-only ECO on this design would make. The
+scan flop, the design's own flop kind, gives a register bit (a sticky flag, a
+counter or state bit, a single delayed control). The NAND2, NOR2, AOI22 and
+OAI22 give two- and four-input terms of a decode or next-state function, the
+AO22 with an inverter a 2:1 mux, the XNOR2 a counter bit, a parity or an
+equality compare, and the inverters an inversion or Q from the flop's QN (a
+NAND2 with an input on TIEHI or a NOR2 with one on TIELO also inverts, and D fed
+with the inverted next state gives the true value on QN). The BUFx4f drives a
+longer ECO wire or splits a fanout. A fix of more than one bit takes the cells
+of neighbouring groups. The group is kept to these 12 cells because the top's
+long, narrow standard-cell areas need about 50 groups for the reach below, and
+16 cells a group would put its spares above 2.5%.
+
+Placement. Spares are placed by a query in the step before global placement
+and fixed, so that placement works around them. Candidate group centres stand
+on a checkerboard of pitch 10 um (points (i a, j a) and ((i + 1/2) a, (j + 1/2)
+a)) over the core, each moved to the nearest position within a/2 where the
+whole group fits in two free rows. Samples are the free sites of every row,
+1 um apart. The groups kept cover every sample within 29 um
+(Manhattan, centre to centre): each sample not yet reached, those that the
+fewest candidates reach first, takes the candidate that reaches most unreached
+samples, and a kept group that every sample it reaches can spare is dropped.
+Further groups then go where the fewest groups reach, up to 2.2% of the level's
+cells at that point (placement adds about 10% more cells in the partition and
+60% at the top). The reach comes first, the amount second. Both are measured on
+the routed layout of each level: spare cells are 1.5% to 2.5% of the placed
+standard cells (taps, fill and decap apart, spares included), and every placed
+standard cell that is not a spare lies within 30 um (Manhattan, centre to
+centre) of the centre of a complete group, one whose 12 cells are all present,
+unused and tied. The reach is a straight measure that ignores macros, so a
+group that serves a cell in a partition's macro channel can stand in the centre
+column. Because every row site counts, the top's east column, the corridor and
+the channels between the partitions hold groups of their own wherever no other
+group is within reach. Spares and their padding count in utilization; the
+outlines stay. The groups' tie nets are ``spare_gNNN_one`` and
+``spare_gNNN_zero``. At the top a search for spares excludes
+``u_antenna_*/spare_g*``, which belong to the partitions.
+
+Ties. Every input of a spare, a flop's clock pin among them, is tied: the NAND
+inputs to the group's TIEHI, all others (flop D, SI, SE and CLK included) to
+its TIELO. Outputs stay open. An unused flop never captures, so its QN is
+undefined and harmless, since it drives nothing. No spare joins a clock tree or
+a scan chain (the stitching leaves out ``spare_g*`` by name), so a spare draws
+only leakage. Unused spares are no functional flops, so the scan rule of Test
+does not apply to them. The spares and their nets are marked dont_touch against
+repair, apart from the flops, which the clock tree builder would refuse. No
+step of the flow removes a cell that drives nothing, and the spare check below
+counts each group's cells on the routed layout.
+
+Padding of spares. The padded spares (the flops and the cells with four or
+more M1 signal pins: AOI22, OAI22, AO22) stand inside their group's rows with
+one free site between them and any other cell, shared where two padded spares
+meet, and each row of a group begins and ends with an unpadded cell, so that
+whatever the placer puts beside a group needs no gap. The rules check holds
+every cell, spares included, to the same rule: no logic or decap cell within a
+site of either side of a padded cell.
+
+ECO use. A metal-only fix disconnects the needed inputs from the group's tie
+net and routes them to the logic, and the output to its load. ECO logic stays
+ahead of the port registers at both levels, so every functional output still
+leaves from a register. A register bit takes D from the fix's logic and CLK
+from a leaf net of the register tree of its domain that already clocks the
+registers it exchanges data with (ungated, or behind the same clock gate), never
+from a memory clock chain, and adds one sink and at most 30 um of wire to that
+leaf. Its reset value comes through the next-state term on D, from the
+partition's pipelined reset or the top's synchronized reset of its domain. A
+spare flop that an ECO uses is threaded into a chain of its own clock, with SE
+on scan_en and SI from the chain, and any load enable is built on D (AO22), so
+that the scan rule holds; the chain's length stays within 700. A hold miss on a
+new path is repaired with the group's inverters, buffer or spare gates, as
+the kit's delay cells are not in the mix. A metal-only ECO is signed off as a
+release: the sign-off command at both levels, flat timing in both modes, the
+flat clock check with the crossing relation over old and new crossing
+registers, the rules check, the scan shift run and the equivalence of the
+partition.
+
+Fill and decap (since release 1.3). The fill of both levels puts decap cells
+wherever they fit and filler cells in the rest, at least half of the filled
+area being decap at each level. Each gap of a row takes the decap cells
+(DECAPx10, x6, x4, x2 and x1, in sites 22, 14, 10, 6 and 4) that cover most
+of it, the larger first among equal covers, then two- and one-site fillers,
+all of the flavour of the cell on the gap's left (on its right at a row's
+start). Fill also goes under the soft blockage that keeps the corridor strips
+free of logic, since a decap cell adds only M1 shapes and signals route from
+M2 up. A decap cell may not stand in a padding site. By Kuang, Chow and Young
+(cited above, sections II-A and III-A), a cell keeps a margin between its
+internal M1 features and its side boundaries, a filler cell holds only the
+rails, whose color is fixed across all cells, and only features within the
+coloring distance less the cell margin of a boundary can conflict with a
+neighbour's. The padding site moves a padded cell's boundary features one site
+further from any neighbour's. A filler in that site adds only rail, so the
+padding keeps its effect. The kit's decap cells have M1 shapes inside their
+edges as a logic cell has (DECAPx1: 0.072 um from each side in the library's
+LEF), so a decap cell in the padding site would stand as close to the padded
+cell as an abutting neighbour, which is what the padding forbids. The fill
+therefore puts a one-site filler in every free padding site first, and the
+rules check counts a decap cell as a neighbour like any logic cell. Fill and
+decap are left out of the SLVT share and of the placed-instance counts. Decap
+and filler cells are in the layout's netlist and in what LVS compares. The kit
+has no Liberty view of them, so the sign-off power and IR figures leave their
+leakage out, while the spares' leakage is in both.
+
 Power
 -----
 
