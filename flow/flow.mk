@@ -4,6 +4,13 @@ include $(ROOT)/tools/tools.mk
 DESIGN ?= antenna_partition
 .DEFAULT_GOAL := flow-place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The kit's views count in a step's sum by content, as every other input does, so that a checkout
+# or a kit in another folder finds the same sums and reruns nothing.
+PLATFORM_SUM := $(shell cd $(PLATFORM_DIR) 2>/dev/null && find lef lib gds KLayout rcx_patterns.rules setRC.tcl -type f | \
+  LC_ALL=C sort | xargs -r sha256sum | sha256sum | cut -c1-64)
+ifeq ($(filter-out e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855,$(PLATFORM_SUM)),)
+$(error the kit's views were not found under $(PLATFORM_DIR))
+endif
 FLOW_DIR := $(ROOT)/flow
 BUILD := $(ROOT)/build
 RESULTS ?= $(BUILD)/$(DESIGN)
@@ -31,7 +38,7 @@ PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_TOP_M
   PDN_M7_EDGE_GAP
 PLACE_INITIAL_SCRIPT := top_place_initial
 PLACE_SCRIPT := top_place
-PLACE_SETTINGS := PLACE_DENSITY PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
+PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
   SCAN_TREE_BRANCH_LOADS SCAN_TREE_ROOT_LOADS
 CHECK_SCRIPT := top_check
 PICTURE_STAGE := 10_place
@@ -52,7 +59,7 @@ PDN_SCRIPT := pdn
 PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET PDN_M6_GROUPS_APART
 PLACE_INITIAL_SCRIPT := place_initial
 PLACE_SCRIPT := place
-PLACE_SETTINGS := PLACE_DENSITY
+PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
 CHECK_SCRIPT := check
 PICTURE_STAGE := 10_place
 endif
@@ -92,11 +99,24 @@ SCAN_ENABLE_PORT ?= scan_en
 # placement
 PLACE_DENSITY ?= 0.62
 
+# Spare-cell groups, fixed before global placement (flow/spares.tcl; doc/plan.rst, Spare cells):
+# role:master, left to right in the row, the padded cells placed between the others by the script.
+# Candidate groups stand on a checkerboard of SPARE_PITCH; those that no row site needs within
+# SPARE_REACH (Manhattan, centre to centre: 30 um in the specification, less a cell's half-width)
+# are dropped down to SPARE_SHARE percent of the level's cells before placement, which adds 10%
+# (partition) to 60% (top) more.
+SPARE_GROUP ?= tie_high:TIEHIx1_ASAP7_75t_L inv0:INVx1_ASAP7_75t_L nand:NAND2x1_ASAP7_75t_L flop:SDFHx1_ASAP7_75t_L \
+  aoi22:AOI22x1_ASAP7_75t_L buf:BUFx4f_ASAP7_75t_L / tie_low:TIELOx1_ASAP7_75t_L inv1:INVx1_ASAP7_75t_L \
+  oai22:OAI22x1_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L xnor:XNOR2x1_ASAP7_75t_L nor:NOR2x1_ASAP7_75t_L
+SPARE_PITCH ?= 10
+SPARE_REACH ?= 29
+SPARE_SHARE ?= 2.2
+
 export ROOT PLATFORM_DIR FLOW_DIR RESULTS DESIGN SDC NETLIST MACROS TOP LANES RTL_FILES THREADS BLACKBOXES EXTRA_LEFS
 export WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR
 export UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH CLOCK_PORT PIN_TRACKS HALO_X HALO_Y TAP_DISTANCE
 export ROW_MIN_WIDTH PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET
-export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS PLACE_DENSITY
+export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
 
 # A step runs again only when the sum over its inputs' content and settings changes.
 # $(call rerun,NAME,INPUT FILES,SETTINGS,COMMAND,OUTPUT)
@@ -123,13 +143,18 @@ $(RESULTS)/synth_lanes3/$(DESIGN).v: FORCE
 	@mkdir -p $(@D)
 	@$(call rerun,0_synth_lanes3,$(RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl,TOP MACROS,LANES=3 SYNTH_DIR=$(@D) SDC_FILE=$(SDC) $(SYNTH_RUN),$@)
 
+# scripts that a stage sources besides load.tcl and its own
+STAGE_INPUTS_8_place_initial := $(FLOW_DIR)/spares.tcl
+STAGE_INPUTS_16_fill := $(FLOW_DIR)/fill.tcl
+STAGE_INPUTS_16_finish := $(FLOW_DIR)/fill.tcl
+
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define stage
 $(RESULTS)/$(1).odb: $(3) $(EXTRA_LEFS) FORCE
-	@$$(call rerun,$(1),$(3) $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(2).tcl $(SDC),PLATFORM_DIR MACROS $(4),STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+	@$$(call rerun,$(1),$(3) $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS $(4),STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
-$(eval $(call stage,1_floorplan,$(FLOORPLAN_SCRIPT),$(NETLIST),UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR EXTRA_LEFS))
+$(eval $(call stage,1_floorplan,$(FLOORPLAN_SCRIPT),$(NETLIST),UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR))
 $(eval $(call stage,2_macros,$(MACRO_SCRIPT),$(RESULTS)/1_floorplan.odb,SOUTH_STRIP COLUMN_CHANNEL HALO_X HALO_Y WEST_COLUMN PARTITION_CHANNEL CORRIDOR))
 $(eval $(call stage,3_pins,$(PIN_SCRIPT),$(RESULTS)/2_macros.odb,CLOCK_PORT PIN_TRACKS PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET))
 $(eval $(call stage,4_padding,padding,$(RESULTS)/3_pins.odb,))
@@ -151,7 +176,13 @@ CLOCK_MAX_SKEW ?= 20
 MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 MACRO_CLOCK_LEAD ?= 35
 MACRO_CLOCK_STEP ?= 40
-SETUP_MARGIN ?= 10
+# The partition repairs setup to 70 ps, which holds its sign-off slack above 60 ps however its
+# multipliers land: at 10 ps the slack after routing ranged from 25 to 92 ps with small changes in the
+# placement (runs/spin_1_3.rst), and 70 ps moved 6% of its cells to SLVT for 0.01 mW on the workload.
+# Set with := by level, since the top's make exports its own value to the partition's views.
+PARTITION_SETUP_MARGIN ?= 70
+TOP_SETUP_MARGIN ?= 10
+SETUP_MARGIN := $(if $(filter gondomar,$(DESIGN)),$(TOP_SETUP_MARGIN),$(PARTITION_SETUP_MARGIN))
 # Hold margins on top of the 8 ps uncertainty, one a stage: each covers the 99th percentile by
 # which that stage's wire model read hold better than the sign-off extraction, end by end, on the
 # routed layouts of both levels (make -f scripts/hold.mk hold-margins; runs/hold_recovery.rst).
@@ -161,7 +192,11 @@ ECO_HOLD_MARGIN ?= 3
 PORT_HOLD_MARGIN ?= 25
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 ROUTING_ADJUSTMENT ?= 0.2
-FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# decap wherever it fits, largest first, filler in the rest; a site beside a padded cell takes a
+# one-site filler (flow/fill.tcl; doc/plan.rst, Fill and decap)
+FILL_CELLS ?= DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 FINAL := $(RESULTS)/final/$(DESIGN)
 VIEWS := $(RESULTS)/views/$(DESIGN)
 ABSTRACT_STAGE ?= 16_fill
@@ -172,7 +207,7 @@ export SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN PORT_HOLD_MARG
 # $(call backend_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define backend_stage
 $(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
-	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(FLOW_DIR)/load.tcl $(PNR_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/$(2).tcl $(SDC),PLATFORM_DIR MACROS $(4),STAGE=$(1) INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(FLOW_DIR)/load.tcl $(PNR_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS $(4),STAGE=$(1) INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
 $(eval $(call backend_stage,11_cts,cts,10_place,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CLOCK_PORT CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_STEP SCAN_DOMAINS))
@@ -186,18 +221,18 @@ $(FINAL).def $(FINAL).spef: $(RESULTS)/16_fill.odb ;
 
 # stream with the kit's cells as instances
 $(FINAL).gds: $(FINAL).def FORCE
-	@$(call rerun,17_gds,$(FINAL).def $(FLOW_DIR)/gds.py,PLATFORM_DIR MACROS,klayout -zz -rd def=$(FINAL).def -rd gds=$@ \
+	@$(call rerun,17_gds,$(FINAL).def $(FLOW_DIR)/gds.py,PLATFORM_SUM MACROS,klayout -zz -rd def=$(FINAL).def -rd gds=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' -r $(FLOW_DIR)/gds.py,$@)
 
 # abstract and netlist for the top
 $(VIEWS).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb FORCE
-	@$(call rerun,views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_DIR MACROS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
+	@$(call rerun,views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_SUM MACROS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
 
 # one timing view a corner, each in a session of its own and without the driving cells
 $(VIEWS)_%.lib: $(FINAL).spef FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(SDC) > $(VIEWS)_views.sdc
-	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
+	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_SUM MACROS,CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
 
 .PHONY: flow-cts flow-route flow-final flow-libs flow-picture-routed
 flow-cts: $(RESULTS)/11_cts.odb
@@ -283,7 +318,7 @@ $(PARTITION_MODEL): $(EXTRA_LEFS) FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(ROOT)/constraints/antenna_partition.sdc > $(@D)/antenna_partition.sdc
 	@$(call rerun,partition_model,$(BUILD)/antenna_partition/10_place.odb $(@D)/antenna_partition.sdc $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_partition_model.tcl,PLATFORM_DIR,DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' \
+	  $(FLOW_DIR)/top_partition_model.tcl,PLATFORM_SUM,DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' \
 	  EXTRA_LEFS= SDC=$(@D)/antenna_partition.sdc INPUT_DB=$(BUILD)/antenna_partition/10_place.odb PARTITION_MODEL=$@ \
 	  $(PNR_RUN) $(FLOW_DIR)/top_partition_model.tcl,$@)
 
@@ -328,7 +363,7 @@ export TOP_ROUTING_ADJUSTMENT CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN PARTITION_VIEW
 # $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define top_stage
 $(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
-	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(TOP_INPUTS) $(FLOW_DIR)/$(2).tcl,PLATFORM_DIR MACROS $(4),STAGE=$(1) \
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(TOP_INPUTS) $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)),PLATFORM_SUM MACROS $(4),STAGE=$(1) \
 	  INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
@@ -348,18 +383,18 @@ ROUTED_SPEF := $(RESULTS)/14_detailed_route.spef
 export ROUTED_SPEF
 
 $(ROUTED_SPEF): $(RESULTS)/14_detailed_route.odb
-	@$(call rerun,14_extract,$(RESULTS)/14_detailed_route.def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR MACROS,\
+	@$(call rerun,14_extract,$(RESULTS)/14_detailed_route.def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS,\
 	  DEF=$(RESULTS)/14_detailed_route.def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
 $(RESULTS)/15_extracted_eco.odb: $(ROUTED_SPEF)
 
 $(RESULTS)/16_finish.spef: $(RESULTS)/16_finish.odb
-	@$(call rerun,16_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR MACROS,\
+	@$(call rerun,16_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS,\
 	  DEF=$(FINAL).def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
 # partitions merged as instances of their own GDS
 flow-top-gds: $(RESULTS)/16_finish.odb $(RESULTS)/16_finish.spef
-	@$(call rerun,17_gds,$(RESULTS)/16_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_DIR MACROS,\
+	@$(call rerun,17_gds,$(RESULTS)/16_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_SUM MACROS,\
 	  klayout -zz -rd def=$(FINAL).def -rd gds=$(FINAL).gds -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' \
 	  -rd block_lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
 
@@ -375,13 +410,13 @@ TOP_VIEWS := $(RESULTS)/handoff/$(DESIGN)
 FINISH_STAGE ?= 16_finish
 $(TOP_VIEWS).lef: $(RESULTS)/$(FINISH_STAGE).odb FORCE
 	@mkdir -p $(RESULTS)/handoff
-	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,\
+	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,\
 	  CORNER=abstract INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 $(TOP_VIEWS)_%.lib: $(RESULTS)/$(FINISH_STAGE).spef FORCE
 	@mkdir -p $(RESULTS)/handoff
 	@grep -v set_driving_cell $(SDC) > $(TOP_VIEWS)_views.sdc
 	@$(call rerun,top_liberty_$*,$(RESULTS)/$(FINISH_STAGE).odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_views.tcl,PLATFORM_DIR MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
+	  $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
 	  $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 flow-top-views: $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_typical.lib $(TOP_VIEWS)_fast.lib
 

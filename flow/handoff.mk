@@ -69,7 +69,7 @@ $(eval $(call copy,$(gondomar_SPEF),$(HANDOFF)/gondomar.spef))
 # The partition's own SPEF comes from the router's extraction, which differs from the sign-off's, so the
 # hand-off takes the top's extraction script, which matches the sign-off, on the partition's final DEF.
 $(HANDOFF)/antenna_partition.spef: $(antenna_partition_DEF) FORCE
-	@$(call rerun,extract_antenna_partition,$< $(FLOW_DIR)/top_extract.tcl,PLATFORM_DIR,\
+	@$(call rerun,extract_antenna_partition,$< $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM,\
 	  DEF=$< SPEF=$@ MACROS='$(antenna_partition_MACROS)' EXTRA_LEFS= openroad -threads $(THREADS) -no_splash -exit \
 	  $(FLOW_DIR)/top_extract.tcl,$@)
 
@@ -78,7 +78,7 @@ $(HANDOFF)/antenna_partition.spef: $(antenna_partition_DEF) FORCE
 define handoff_sdc
 $(HANDOFF)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef $($(1)_VIEW_LEFS) $(call view_libs,$(1),$(3)) FORCE
 	@$$(call rerun,sdc_$(1)_$(2)_$(3),$(call mode_sdc,$(1),$(2)) $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef $($(1)_VIEW_LEFS) \
-	  $(call view_libs,$(1),$(3)) $(FLOW_DIR)/handoff_load.tcl $(FLOW_DIR)/handoff_sdc.tcl,PLATFORM_DIR,DESIGN=$(1) CORNER=$(3) \
+	  $(call view_libs,$(1),$(3)) $(FLOW_DIR)/handoff_load.tcl $(FLOW_DIR)/handoff_sdc.tcl,PLATFORM_SUM,DESIGN=$(1) CORNER=$(3) \
 	  MODE_SDC=$(call mode_sdc,$(1),$(2)) SDC_OUT=$$@ MACROS='$($(1)_MACROS)' VIEW_LEFS='$($(1)_VIEW_LEFS)' \
 	  VIEW_LIBS='$(call view_libs,$(1),$(3))' NETLIST=$(HANDOFF)/$(1).v SPEF=$(HANDOFF)/$(1).spef \
 	  $(PNR_RUN) $(FLOW_DIR)/handoff_sdc.tcl,$$@)
@@ -113,7 +113,7 @@ endef
 define layout_check_rules
 $(CHECKS_DIR)/$(1)_lef.txt: $(HANDOFF)/$(1).lef $($(1)_DEF) FORCE
 	@mkdir -p $(CHECKS_DIR)
-	@$$(call rerun,check_lef_$(1),$(HANDOFF)/$(1).lef $($(1)_DEF) $(ROOT)/scripts/handoff_lef.tcl,PLATFORM_DIR,DESIGN=$(1) \
+	@$$(call rerun,check_lef_$(1),$(HANDOFF)/$(1).lef $($(1)_DEF) $(ROOT)/scripts/handoff_lef.tcl,PLATFORM_SUM,DESIGN=$(1) \
 	  LEF_FILE=$(HANDOFF)/$(1).lef DEF_FILE=$($(1)_DEF) RESERVED_LAYER=$($(1)_RESERVED) CHECK_REPORT=$$@ \
 	  openroad -threads $(THREADS) -no_splash -exit $(ROOT)/scripts/handoff_lef.tcl,$$@)
 

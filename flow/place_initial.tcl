@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
+
 apply_padding
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

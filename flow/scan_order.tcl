@@ -96,7 +96,8 @@ proc drop_scan_net {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} { incr scan_flops }
+  # spare flops join no chain and hang on no clock (spares.tcl)
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set ordered 0
 dict for {port plan} $::env(SCAN_DOMAINS) {

@@ -57,6 +57,8 @@ proc release_port {bterm} {
 set domains {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  # spare flops join no chain (spares.tcl)
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   set box [$inst getBBox]
   dict lappend domains $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 
-# every row filled, the one-site filler too
-filler_placement $::env(FILL_CELLS)
+# every row filled: decap, filler, the one-site filler too
+source $::env(FLOW_DIR)/fill.tcl
+fill_rows
 global_connect
 check_placement -verbose
 
