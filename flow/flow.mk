@@ -339,6 +339,9 @@ CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 # and its latest registers set the skew against the partitions' early macro clock pins
 PARTITION_CLOCK_MEAN ?= 134 83
 TOP_ROUTING_ADJUSTMENT ?= 0.2
+# The top's register tree is balanced within 45 ps rather than 20, which let the builder end it about
+# 30 ps earlier (305 to 319 ps against 330 to 341 at SS), and the port budgets count from its mean.
+TOP_CLOCK_MAX_SKEW ?= 45
 # The top's register tree reaches from the south-west corner to the output packer at the east
 # edge, and its upper levels drive wires of a hundred micrometres and more, so it may take the two
 # largest buffers too. Its latency sets the reset inputs' slack to their synchronizers.
@@ -349,6 +352,9 @@ CLOCK_TRIM_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUF
 # The ECO repairs setup on the routed extraction, and the eq_ready paths into the output packer came
 # out 10 to 17 ps worse on the final one, so the top's ECO keeps a wider margin.
 ECO_SETUP_MARGIN ?= 30
+# hold cells on paths under this setup slack (ps) that hold can spare with this margin (ps) to keep
+HOLD_RECOVERY_BELOW ?= 60
+HOLD_RECOVERY_MARGIN ?= 10
 PARTITION_VIEWS := $(BUILD)/antenna_partition/views/antenna_partition
 PARTITION_GDS := $(BUILD)/antenna_partition/final/antenna_partition.gds
 SHIFT_SDC := $(ROOT)/constraints/$(DESIGN)_shift.sdc
@@ -357,7 +363,7 @@ TOP_INPUTS := $(EXTRA_LEFS) $(PARTITION_VIEWS)_slow.lib $(PARTITION_VIEWS)_fast.
   $(FLOW_DIR)/top_corners.tcl $(SDC) $(SHIFT_SDC)
 
 export TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN
-export TOP_ROUTING_ADJUSTMENT CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN PARTITION_VIEWS SHIFT_SDC TOP_CLOCK_BUFFERS
+export TOP_ROUTING_ADJUSTMENT TOP_CLOCK_MAX_SKEW CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN HOLD_RECOVERY_BELOW HOLD_RECOVERY_MARGIN PARTITION_VIEWS SHIFT_SDC TOP_CLOCK_BUFFERS
 
 # The partition's views count by content only, so that a top run never starts the partition's flow.
 # $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
@@ -369,13 +375,14 @@ endef
 
 $(eval $(call top_stage,11_clock_tree,top_cts,10_place,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
   CLOCK_MAX_SKEW CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD \
-  SCAN_DOMAINS))
+  SCAN_DOMAINS TOP_CLOCK_MAX_SKEW))
 $(eval $(call top_stage,12_timing,top_repair,11_clock_tree,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS))
 $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTING_ADJUSTMENT \
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS))
 $(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
 $(eval $(call top_stage,15_extracted_eco,top_eco,14_detailed_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_DELAY_BUFFER \
-  CLOCK_TRIM_BUFFERS PARTITION_CLOCK_MEAN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS))
+  CLOCK_TRIM_BUFFERS PARTITION_CLOCK_MEAN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS HOLD_RECOVERY_BELOW \
+  HOLD_RECOVERY_MARGIN))
 $(eval $(call top_stage,16_finish,top_finish,15_extracted_eco,FILL_CELLS))
 
 # The routed layout is extracted by OpenROAD, as sign-off extracts it, for the ECO's hold repair.

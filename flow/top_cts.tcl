@@ -38,7 +38,7 @@ set partition_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[
 # register trees of both clocks
 # The tree's nets carry no non-default rule. The router took those with the builder's double-spacing
 # rule off the clock layers, to M4 and M5, whatever set_routing_layers -clock asked.
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(TOP_CLOCK_BUFFERS) -max_skew $::env(CLOCK_MAX_SKEW) \
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(TOP_CLOCK_BUFFERS) -max_skew $::env(TOP_CLOCK_MAX_SKEW) \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

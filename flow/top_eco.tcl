@@ -25,6 +25,39 @@ set trimmed [get_cells -quiet cfg_clk_delay_extracted*]
 if {[llength $trimmed]} { set_dont_touch $trimmed }
 resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_TRIM_BUFFERS) crossing_clk crossing_config
 
+# Hold cells that earlier stages put on paths now short of setup are taken out where hold, on this
+# extraction and in both modes, keeps the cell's own fast delay plus a margin: the estimates of the
+# placement and global route stages read hold worse than the routed wires do, and on the eq_ready
+# fanout three such cells took 97 ps of setup.
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set slack [expr {min($slack, [get_property $pin slack_min])}]
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  return $slack
+}
+set removed 0
+set cells {}
+foreach inst [get_cells -quiet hold*] {
+  if {![string match HB* [get_property [get_lib_cells -of_objects $inst] name]]} continue
+  set output [get_pins [get_full_name $inst]/Y]
+  set setup [get_property $output slack_max]
+  if {$setup < $::env(HOLD_RECOVERY_BELOW)} { lappend cells [list [get_full_name $inst] $setup] }
+}
+foreach entry [lsort -real -index 1 $cells] {
+  set name [lindex $entry 0]
+  set output [get_pins $name/Y]
+  set delay [expr {[get_property $output arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+  if {[get_property $output slack_max] >= $::env(HOLD_RECOVERY_BELOW)} continue
+  if {[hold_slack $output] - $delay < $::env(HOLD_RECOVERY_MARGIN)} continue
+  if {[llength [get_cells -quiet $name]] != 1} { error "hold recovery: $name not found" }
+  remove_buffers $name
+  incr removed
+}
+puts "hold recovery: $removed of [llength $cells] hold cells on paths under $::env(HOLD_RECOVERY_BELOW) ps taken out"
+
 # setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
 # setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
