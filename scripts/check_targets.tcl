@@ -25,6 +25,16 @@ proc clock_root {iterm} {
   return ""
 }
 
+# a pin on a tie cell's net
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 # utilization with padding, over the core less the macros
 set padded [odb::dbStringProperty_find $block padded_masters]
 set padded_names [expr {$padded eq "NULL" ? {} : [$padded getValue]}]
@@ -202,7 +212,14 @@ foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} { set excluded 1 }
   }
   if {[regexp {^DFF} $master] && !$excluded} { lappend misses "flop [$inst getName] not swapped for a scan flop" }
-  if {[regexp {^SDF} $master] && ![dict exists $on_chain [$inst getName]]} { lappend misses "scan flop [$inst getName] on no chain" }
+  set name [$inst getName]
+  if {[regexp {^SDF} $master] && [string match spare_* $name]} {
+    # spare flops stay off the chains with their clock tied
+    if {[dict exists $on_chain $name]} { lappend misses "spare flop $name on chain [dict get $on_chain $name]" }
+    if {![tied [$inst findITerm CLK]]} { lappend misses "spare flop $name with its clock not tied" }
+  } elseif {[regexp {^SDF} $master] && ![dict exists $on_chain $name]} {
+    lappend misses "scan flop $name on no chain"
+  }
 }
 
 # routing layers of the flow's settings

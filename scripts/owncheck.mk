@@ -39,7 +39,7 @@ SKEW_LIMIT ?= 100
 CROSSING_LIMIT ?= 30
 FLAT_SOURCE = $(if $(TOP_ROUTED),top routed ($(TOP_FINAL)),top placed with estimated parasitics ($(TOP_PLACED_DB)))
 
-.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest
+.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest spares spares-selftest
 .PHONY: flat-timing flat-timing-selftest flat-clocks flat-clocks-selftest flat-placed-top
 
 # A check whose tool stops before the closing count fails with a count of its own.
@@ -53,7 +53,7 @@ endef
 
 owncheck:
 	@status=0; \
-	for design in antenna_partition gondomar; do for check in rules cell-mix; do \
+	for design in antenna_partition gondomar; do for check in rules cell-mix spares; do \
 	  $(MAKE) --no-print-directory -f $(ROOT)/scripts/owncheck.mk DESIGN=$$design RESULTS=$(BUILD)/$$design $$check || status=1; \
 	done; done; \
 	$(MAKE) --no-print-directory -f $(ROOT)/scripts/owncheck.mk flat-timing || status=1; \
@@ -62,7 +62,7 @@ owncheck:
 
 owncheck-selftest:
 	@$(MAKE) --no-print-directory -k -f $(ROOT)/scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(BUILD)/antenna_partition \
-	  rules-selftest cell-mix-selftest flat-timing-selftest flat-clocks-selftest
+	  rules-selftest cell-mix-selftest spares-selftest flat-timing-selftest flat-clocks-selftest
 
 # padding, clock layers and reserved tracks on one database
 rules:
@@ -77,7 +77,11 @@ rules-selftest:
 	if [ $$? -eq 0 ]; then echo "rules-selftest: the damaged layout passed"; exit 1; fi; \
 	for kind in "MISS padding:" "MISS clock_layers: $(CLOCK_PORT) 5.0" "MISS reserved_tracks:" "0 passed, 3 failed"; do \
 	  grep -q "$$kind" $(SCRATCH)/rules_damaged.log || { echo "rules-selftest: missed '$$kind'"; exit 1; }; \
-	done; echo "rules-selftest: damaged layout fails as it should"
+	done; \
+	decap=$$(sed -n 's/^damage: \([^ ]*\) in the padding site .*/\1/p' $(SCRATCH)/rules_damage.log); \
+	grep -q "MISS padding: $$decap within a site left of" $(SCRATCH)/rules_damaged.txt \
+	  || { echo "rules-selftest: missed the decap $$decap in a padding site"; exit 1; }; \
+	echo "rules-selftest: damaged layout fails as it should"
 
 # utilization with padding and threshold voltage mix
 cell-mix:
@@ -92,6 +96,29 @@ cell-mix-selftest:
 	if [ $$? -eq 0 ]; then echo "cell-mix-selftest: the damaged layout passed"; exit 1; fi; \
 	grep -q "MISS vt: SLVT" $(SCRATCH)/vt_damaged.log || { echo "cell-mix-selftest: missed the SLVT share"; exit 1; }; \
 	echo "cell-mix-selftest: damaged layout fails as it should"
+
+# spare groups, their reach and the decap share of the fill
+spares:
+	@mkdir -p $(RESULTS)/spares
+	@$(call own_run,$(RESULTS)/spares/spares.log,INPUT_DB=$(OWN_DB) $(PNR_RUN) $(ROOT)/scripts/spares.tcl)
+
+# The group whose loss strands the most cells is dropped, and the damaged copy must show one group
+# less and more reach misses than the original.
+spares-selftest:
+	@mkdir -p $(SCRATCH)
+	@INPUT_DB=$(OWN_DB) DAMAGED_DB=$(SCRATCH)/spares_damaged.odb $(PNR_RUN) $(ROOT)/tests/cases/drop_spare_group.tcl \
+	  > $(SCRATCH)/spares_damage.log 2>&1 || { tail -n 20 $(SCRATCH)/spares_damage.log; exit 1; }
+	@grep '^damage:' $(SCRATCH)/spares_damage.log
+	@INPUT_DB=$(OWN_DB) $(PNR_RUN) $(ROOT)/scripts/spares.tcl > $(SCRATCH)/spares_original.log 2>&1; \
+	INPUT_DB=$(SCRATCH)/spares_damaged.odb $(PNR_RUN) $(ROOT)/scripts/spares.tcl > $(SCRATCH)/spares_damaged.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "spares-selftest: the damaged layout passed"; exit 1; fi; \
+	groups() { sed -n 's/^spares: .* in \([0-9]*\) groups,.*/\1/p' $$1; }; \
+	reach() { sed -n 's/^reach: [A-Z]* (\([0-9]*\) misses)$$/\1/p' $$1; }; \
+	before=$$(groups $(SCRATCH)/spares_original.log); after=$$(groups $(SCRATCH)/spares_damaged.log); \
+	[ -n "$$before" ] && [ "$$after" = "$$((before - 1))" ] || { echo "spares-selftest: $$before groups before the drop, $$after after"; exit 1; }; \
+	before=$$(reach $(SCRATCH)/spares_original.log); after=$$(reach $(SCRATCH)/spares_damaged.log); \
+	[ -n "$$before" ] && [ "$${after:-0}" -gt "$$before" ] || { echo "spares-selftest: $$before reach misses before the drop, $$after after"; exit 1; }; \
+	grep -E '^(spares|reach):' $(SCRATCH)/spares_damaged.log; echo "spares-selftest: damaged layout fails as it should"
 
 # netlist and placement estimates of the top until it is routed
 flat-placed-top:

@@ -30,10 +30,13 @@ set rows {}
 set padded_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} $name]} continue
+  # decap cells carry first metal near their edges like logic, so they count as neighbours
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} && ![string match DECAP* $name]} continue
   if {![string match CORE* [$master getType]]} continue
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [expr {[$master getName] in $padded}]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [expr {$name in $padded}]]
 }
 set misses {}
 dict for {y cells} $rows {

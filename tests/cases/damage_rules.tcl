@@ -17,6 +17,29 @@ $mover setOrient [$flop getOrient]
 $mover setLocation [$box xMax] [$box yMin]
 puts "damage: [$mover getName] against [$flop getName]"
 
+# a decap cell moved one site right, into the padding site of the padded cell beside it
+set site [[core_site] getWidth]
+set left_edges {}
+foreach inst [$block getInsts] {
+  if {$inst eq $flop || [[$inst getMaster] getName] ni $padded} continue
+  set box [$inst getBBox]
+  dict set left_edges "[$box yMin] [$box xMin]" $inst
+}
+set decap ""
+foreach inst [$block getInsts] {
+  if {![string match DECAP* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set key "[$box yMin] [expr {[$box xMax] + $site}]"
+  if {[dict exists $left_edges $key]} {
+    set decap $inst
+    set target [dict get $left_edges $key]
+    break
+  }
+}
+if {$decap eq ""} { error "no decap cell beside a padding site" }
+$decap setLocation [expr {[$box xMin] + $site}] [$box yMin]
+puts "damage: [$decap getName] in the padding site left of [$target getName]"
+
 # 5 um of M3 on the clock port's net, which feeds the root buffer
 proc add_segment {net layer x_low y_low x_high y_high} {
   set wire [$net getWire]

@@ -10,6 +10,11 @@ INSTANCE = re.compile(r"^(\w+) (\\\S+ |\w+) ?\((.*)\)$")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
+# spare flops stay off the chains until an ECO takes them
+def is_spare(name):
+    return name.split("/")[-1].startswith("spare_")
+
+
 def read_netlist(path):
     cells = {}
     loads = defaultdict(list)
@@ -82,7 +87,8 @@ def trace(index, cells, loads, aliases):
 def main():
     netlist, chains, plusargs = sys.argv[1], int(sys.argv[2]), sys.argv[3]
     cells, loads, aliases = read_netlist(netlist)
-    scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell))
+    spares = sum(1 for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and is_spare(name))
+    scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell)) - spares
     plain_flops = sum(1 for cell, _ in cells.values() if PLAIN_FLOP.match(cell))
     faults = 0
     total = 0
@@ -94,6 +100,9 @@ def main():
                 print(f"chain {index}: FAIL, {fault}")
                 out.write(f"+length{index}=0\n")
                 continue
+            for name in filter(is_spare, order):
+                faults += 1
+                print(f"chain {index}: FAIL, spare flop {name} on the chain")
             total += len(order)
             print(f"chain {index}: {len(order)} flops from scan_in to scan_out, {'inverting' if inversions else 'not inverting'}")
             out.write(f"+length{index}={len(order)}\n")
@@ -101,7 +110,7 @@ def main():
     if not faults and total != scan_flops:
         faults += 1
         print(f"chains: FAIL, {total} of {scan_flops} scan flops are on chains")
-    print(f"chains: {scan_flops} scan flops, {plain_flops} plain flops left off the chains")
+    print(f"chains: {scan_flops} scan flops and {spares} spare flops, {plain_flops} plain flops left off the chains")
     print(f"trace: {chains - min(faults, chains)} passed, {faults} failed")
     sys.exit(1 if faults else 0)
 

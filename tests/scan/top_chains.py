@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from chains import BUFFER, INVERTER, PLAIN_FLOP, SCAN_FLOP  # noqa: E402
+from chains import BUFFER, INVERTER, PLAIN_FLOP, SCAN_FLOP, is_spare  # noqa: E402
 
 DECLARATION = re.compile(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(.+)$")
 MODULE = re.compile(r"^module\s+(\\\S+ |\w+)\s*\((.*)\)$")
@@ -292,7 +292,9 @@ def main():
         if cell in modules:
             print(f"hierarchy: {name} is a {cell}")
     tracer = Tracer(modules)
-    all_scan = scan_flops(modules, top)
+    flops = scan_flops(modules, top)
+    all_scan = [name for name in flops if not is_spare(name)]
+    spares = [name for name in flops if is_spare(name)]
     all_plain = plain_flops(modules, top)
     on_chain = defaultdict(list)
     plain_on_chains = []
@@ -352,6 +354,10 @@ def main():
         out.write(f"+limit={2 * longest + 16}\n")
     twice = [name for name, indices in on_chain.items() if len(indices) > 1]
     missing = [name for name in all_scan if name not in on_chain]
+    threaded = [name for name in on_chain if is_spare(name)]
+    if threaded:
+        faults += 1
+        print(f"chains: FAIL, {len(threaded)} spare flops on chains, such as {threaded[0]}")
     if twice:
         faults += 1
         print(f"chains: FAIL, {len(twice)} scan flops on more than one chain, such as {twice[0]}")
@@ -360,7 +366,7 @@ def main():
         print(f"chains: FAIL, {len(all_scan) - len(missing)} of {len(all_scan)} scan flops are on chains, "
               f"{missing[0]} is not")
     left = [name for name in all_plain if name not in plain_on_chains]
-    print(f"chains: {len(all_scan)} scan flops, {len(plain_on_chains)} plain flops on chains, "
+    print(f"chains: {len(all_scan)} scan flops and {len(spares)} spare flops, {len(plain_on_chains)} plain flops on chains, "
           f"{len(left)} plain flops left off the chains{': ' + ', '.join(left[:8]) if left else ''}")
     print(f"trace: {chains - min(faults, chains)} passed, {faults} failed")
     sys.exit(1 if faults else 0)
