@@ -56,6 +56,8 @@ own-checks:
 	@$(if $(KEEP_SUMMARY),,rm -f $(SUMMARY))
 	-@$(STEP) "rules antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition rules
 	-@$(STEP) "rules gondomar" $(OWN) -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/build/gondomar rules
+	-@$(STEP) "spares antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition spares
+	-@$(STEP) "spares gondomar" $(OWN) -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/build/gondomar spares
 	-@$(STEP) "utilization and Vt antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition cell-mix
 	-@$(STEP) "utilization and Vt gondomar" $(OWN) -f scripts/owncheck.mk DESIGN=gondomar RESULTS=$(CURDIR)/build/gondomar cell-mix
 	-@$(STEP) "flat timing" $(OWN) -f scripts/owncheck.mk flat-timing

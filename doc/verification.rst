@@ -410,9 +410,11 @@ had taken on its own reading, a read and a write of one register accepted in
 the same cycle and the count of released symbols after a core reset, and the
 bench's reading matches it. The following cases stay unchecked:
 
-* A write to a read-only register (``ID``, ``STATUS``) answers OKAY in the
-  interface specification. The bench accepts OKAY or SLVERR and checks only
-  that nothing changes.
+* Known weakness of the locked top bench: a write to a read-only register
+  (``ID``, ``STATUS``) answers OKAY in the interface specification, but the
+  bench accepts OKAY or SLVERR and checks only that nothing changes. An RTL
+  that answered SLVERR there would pass every run. The bench is locked as it
+  stands and is not changed here.
 * A core reset drops a memory write that was waiting, but the bench cannot
   tell from the ports whether it was still waiting, so no such case is made.
 * A configuration reset applies to symbols whose first beat comes four clk
