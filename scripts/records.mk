@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 TOP_FINAL ?= $(BUILD)/gondomar/final/gondomar
 PARTITION_FINAL ?= $(BUILD)/antenna_partition/final/antenna_partition
 
-.PHONY: picture counts
+.PHONY: picture spares-picture counts
 
 # floorplan of the routed top, drawn without the grid
 PICTURE ?= $(ROOT)/runs/gondomar_floorplan.png
@@ -16,6 +16,15 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DI
 picture:
 	@$(PYTHON_EXE) $(FLOW_DIR)/floorplan_picture.py --top-def $(TOP_FINAL).def --partition-def $(PARTITION_FINAL).def \
 	  --lef $(PICTURE_LEFS) --image $(PICTURE)
+
+# spare groups of each routed level, the top's own only
+PARTITION_LEF ?= $(BUILD)/antenna_partition/views/antenna_partition.lef
+
+spares-picture:
+	@$(PYTHON_EXE) $(FLOW_DIR)/spares_picture.py --def $(PARTITION_FINAL).def --lef $(PICTURE_LEFS) \
+	  --image $(ROOT)/runs/antenna_partition_spares.png --title "antenna_partition, routed: spare groups" --width 800
+	@$(PYTHON_EXE) $(FLOW_DIR)/spares_picture.py --def $(TOP_FINAL).def --lef $(PICTURE_LEFS) $(PARTITION_LEF) \
+	  --image $(ROOT)/runs/gondomar_spares.png --title "gondomar, routed: spare groups of the top" --width 1600
 
 # placed instances of both routed levels, beside the synthesized netlists and the estimates
 SIZE_DIR ?= $(BUILD)/size
