@@ -12,8 +12,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Sign-off reads the port paths some 20 ps worse than this extraction, since it launches them
-# from the reference register's early clock, so inputs are padded here as if they came earlier.
+# Sign-off launches the port paths from the reference register's early clock, before the mean that
+# the SDC gives, so inputs are padded here by that much (PORT_HOLD_MARGIN).
 # The scan enable is left out, because padding its tree costs setup at every scan flop.
 set inputs {}
 foreach port [all_inputs -no_clocks] {

@@ -189,7 +189,11 @@ SETUP_MARGIN := $(if $(filter gondomar,$(DESIGN)),$(TOP_SETUP_MARGIN),$(PARTITIO
 HOLD_MARGIN ?= 3
 ROUTE_HOLD_MARGIN ?= 4
 ECO_HOLD_MARGIN ?= 3
-PORT_HOLD_MARGIN ?= 25
+# The partition's own sign-off launches every input from its reference register's early clock, 6.8 ps
+# before the mean at FF, so its ECO pads input hold by 7 ps. The top delivers no input earlier than
+# 16.7 ps after the mean (make -f scripts/port_arrivals.mk; runs/spin_1_3.rst), so none is needed
+# for the chip itself; the 25 ps that stood here was never measured.
+PORT_HOLD_MARGIN ?= 7
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 ROUTING_ADJUSTMENT ?= 0.2
 # decap wherever it fits, largest first, filler in the rest; a site beside a padded cell takes a
