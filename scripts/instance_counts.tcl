@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set partition_masters [expr {[info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {}}]
 
 # fill and decaps share the spacer class, so the name tells them apart
-set counts [dict create cells 0 buffers 0 hold_buffers 0 taps 0 decaps 0 fill 0 macros 0 partitions 0 unplaced 0]
+set counts [dict create cells 0 spares 0 buffers 0 hold_buffers 0 taps 0 decaps 0 fill 0 macros 0 partitions 0 unplaced 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
     dict incr counts taps
   } elseif {$type eq "CORE_SPACER"} {
     dict incr counts [expr {[string match DECAP* $name] ? "decaps" : "fill"}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
   } else {
     dict incr counts cells
     if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }

@@ -35,6 +35,7 @@ options = arguments.parse_args()
 levels = []
 for name, counts_path, netlist, estimate in options.level:
     counts = read_counts(counts_path)
+    counts.setdefault("spares", 0)
     if counts["design"] != name:
         sys.exit(f"size_table: {counts_path} holds {counts['design']}, not {name}")
     cells, macros = synthesized(netlist)
@@ -49,18 +50,18 @@ if len(tops) != 1 or len(blocks) != 1:
     sys.exit("size_table: needs one top level with partitions and one partition level")
 top, block = tops[0], blocks[0]
 copies = top["partitions"]
-whole = {key: top[key] + copies * block[key] for key in ("synthesized", "cells", "taps", "decaps", "fill", "macros", "estimate")}
+whole = {key: top[key] + copies * block[key] for key in ("synthesized", "cells", "spares", "taps", "decaps", "fill", "macros", "estimate")}
 whole["name"] = f"whole ({copies} partitions and top)"
 block["name"] += " (each)"
 top["name"] += " (top only)"
 
-columns = [("level", "name"), ("synthesized", "synthesized"), ("placed cells", "cells"), ("taps", "taps"),
+columns = [("level", "name"), ("synthesized", "synthesized"), ("placed cells", "cells"), ("spares", "spares"), ("taps", "taps"),
            ("macros", "macros"), ("placed", None), ("with taps", None), ("estimate", "estimate")]
 if any(level["decaps"] for level in (block, top)):
-    columns.insert(4, ("decaps", "decaps"))
+    columns.insert(5, ("decaps", "decaps"))
 rows = []
 for level in (block, top, whole):
-    placed = level["cells"] + level["decaps"] + level["macros"]
+    placed = level["cells"] + level["spares"] + level["macros"]
     values = {"placed": placed, "with taps": placed + level["taps"]}
     rows.append([level["name"] if key == "name" else number(values[title] if key is None else level[key])
                  for title, key in columns])
@@ -70,7 +71,8 @@ lines = [rule, "  ".join(title.ljust(width) for (title, _), width in zip(columns
 lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
 lines += [rule, f"buffers among the placed cells: {number(block['buffers'])} in each partition ({number(block['hold_buffers'])} "
                 f"from hold repair), {number(top['buffers'])} in the top ({number(top['hold_buffers'])} from hold repair)",
-          f"fill cells left out: {number(block['fill'])} in each partition, {number(top['fill'])} in the top"]
+          f"fill cells left out: {number(block['fill'])} in each partition, {number(top['fill'])} in the top",
+          "placed cells leave out spares, taps, decaps and fill; placed counts cells, spares and macros"]
 if not any(level["decaps"] for level in (block, top)):
     lines.append("decaps: none placed")
 
