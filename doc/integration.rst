@@ -36,8 +36,8 @@ SDC        ``LEVEL_MODE_CORNER.sdc``       constraints of each mode at each corn
 
 The memories (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_128x64``)
 are empty cells in the GDS under their own names, because the PDK has LEF and
-Liberty views of them but no layout. The fill and tap cells of the netlists
-have no Liberty view either, so a timer treats them as black boxes.
+Liberty views of them but no layout. The fill, decap and tap cells of the
+netlists have no Liberty view either, so a timer treats them as black boxes.
 
 The reserved tracks are every fourth routing track from the first one, at
 0.016 um + k x 0.256 um (x on M7 over the top, y on M6 over each partition).
@@ -64,6 +64,24 @@ extraction of the partition, which gives about 9% more wire capacitance than
 ``antenna_partition.spef`` (35.3 pF against 32.4 pF over all nets in route-4).
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new layout of both levels with the function of release 1.2.
+The ports, pins, outlines, power pins and reserved tracks of both levels are
+unchanged, and every view is new. Each level carries groups of spare cells
+(``spare_gNNN_*``, 40 in each partition and 53 at the top, 12 cells each, with
+their own tie cells and nets ``spare_gNNN_one`` and ``spare_gNNN_zero``) for a
+metal-only ECO. They are in the netlists, the GDS and LVS, drive nothing and
+join no clock or scan chain, so a timer sees only their leakage and a tie
+cell on each input. Most of the fill is now decap (53% of the filled area in
+the partition, 97% at the top), which the netlists list as cells without a
+timing view. A later metal-only ECO changes only the wiring above the cells
+of this release and takes its new logic from these groups. The top's register
+tree ends about 12 ps earlier than in release 1.2, and its mean register
+latencies below are those of release 1.3. The top's nine clk chains now hold
+659 flops each.
 
 Changes in release 1.2
 ----------------------
@@ -182,11 +200,12 @@ chains 0 to 27 after them, toward the partitions.
 chains       clock    cycles from ``scan_in`` to ``scan_out``
 ===========  =======  ============================================
 0 to 27      clk      696 or 697 (two corridor stages included)
-28 to 36     clk      656 or 657
-37           cfg_clk  372
+28 to 36     clk      659
+37           cfg_clk  392
 ===========  =======  ============================================
 
-The cycles are those of the scan shift run on the routed layout (top-route-6).
+The cycles are those of the scan shift run on the routed layout of release
+1.3 (spin-4); spare flops are on no chain.
 Some chains invert, and the netlist gives the polarity of each.
 
 Pin map

@@ -420,9 +420,11 @@ frozen RTL has 5,911 scan flops on clk and 372 on cfg_clk at the top (scan
 shift run of top-route-6), so the top has nine chains on clk (eight would hold
 739 flops) and one on cfg_clk, 38 chains in all. In the same run the partition
 chains hold 694 or 695 flops and the top's clk chains 656 or 657. Release 1.2
-adds 20 flops on clk and 20 on cfg_clk at the top, which the ECO threads into
-the nearest chain of each clock, so that the top's chain 30 holds 677 flops and
-chain 37 holds 392 (scan shift run of eco-1). Clock gates
+added 20 flops on clk and 20 on cfg_clk at the top (the ``DOPPLER`` register),
+which its ECO threaded into the nearest chain of each clock. Since release 1.3
+the flow stitches them with the rest, so that the top's nine clk chains hold
+659 flops each and chain 37 holds 392 (scan shift run of spin-4). Spare flops
+are on no chain. Clock gates
 are the kit's ICG behind ``clock_gate``, with the test enable from ``scan_en``.
 The ``shift`` mode runs both clocks at 10 ns with scan_en at 1. The scan ports
 are declared in the RTL with outputs tied low. The flow stitches the chains by

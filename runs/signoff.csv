@@ -1,31 +1,31 @@
 name,figure,value
 antenna_partition,bench_symbol_cycles,19656
-antenna_partition,cell_area_um2,3778.13
+antenna_partition,cell_area_um2,3822.07
 antenna_partition,core_area_um2,19752.3
 antenna_partition,die_area_um2,19752.3
 antenna_partition,excepted_endpoints,0
 antenna_partition,exceptions,1
-antenna_partition,hold_slack_ns,0.007926
+antenna_partition,hold_slack_ns,0.008083
 antenna_partition,period_ns,0.904
-antenna_partition,power_mw,70.1638
-antenna_partition,setup_slack_ns,0.086626
+antenna_partition,power_mw,70.0372
+antenna_partition,setup_slack_ns,0.106959
 antenna_partition,synth_cells,21504
 antenna_partition,timed_endpoints,26844
-antenna_partition,wire_length_um,204877
+antenna_partition,wire_length_um,210391
 gondomar,bench_symbol_cycles,19656
-gondomar,cell_area_um2,4169.75
+gondomar,cell_area_um2,4278.97
 gondomar,core_area_um2,108854
 gondomar,die_area_um2,108854
 gondomar,excepted_endpoints,8
 gondomar,exceptions,10
-gondomar,hold_slack_ns,0.008869
+gondomar,hold_slack_ns,0.008945
 gondomar,max_delays_ns,0.904
 gondomar,period_ns,0.904
-gondomar,power_mw,305.94
-gondomar,setup_slack_ns,0.03473
-gondomar,synth_cells,16240
-gondomar,timed_endpoints,27266
-gondomar,wire_length_um,344432
+gondomar,power_mw,305.549
+gondomar,setup_slack_ns,0.041336
+gondomar,synth_cells,16382
+gondomar,timed_endpoints,27426
+gondomar,wire_length_um,347752
 gondomar_doppler_status,bench_symbol_cycles,19656
 gondomar_doppler_status,cell_area_um2,4192.54
 gondomar_doppler_status,core_area_um2,108854
