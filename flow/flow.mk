@@ -236,7 +236,7 @@ $(VIEWS).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb FORCE
 $(VIEWS)_%.lib: $(FINAL).spef FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(SDC) > $(VIEWS)_views.sdc
-	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_SUM MACROS,CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
+	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_SUM MACROS,CORNER=$* LIB_CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
 
 .PHONY: flow-cts flow-route flow-final flow-libs flow-picture-routed
 flow-cts: $(RESULTS)/11_cts.odb
@@ -427,7 +427,7 @@ $(TOP_VIEWS)_%.lib: $(RESULTS)/$(FINISH_STAGE).spef FORCE
 	@mkdir -p $(RESULTS)/handoff
 	@grep -v set_driving_cell $(SDC) > $(TOP_VIEWS)_views.sdc
 	@$(call rerun,top_liberty_$*,$(RESULTS)/$(FINISH_STAGE).odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
+	  $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,CORNER=$* LIB_CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
 	  $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 flow-top-views: $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_typical.lib $(TOP_VIEWS)_fast.lib
 

@@ -1,22 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 
-# one corner a session, or the faster views take the slow clock-to-output
+# one corner a session, with that corner's libraries alone (LIB_CORNER in flow/load.tcl), or the
+# faster views take the slow clock-to-output or the slow corner's nominal conditions
 set corner $::env(CORNER)
-set kit [dict get {slow SS typical TT fast FF} $corner]
-if {$kit ne "SS"} {
-  set files {}
-  foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      set file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*.lib*]
-      read_liberty $file
-      lappend files $file
-    }
-  }
-  foreach macro $::env(MACROS) {
-    lappend files $platform/lib/NLDM/$macro.lib
-  }
-  define_scene $corner -liberty $files
-}
+if {$::env(LIB_CORNER) ne $corner} { error "liberty: LIB_CORNER $::env(LIB_CORNER) against CORNER $corner" }
 
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

@@ -10,9 +10,15 @@ foreach macro $::env(MACROS) {
 foreach lef $::env(EXTRA_LEFS) {
   read_lef $lef
 }
+# the slow corner, or the one corner that LIB_CORNER names: a timing view is written in a session
+# that holds its own corner's libraries alone, so that it also takes their nominal conditions
+set lib_kit SS
+if {[info exists ::env(LIB_CORNER)]} {
+  set lib_kit [dict get {slow SS typical TT fast FF} $::env(LIB_CORNER)]
+}
 foreach vt {LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_kit}_nldm_*.lib*]
   }
 }
 foreach macro $::env(MACROS) {

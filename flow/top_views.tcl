@@ -59,26 +59,10 @@ if {$corner eq "abstract"} {
   exit
 }
 
-set kit [dict get {slow SS typical TT fast FF} $corner]
-set files {}
-if {$kit ne "SS"} {
-  foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      set file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*.lib*]
-      read_liberty $file
-      lappend files $file
-    }
-  }
-  foreach macro $::env(MACROS) {
-    lappend files $platform/lib/NLDM/$macro.lib
-  }
-}
-set partition $::env(PARTITION_VIEWS)_$corner.lib
-read_liberty $partition
-lappend files $partition
-if {$kit ne "SS"} {
-  define_scene $corner -liberty $files
-}
+# this corner's libraries alone are loaded (LIB_CORNER in flow/load.tcl); the partition's view of
+# the same corner joins them
+if {$::env(LIB_CORNER) ne $corner} { error "views: LIB_CORNER $::env(LIB_CORNER) against CORNER $corner" }
+read_liberty $::env(PARTITION_VIEWS)_$corner.lib
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
