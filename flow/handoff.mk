@@ -93,7 +93,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 define sdc_check
 mkdir -p $(CHECKS_DIR); \
 $(call rerun,$(6),$(4) $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef $(call view_libs,$(1),$(3)) $(ROOT)/scripts/handoff_check.tcl,\
-  PLATFORM_DIR,CHECK=sdc DESIGN=$(1) CORNER=$(3) SDC_FILE=$(4) CHECK_REPORT=$(5) MACROS='$($(1)_MACROS)' \
+  PLATFORM_SUM,CHECK=sdc DESIGN=$(1) CORNER=$(3) SDC_FILE=$(4) CHECK_REPORT=$(5) MACROS='$($(1)_MACROS)' \
   VIEW_LIBS='$(call view_libs,$(1),$(3))' NETLIST=$(HANDOFF)/$(1).v SPEF=$(HANDOFF)/$(1).spef \
   sta -no_splash -exit $(ROOT)/scripts/handoff_check.tcl,$(5))
 endef
