@@ -78,9 +78,11 @@ join no clock or scan chain, so a timer sees only their leakage and a tie
 cell on each input. Most of the fill is now decap (53% of the filled area in
 the partition, 97% at the top), which the netlists list as cells without a
 timing view. A later metal-only ECO changes only the wiring above the cells
-of this release and takes its new logic from these groups. The top's register
-tree ends about 12 ps earlier than in release 1.2, and its mean register
-latencies below are those of release 1.3. The top's nine clk chains now hold
+of this release and takes its new logic from these groups. The top's clock
+trees are new: at the slow corner the mean register latency of ``clk`` is
+5.2 ps and that of ``cfg_clk`` 23.0 ps earlier than in release 1.2, and the
+partition's 8.0 ps earlier, so the port delays of the hand-off SDC move by
+as much (Clocks and port timing gives release 1.3's figures). The top's nine clk chains now hold
 659 flops each.
 
 Changes in release 1.2
@@ -116,35 +118,35 @@ written in as numbers. Every delay counts from the rising edge of ``clk`` or
 register latency below. Input maximum and output minimum delays take the late
 mean and input minimum and output maximum delays the early mean, as the
 sign-off times a port against a register of the block. For example, the
-budget of 360 ps on ``fft_data`` becomes ``set_input_delay -max 748.6`` at the
-slow corner (360 + 388.6), and the one on ``fft_ready`` becomes
-``set_output_delay -max 21.7`` (360 - 338.3).
+budget of 360 ps on ``fft_data`` becomes ``set_input_delay -max 743.8`` at the
+slow corner (360 + 383.8), and the one on ``fft_ready`` becomes
+``set_output_delay -max 27.0`` (360 - 333.0).
 
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). The figures below are those of the hand-off
-views of release 1.2 (the ECO top of run eco-1 with the partitions of run
-hold-8). They are the same in both modes.
+views of release 1.3 (run handoff-2, ``make handoff`` on the release build).
+They are the same in both modes.
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
 =====================  =========  =======  ==============  ===============  ===========
-``gondomar``           clk        slow     389.0           338.6            5,995
-``gondomar``           clk        typical  309.9           270.6            5,995
-``gondomar``           clk        fast     268.3           234.7            5,995
-``gondomar``           cfg_clk    slow     393.5           344.8            393
-``gondomar``           cfg_clk    typical  324.2           284.9            393
-``gondomar``           cfg_clk    fast     286.9           252.8            393
-``antenna_partition``  clk        slow     155.1           130.8            4,869
-``antenna_partition``  clk        typical  117.5           100.1            4,869
-``antenna_partition``  clk        fast     97.5            83.8             4,869
+``gondomar``           clk        slow     383.8           333.0            5,995
+``gondomar``           clk        typical  302.7           264.0            5,995
+``gondomar``           clk        fast     260.3           227.6            5,995
+``gondomar``           cfg_clk    slow     370.5           324.5            393
+``gondomar``           cfg_clk    typical  307.7           270.5            393
+``gondomar``           cfg_clk    fast     274.1           241.6            393
+``antenna_partition``  clk        slow     147.1           123.3            4,869
+``antenna_partition``  clk        typical  112.5           95.3             4,869
+``antenna_partition``  clk        fast     94.5            80.7             4,869
 =====================  =========  =======  ==============  ===============  ===========
 
 The modem's registers that drive ``fft_*`` and ``axi_*`` and that receive
-``eq_*`` must therefore be clocked at that same latency, about 365 ps after
+``eq_*`` must therefore be clocked at that same latency, about 360 ps after
 the corner pin at the slow corner, within the skew that the modem's own budget
 allows. A neighbour clocked at the spine's end instead sees the block's
-outputs about 365 ps later than the budget assumes. The timing views carry the
+outputs about 360 ps later than the budget assumes. The timing views carry the
 real latency, so a modem-level timing run shows the difference.
 
 Start-up and resets

@@ -45,6 +45,18 @@ eco-1                  ECO top            SIGNOFF PASS, 1893fa7 (6)   +34.0    0
 release-1.2            antenna_partition  --release PASS, 06723c5     +86.6    0         +7.9     0         0           3,778
 release-1.2            gondomar           --release PASS, 06723c5     +34.7    0         +8.9     0         0           4,170
 release-1.2            ECO top            --release PASS, 06723c5     +34.0    0         +5.6     0         0           4,193
+spin-1                 antenna_partition  routed, structure fail (7)  +49.8    n/r       n/r      n/r       n/r         n/r
+spin-2                 antenna_partition  sign-off but record (7)     +110.6   0         n/r      0         0           n/r
+spin-3                 gondomar           sign-off, all but levels,   +37.7    0         n/r      0         0           n/r
+                                          record (7)
+spin-4                 antenna_partition  sign-off, all but levels,   +107.0   0         +8.1     0         0           3,822
+                                          record (7)
+spin-4                 gondomar           sign-off, all but levels,   +41.3    0         +8.9     0         0           4,279
+                                          record (7)
+spin-5                 antenna_partition  SIGNOFF PASS, d483bce (8)   +107.0   0         +8.1     0         0           3,822
+spin-5                 gondomar           SIGNOFF PASS, d483bce (8)   +41.3    0         +8.9     0         0           4,279
+release-1.3            antenna_partition  --release PASS, 366f5bc     +107.0   0         +8.1     0         0           3,822
+release-1.3            gondomar           --release PASS, 366f5bc     +41.3    0         +8.9     0         0           4,279
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -77,6 +89,14 @@ frozen check gave 125 cells added and 225 nets rerouted against the top of
 release 1.1 (``eco_doppler_status.rst``). ``make handoff`` on the same build
 wrote the 26 views and passed its 22 load checks.
 
+(7) Release 1.3's spin with spare groups and decap fill (``spin_1_3.rst``),
+checked by whole sign-off runs with the checks named failing; n/r marks a
+figure that the record of the run does not keep.
+
+(8) ``make signoff SIGNOFF_FLAGS=--record`` on the build of commit d483bce,
+where all 14 own checks passed, the spare check of both levels among them.
+Commit 4f83bb1 adds the record and excerpts.
+
 Records
 -------
 
@@ -90,7 +110,8 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: releases 1.2, 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
-* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, run handoff-1.
+* ``release.rst``: releases 1.3, 1.2, 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
+* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1 and handoff-2 (release 1.3).
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
+* ``spin_1_3.rst``: release 1.3's spin with spare groups and decap fill, runs spin-1 to spin-5, and the table against release 1.2.

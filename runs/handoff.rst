@@ -109,3 +109,32 @@ once by a query on both final databases and is not part of ``make handoff``.
 The memories are empty cells in both GDS files, because the PDK has no
 layout of them. The whole flow was not rerun from a clean checkout here, only
 the hand-off from the existing routed layouts.
+
+Run handoff-2, release 1.3
+--------------------------
+
+Run handoff-2 is ``make handoff THREADS=4`` in the clean checkout of commit
+366f5bc (release 1.3), on the build of its release run: every layout stage
+reported unchanged, the top's abstract and three timing models were written,
+and the hand-off wrote its 26 views and passed its 22 load checks in 3 min
+24 s. Each timing model of that commit is written in a session that holds
+only its own corner's cell libraries. The mean register latencies of its
+SDC are in the integration notes (Clocks and port timing).
+``make -f flow/handoff.mk handoff-compare`` on the same views printed, in
+the functional mode (worst port slack in ps; the sign-off's mean in ps)::
+
+    antenna_partition slow antenna_partition.sdc: input max 136.7, input min 37.0, output max 175.5, output min 74.8, sign-off mean clk 135.2
+    antenna_partition slow antenna_partition_func_slow.sdc: input max 136.5, input min 36.8, output max 168.6, output min 68.0
+    antenna_partition fast antenna_partition.sdc: input max 246.7, input min 16.0, output max 257.8, output min 32.0, sign-off mean clk 87.6
+    antenna_partition fast antenna_partition_func_fast.sdc: input max 246.6, input min 15.9, output max 254.3, output min 28.5
+    gondomar slow gondomar.sdc: input max 43.0, input min 48.6, output max 695.7, output min 73.0, sign-off mean clk 358.5, sign-off mean cfg_clk 347.5
+    gondomar slow gondomar_func_slow.sdc: input max 42.4, input min 48.6, output max 658.6, output min 35.8
+    gondomar fast gondomar.sdc: input max 164.0, input min 10.9, output max 784.5, output min 34.3, sign-off mean clk 244.0, sign-off mean cfg_clk 257.8
+    gondomar fast gondomar_func_fast.sdc: input max 164.0, input min 10.9, output max 757.2, output min 6.9
+
+The midpoint of each late and early mean of the hand-off SDC is within
+0.1 ps of the sign-off's mean, the inputs agree within 0.6 ps, and the
+outputs are up to 37 ps tighter in the hand-off SDC for the reason given
+above. Every port slack is positive. ``make handoff-selftest`` on the same build
+then saw each of its five damaged copies fail (misspelt port, unknown
+command, truncated Liberty, obstructed M7 track, emptied cell).

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 366f5bc. The run was made from a clean clone of that
+commit with an empty ``build/`` (linked to an empty folder)::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt both levels from the RTL, spare groups and decap fill included,
+and the sign-off command applied the release bars to both configurations and
+compared every figure with the records of run spin-5 (commit 4f83bb1). Both
+gave SIGNOFF PASS, every record item matching, with no pending row::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed in the same run, and it ended with exit 0::
+
+    PASS sign-off antenna_partition: SIGNOFF PASS antenna_partition: 29 passed; ...
+    PASS sign-off gondomar: SIGNOFF PASS gondomar: 30 passed; ...
+    PASS rules antenna_partition
+    PASS rules gondomar
+    PASS spares antenna_partition
+    PASS spares gondomar
+    PASS utilization and Vt antenna_partition
+    PASS utilization and Vt gondomar
+    PASS flat timing
+    PASS flat clocks
+    PASS scan shift antenna_partition
+    PASS scan shift gondomar
+    PASS four-state reset
+    PASS targets antenna_partition
+    PASS targets gondomar
+    PASS equivalence antenna_partition
+    16 passed, 0 failed
+
+Flat timing gave +30.2 ps of setup at SS and +8.2 ps of hold at FF in both
+modes; the flat clocks a greatest insertion of 401.2 ps at SS, a skew of
+86.2, 58.5 and 48.2 ps at SS, TT and FF, and cfg_clk within 24.0 ps of clk at
+the crossing registers; the spare check 480 cells in 40 groups (1.96%, worst
+reach 23.5 um) in the partition and 636 in 53 (2.36%, 28.3 um) at the top,
+with decap 53.3% and 97.1% of the fill; the scan shift run all 38 chains. All
+are as in spin-5 (``spin_1_3.rst``). The excerpts
+``excerpts/*_release-1.3.txt`` hold each sign-off check's line and the
+selected items.
+
+CI (``.ci/run``) passed on another clean clone of the same commit with an
+empty ``HOME``, 9 steps of 9. ``make handoff`` on the release build wrote the
+26 views and passed its 22 load checks, and its self-tests failed each damaged
+copy (run handoff-2, ``handoff.rst``). The hold-repair buffers and instance
+counts (``make -f scripts/hold.mk``, ``make counts``) were taken on a build of
+the same layouts, byte for byte, not on the release build.
+
 Release 1.2
 -----------
 

@@ -138,6 +138,18 @@ content. A second clone of commit 928a000 in another folder
 build, ran ``make top THREADS=8`` and reran no stage: 59 steps answered
 "unchanged" and nothing else ran.
 
+Timing views
+------------
+
+After spin-5 the partition's fast timing view was written again in a session
+that loaded only the FF libraries, and compared with the flow's: the arcs
+were equal, but the flow's header gave the slow library's nominal 0.70 V and
+25 C, because the flow loaded the slow libraries first and added the corner's
+as a scene. Commit 33a55f2 loads only the corner's own libraries for each
+view. A rebuild with it left both routed layouts equal byte for byte, and the
+release run on commit 366f5bc matched every recorded figure
+(``release.rst``).
+
 Release 1.2 against release 1.3
 -------------------------------
 

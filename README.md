@@ -12,17 +12,29 @@ macros.
 ![floorplan of the routed top level](runs/gondomar_floorplan.png)
 
 The floorplan above is drawn by `make picture` from the routed top of run
-hold-8, with the partitions' cells and macros in place and without the power
-grid. The pins are marked outside the die by group.
+spin-5 (release 1.3), with the partitions' cells and macros in place and
+without the power grid. The pins are marked outside the die by group.
 
 ## Status
 
-The sources now hold release 1.2's function: the `DOPPLER` register at 0x014
-(`doc/interface.rst`) is part of the RTL, the model and the top testbench, whose
-twelfth run (`+test=doppler +seed=12`) checks it. The next full spin of both
-levels from these sources, with spare-cell groups and decap fill, is under way
-and not yet signed off; until it is, the figures below are those of the
-releases named in each column.
+Release 1.3 is commit 366f5bc, a full spin of both levels from release 1.2's
+function, which the sources now hold (the `DOPPLER` register at 0x014,
+`doc/interface.rst`, checked by the top bench's twelfth run, `+test=doppler
++seed=12`). Each level carries groups of spare cells for a later metal-only
+ECO (40 groups, 480 cells, 1.96% in each partition; 53 groups, 636 cells,
+2.36% at the top; every cell within 23.5 and 28.3 um of a group), and decap
+fills 53.3% and 97.1% of the filled area (`doc/plan.rst`, paragraphs Spare
+cells and Fill and decap). From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels, and the sign-off command gave SIGNOFF PASS with the
+release bars for `antenna_partition` and `gondomar`, every figure matching
+the record of run spin-5, and all 14 own checks passed (`runs/release.rst`,
+excerpts in `runs/excerpts/`). `make handoff` built and loaded the views from
+that release build (run handoff-2, `runs/handoff.rst`).
+The spin, its closure runs and its table against release 1.2 are in
+`runs/spin_1_3.rst`; the figures of the release 1.3 column are those of the
+`--record` run spin-5 (commit d483bce, same layouts) and of the own checks on
+it. Nothing of the specification or of the release's targets is open, and the
+pending list is empty.
 
 Release 1.2 is commit 06723c5. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt the partition, the top of release 1.1 and the
@@ -52,7 +64,8 @@ design from 141,770 to 121,778, with every figure of release 1.0 held
 `signoff/pending`: the power on the workload is 0.3 mW above release 1.0 in the
 partition and 1.1 mW at the top, because the buffers removed drew almost
 nothing on that workload while the new memory clock chains and repairs drew
-more. Nothing of the specification is open.
+more. It stood in `signoff/pending` until release 1.3, whose own power target
+it meets. Nothing of the specification was open.
 
 Release 1.0 is commit dad4e95 (`runs/release.rst`); `make signoff` in a
 checkout of it rebuilds it.
@@ -77,42 +90,44 @@ The figures of release 1.2 are those of run eco-1 and of the own checks on it,
 from the layouts of commit 1893fa7, and its partitions are those of release
 1.1.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|---|
-| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles |
-| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same |
-| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same |
-| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps |
-| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps |
-| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) |
-| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps |
-| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) |
-| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) |
-| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) |
-| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same |
-| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
-| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) |
-| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top |
-| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same |
-| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same |
-| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same |
-| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells |
-| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same |
-| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) |
-| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps |
-| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
-| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top |
-| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
-| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels |
-| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) |
-| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before |
-| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before |
-| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 |
-| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 |
-| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|---|---|
+| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles | 19,656 cycles |
+| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same | +107.0 ps (+60 ps target) |
+| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same | +8.1 ps (FF) |
+| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps | +41.3 ps (+30 ps target) |
+| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps | +30.2 ps (+30 ps target) |
+| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) | +8.9 ps (FF) |
+| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps | +8.2 ps |
+| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) | 401.2 ps (SS) |
+| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) |
+| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) |
+| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
+| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) |
+| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top |
+| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same |
+| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same |
+| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same | 50.0%, 54.1% |
+| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells | 1,009 partition, 1,341 top (targets 1,200 and 1,500) |
+| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same | 23,976, 480 spares and 1,669 taps, from 21,504 |
+| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) | 26,257, 636 spares and 7,927 taps, from 16,382 |
+| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps | 122,161, 2,556 spares and 14,603 taps |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
+| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels | none at both levels, spares and decap included |
+| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) | 38 chains: 694 to 695 flops (partition), 659 (top clk), 392 (cfg_clk); spares on none |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before | 99.1% and 96.7% (top), 98.9% and 96.45% (partition) |
+| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) |
+| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 | |
+| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 | |
+| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 | |
+| spare cells per level (release 1.3) | 1.5% to 2.5% of the placed cells, every cell within 30 um of a group | | | | 1.96% partition (worst reach 23.5 um), 2.36% top (28.3 um) |
+| decap share of the filled area (release 1.3) | at least 50% per level | | | | 53.3% partition, 97.1% top |
 
-The placed-instance counts leave out fill cells and count tap cells apart
-(`make counts`). The top stays half again over its estimate, mostly in the
+The placed-instance counts leave out fill and decap cells and count tap
+cells, and since release 1.3 spare cells, apart (`make counts`). The top stays half again over its estimate, mostly in the
 repeaters on its nets over the partitions.
 
 The supplies are assumed to come from the modem's bump array above the block:
@@ -126,7 +141,7 @@ derate, so every figure that involves a macro is an estimate.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes, verification plan |
 | `rtl/` | the RTL, one module per file |
 | `model/` | bit-exact reference model used by the testbench |
@@ -162,7 +177,7 @@ with a count of passed and failed steps.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, signs off
 both (`antenna_partition` and `gondomar`) and runs the project's own checks
-(flat timing and clocks, rules, utilization and Vt mix, scan shift through
+(flat timing and clocks, rules, spare groups and decap share, utilization and Vt mix, scan shift through
 every chain, four-state reset run, floorplan and scan targets of both levels,
 and equivalence of the partition). Every step runs whatever failed before it,
 and the run ends with one verdict line for each level and own check and exits
