@@ -104,7 +104,7 @@ from the layouts of commit 1893fa7, and its partitions are those of release
 | cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) |
 | static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS |
 | static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
-| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed, `signoff/pending`) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) |
+| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed; a pending row until release 1.3) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) |
 | SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top |
 | outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same |
 | outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same |
