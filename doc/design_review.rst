@@ -213,3 +213,63 @@ between synchronous clocks), a placed padded flop beside a group (its own
 padding site faces the group's unpadded end cell) and a decap cell beside a
 clock buffer (an unpadded cell, so the decap may abut it) without finding a
 fault.
+
+Release 1.4: the START guard
+----------------------------
+
+Before the layout patch was written, a reader who had only the specification,
+the requested change and the ECO plan worked through a START accepted at the
+``cfg_clk`` edge of a symbol's first beat, one edge before and one after, the
+same at its last beat, back-to-back symbols, the arming START with a beat
+offered inside its window, a START in the first cycle after a core reset and
+during one, a ``STATUS`` read at the edge of a refused START, the used spare
+flop in shift mode and hold on the new crossing at FF. The RTL patch existed
+as a draft then, and the reader did not see it. The specification and the plan
+were then fixed as below.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+G1    serious   The plan did not say when a write commits. If a START       A write and a read both act in the ``cfg_clk`` cycle  bench run ``start_guard`` (a START and a ``STATUS``
+                committed at its accepting edge while the read data         after the accepting edge t, and both use the copy     read at every edge around each first and last beat,
+                loads one cycle later, a START and a read at F + 2 would    sampled at t; the plan derives it from the slave's    both phases), equivalence and RTL checks of the
+                get OKAY and bit 3 = 1.                                     handshake.                                            sign-off command
+G2    serious   The SLVERR term is right only if the old launch D is        The plan gives the term's derivation (high for the    sign-off equiv against the patched synthesis, rtl
+                commit & CTRL & strobe 0 & START for exactly one cycle      commit cycle of a CTRL write with strobe 0 and START  against the patched RTL, bench responses
+                and ``axi_bresp`` loads at that edge.                       and no other error).
+G3    serious   "Always agree" was false during a core reset, where a       Agreement is stated outside a core reset, and the     bench START and ``STATUS`` pairs during and just
+                START answers SLVERR and bit 3 reads 0.                     reset case is given.                                  after a core reset
+G4    minor     A CTRL write with START = 0 during a core reset had two     "Outside a core reset" added to the OKAY rule.        bench ``CTRL`` writes with START = 0 and without
+                answers (SLVERR by the reset rule, OKAY by the new one).                                                          strobe 0
+G5    minor     On a back-to-back stream whose symbols end on the other     Stated, with the reason that it is harmless.          bench back-to-back symbols in the ``start_guard`` run
+                phase, bit 3 never falls and every START answers SLVERR.
+G6    minor     "A symbol is being received" also names the condition for   The new state is called the receiving state, and the  none beyond the existing ready assertion
+                ``fft_ready``, one edge apart from the new state.           text says how it differs.
+G7    minor     The receiving state lags the requested wording by one       Stated as the count's state, one edge after the       the ``start_guard`` run's expectations follow the
+                edge (F + 2 <= t <= L + 1).                                 beats, in the specification.                          stated window
+G8    serious   A beat offered inside the arming window misframes every     The text says so, and that only a core reset and a    none (the window's exact edge is not specified)
+                later symbol, and since 1.4 no later START can recover.     new arming START recover.
+G9    minor     A START answered OKAY just before a short core reset can    Stated: a reset whose registers reset at the START's  none (left as in release 1.3)
+                arm the input after the reset.                              edge A or later undoes it, one that ended before A
+                                                                            does not.
+G10   serious   The gate table named no cells for three terms and assumed   The table names a cell for every term with its        the query stops on any other form; equiv and rtl
+                the forms of the START pulse and of the count's AND.        alternatives, and the query stops when a net is       checks
+                                                                            missing or in another form.
+G11   serious   No step proved the changed top.                             The sign-off command's equiv (against the patched     sign-off equiv and rtl on the ECO top
+                                                                            synthesis) and rtl (against the patched RTL) run on
+                                                                            the ECO top.
+G12   serious   Hold on the new crossing at FF was estimated 30 to 40 ps    The plan states the budget and the repair by spare    flat timing in both modes, sign-off slack at FF,
+                short from the clock figures alone.                         inverters, buffer or wire.                            paths report through every used spare (run eco-1)
+G13   serious   Taking up the wires of the cfg_clk leaf contradicted the    The leaf's wires lie on M2 to M4 and are routed       frozen check (clock tree, layers V5 to M9), changed
+                frozen clock tree, and a net with wires on M6 or M7 could   again there; the clock tree's cells, places and       masks, flat clocks
+                not be routed again.                                        sinks stay; every touched net is held to M2 to M5.
+G14   serious   The spare check would fail on any ECO, since used groups    An ECO form of the check: used spares held to the     spare check on the ECO top, and its self-test with a
+                leave the reach cover.                                      ECO's table, reach reported and not held.             damaged table
+G15   minor     The new flop's hops may cross leaves without hold repair,   The flop takes start_launch's leaf; chain 37's new    scan shift run on the ECO netlist, shift-mode hold
+                and chain 37's end-to-end inversion changes.                length and inversion are traced from the netlist.     through the used spares
+====  ========  ==========================================================  ====================================================  ====================================================
+
+The reader's worked table of expected answers (F on and between ``cfg_clk``
+edges, the last beat on and between them, back-to-back symbols in both phases)
+agrees with the specification's window, and the ``start_guard`` run checks the
+same cases by the rule.

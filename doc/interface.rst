@@ -73,9 +73,11 @@ FFT input
 ~~~~~~~~~
 
 A beat is accepted in a cycle where ``fft_valid`` and ``fft_ready`` are both
-high. The source must hold a beat until it is accepted. ``CTRL.START`` takes
-effect at most four ``clk`` cycles after its write response, and the source
-must offer no beat from the write until then. The first beat accepted after
+high. The source must hold a beat until it is accepted. The ``CTRL.START`` that arms
+the input takes effect at most four ``clk`` cycles after its write response,
+and the source must offer no beat from the write until then; since release
+1.4 this rule binds only for that START (Configuration registers, START and
+RECEIVING). The first beat accepted after
 that is tone 0 of a symbol, and every further beat is the next tone, symbol
 after symbol, with N = 12 x num_rb tones per symbol. The settings of a symbol
 (``SYMBOL`` and ``DMRS_SEED``) are taken in the cycle its first beat is
@@ -116,11 +118,12 @@ the new value.
 address     name              kind  reset         fields
 ==========  ================  ====  ============  ==============================================================
 0x000       ``ID``            RO    0x47434531    block identifier
-0x004       ``CTRL``          WO    0             bit 0 START: 1 arms the input, reads as 0
+0x004       ``CTRL``          WO    0             bit 0 START: 1 arms the input once (release 1.4), reads as 0
 0x008       ``SYMBOL``        RW    0x00000111    bits 8:0 num_rb (1 to 273), bit 16 DMRS, bit 17 comb
 0x00C       ``DMRS_SEED``     RW    0             bits 30:0, x2(1600 + j) in bit j
 0x010       ``STATUS``        RO    0             bit 0 core in reset, bit 1 started, bit 2 memory write
-                                                  pending, bits 31:16 symbols released
+                                                  pending, bit 3 receiving (release 1.4), bits 31:16
+                                                  symbols released
 0x014       ``DOPPLER``       RO    0 at a core   bits 6:0 offset index u[7:1], bits 27:16 gain g0, bit 31
                                         reset         updated since the core reset (release 1.2)
 0x020       ``TABLE_DATA0``   RW    0             staging word, bits 31:0
@@ -146,11 +149,9 @@ leaves the whole register unchanged.
 
 ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` act when ``axi_wstrb[0]`` is
 set, and otherwise answer OKAY and do nothing. While the core is in reset each
-of them answers SLVERR and does nothing, whatever the strobes. A write of START
-while the input is already started restarts the tone count, so it must be
-written only between symbols. The outcome of a START written while a symbol is
-being received is not specified, and only a core reset returns the block to a
-defined state.
+of them answers SLVERR and does nothing, whatever the strobes. A START arms
+the input once; up to release 1.3 a START written while the input was started
+restarted the tone count (START and RECEIVING, below).
 
 Memory writes. ``TABLE_WRITE`` and ``WIENER_WRITE`` copy the staging word into
 a request in the ``clk`` domain, so the staging registers can be rewritten as
@@ -165,9 +166,81 @@ request is waiting.
 ``STATUS`` bits 31:16 count the symbols released by the partitions, which is
 after their last pass-3 tone has left the lanes. The count wraps and restarts
 from 0 at a core reset. It is read across from the ``clk`` domain, and so are
-bits 0 and 1. A copy of each is sampled at every ``cfg_clk`` edge, so a read
+bits 0, 1 and 3. A copy of each is sampled at every ``cfg_clk`` edge, so a read
 returns the values that the ``clk`` domain held just before the ``cfg_clk``
 edge that accepts its address.
+
+START and RECEIVING (release 1.4). Driver software cannot see when a symbol
+is being received, so release 1.4 defines every START:
+
+* ``CTRL.START`` arms the input once. A START that the ``clk`` domain receives
+  while the input is not started arms it as the FFT input section says. Once
+  the input is started (``STATUS`` bit 1), a START changes nothing in the
+  ``clk`` domain: the tone count, the symbol in flight, its output and every
+  later symbol go on as if it had not been written. Only a core reset returns
+  the input to the state before START.
+* Receiving. Let F be the ``clk`` rising edge at which the first beat of a
+  symbol is accepted on ``fft_valid`` and ``fft_ready``, and L the edge at
+  which its last beat is accepted. The input is receiving that symbol in the
+  ``clk`` cycles that follow edges F + 1 to L, counting ``clk`` rising edges.
+  The input registers each beat next to its pin and counts the symbol's tones
+  one edge later, which is why the state starts and ends one edge after the
+  beats. With no gap between two symbols (the next first beat accepted at
+  L + 1), the state is low in the one cycle after edge L + 1 and high again
+  from edge L + 2 on. Beats accepted before the input is started belong to no
+  symbol. The state is low during a core reset and from the reset until the
+  first symbol's edge F + 1.
+* One copy of the receiving state is sampled at every ``cfg_clk`` rising edge,
+  as ``STATUS`` bits 0 and 1 are. ``cfg_clk`` rises at every other rising edge
+  of ``clk`` (Gondomar-CE specification, Clocks and resets), so a ``cfg_clk``
+  edge t is also a ``clk`` edge, and the copy sampled at t holds the state of
+  the ``clk`` cycle that ends at t: it is 1 exactly when F + 2 <= t <= L + 1
+  for some symbol.
+* ``STATUS`` bit 3 (RECEIVING) shows that copy: a read whose address is
+  accepted at edge t returns the copy sampled at t, as the other ``STATUS``
+  bits do. It reads 0 from a core reset until the copy samples the next
+  symbol's state.
+* A write is accepted at the ``cfg_clk`` edge t at which the later of its
+  address and data beats is taken. It commits in the ``cfg_clk`` cycle that
+  follows, so ``axi_bvalid`` rises and a START is launched at the next
+  ``cfg_clk`` edge, and its response is decided by the copy sampled at t. A
+  read is issued in the same way: its address is accepted at t, and its data,
+  taken from the copies sampled at t, is registered at the next edge. A ``CTRL`` write with ``axi_wstrb[0]`` set and
+  START = 1 answers SLVERR and does nothing while the core is in reset, as
+  before. Otherwise it answers SLVERR and does nothing when the copy sampled
+  at its edge is 1, that is, when F + 2 <= t <= L + 1 for its edge t and some
+  symbol; and it answers OKAY in every other case, arming the input if the
+  input is not started and doing nothing if it is. Outside a core reset a
+  ``CTRL`` write with START = 0 or without ``axi_wstrb[0]`` answers OKAY and
+  does nothing, as before.
+* Because the answer and bit 3 use the one copy, a ``STATUS`` read and a START
+  accepted at the same ``cfg_clk`` edge outside a core reset always agree: the
+  read shows bit 3 set exactly when the START answers SLVERR. During a core
+  reset a START answers SLVERR while bit 3 reads 0 and bit 0 reads 1.
+* The receiving state is low in only one ``clk`` cycle between back-to-back
+  symbols, after edge L + 1, and a ``cfg_clk`` edge samples that cycle only
+  when L + 2 is a ``cfg_clk`` edge. On a stream with no gaps whose symbols
+  end on the other phase, bit 3 stays 1 and every START answers SLVERR, which
+  is harmless, since a START changes nothing once the input is started.
+* The receiving state is the input's count of a symbol's tones. It differs
+  from the condition of the FFT input section under which ``fft_ready`` is
+  high, which holds from the first beat's acceptance at the pin.
+* The arming START takes effect at a ``clk`` edge A at most four ``clk`` cycles
+  after its response, when ``STATUS`` bit 1's source rises. A beat accepted at
+  edge A or later is tone 0 of the first symbol, and a beat accepted before A
+  is discarded, so a source that offers a beat between the write and A may
+  misframe its first symbol and every later one; the rule of no beat from the
+  write until then binds for this START only. A START after the input is
+  started needs no such gap, and the source may keep offering beats. Once
+  the input is started, only a core reset followed by a new arming START
+  frames the input again.
+* A START answered OKAY before a core reset takes effect at edge A. If the
+  core's registers take their reset values at A or later, the reset undoes
+  it; a core reset that has ended before A leaves the input armed.
+
+Nothing else changes in release 1.4: the ports, both streams, the other
+registers and bits, the partitions and the timing of every other output are
+those of release 1.3.
 
 ``DOPPLER`` was added in release 1.2. It shows the last update of the Doppler
 state (Gondomar-CE specification, Doppler estimator and parameters): u[7:1] in
@@ -253,7 +326,8 @@ In the first ``cfg_clk`` cycle after the configuration domain leaves reset,
 presented then completes normally. An FFT beat presented in the first cycle
 after the core leaves reset is accepted and discarded, because the input is
 not started. A START written in the first cycle after the core leaves reset is
-taken, and the beat after it is tone 0.
+taken, and the beat after it is tone 0; in release 1.4 it answers OKAY, since
+the receiving state is low from the reset until the first symbol.
 
 Shared resources and their outcome
 ----------------------------------
@@ -278,9 +352,13 @@ output FIFO and pass-3 issue      From four occupied entries ``ctl_hold`` stops 
 settings write and first beat     A write to ``SYMBOL`` or ``DMRS_SEED`` applies to a first beat accepted four or more
                                   ``clk`` cycles after its response. An earlier first beat takes the old or the new
                                   value of each register, never a mix within one register.
-START and FFT beats               ``CTRL.START`` takes effect at most four ``clk`` cycles after its response, and the
-                                  source offers no beat from the write until then. A START during a symbol leaves the
-                                  outcome unspecified until a core reset.
+START and FFT beats               The arming ``CTRL.START`` takes effect at most four ``clk`` cycles after its response,
+                                  and the source offers no beat from the write until then. Since release 1.4 a later
+                                  START changes nothing in the ``clk`` domain, and one accepted while the input is
+                                  receiving answers SLVERR (START and RECEIVING).
+``STATUS`` read and START         A read and a START accepted at the same ``cfg_clk`` edge use the same sampled copy of
+                                  the receiving state (release 1.4), so bit 3 of the read is 1 exactly when the START
+                                  answers SLVERR.
 read and write of one register    A read whose address is accepted no later than the last beat of the write returns
                                   the value before the write, and a later read the new value.
 ``DOPPLER`` read and update       A read whose address is accepted no later than the edge E that ends the update

@@ -649,6 +649,93 @@ flat clock check with the crossing relation over old and new crossing
 registers, the rules check, the scan shift run and the equivalence of the
 partition.
 
+START guard (release 1.4, a metal-only ECO). Release 1.4 makes every START
+defined (interface specification, Configuration registers, START and
+RECEIVING) by rewiring spare cells of the routed top of release 1.3, with every
+cell, fill, decap and tap left where and as it is. The frozen release keeps its
+sources, flow and sign-off configurations; the change stands as patches that
+make applies to a copy of the sources, and the layout change as a script on
+the routed top.
+
+Logic. Every existing net is found by a query from the names of the registers
+that drive it, in the netlist of the routed top: the query evaluates each
+candidate net's function over those registers' QN outputs from the cells'
+Liberty functions and takes the nets that match. It stops if a term is not
+found or comes out in another form (the START pulse must be one gate with an
+input on ``start_seen``'s QN, and the largest AND of the count's QN outputs
+must lack exactly two bits). The spare flop's output is QN, so it samples the
+true receiving state and gives its complement.
+
+=======================================  ==========================================  =============================
+term                                     spare cells and connections                 existing nets used
+=======================================  ==========================================  =============================
+START acted on by the clk domain:        NAND2 and inverter of the two QN, into the  QN of ``start_seen`` and
+start_launch & ~start_seen & ~started    pulse gate's input that took ~start_seen    ``started``; the pulse gate
+receiving = (left != 0), in clk          AO22 of the two QN of ``left`` that the     QN of ``left[11:0]``
+                                         largest existing AND lacks (B1, B2 tied
+                                         low), NAND2 of that AND and the AO22
+one copy, sampled at every cfg_clk edge  SDFHx1: D = receiving, QN = ~copy, CLK,     leaf net and scan enable net
+                                         SE from ``start_launch``                    of ``start_launch``
+START refused, no launch                 AO22: ``start_launch`` D = old D & ~copy    D net of ``start_launch``
+copy                                     inverter of QN
+SLVERR on the refused START              AOI22 and inverter: ``axi_bresp[1]`` D =    D nets of ``start_launch``
+                                         old D | (old launch D & copy), B2 on the    and ``axi_bresp[1]``
+                                         group's tie-high
+STATUS bit 3                             NOR2 (not-STATUS, ~copy), AOI22 and         D net of ``axi_rdata[3]``,
+                                         inverter: ``axi_rdata[3]`` D = old D |      not-STATUS decode, read
+                                         (read issued & STATUS & copy)               issued
+=======================================  ==========================================  =============================
+
+A write commits in the ``cfg_clk`` cycle after the edge t at which its last
+beat is taken (``axi_bvalid`` is low then, because a new address is taken
+only after the previous response), and the copy that the commit reads is the
+one sampled at t, as is the copy that a read accepted at t returns. The old D
+of ``start_launch`` is high for exactly that commit cycle of a CTRL write with
+strobe 0 and START set that has no other error, so ORing (old launch D &
+copy) into ``axi_bresp[1]``, which loads at the commit, turns exactly the
+refused STARTs into SLVERR, and ANDing ~copy into the launch keeps them from
+launching. The register file and the memory requests see exactly the writes
+they saw before. The START pulse gated by ``started`` reaches every consumer
+of START at once (tone count, started and the ready logic), and started |
+(START & ~started) = started | START, so the ready logic keeps its next state.
+Old read data of bit 3 is 0 for the STATUS word, so the OR into
+``axi_rdata[3]`` changes nothing else. The sign-off command proves the final
+netlist equal to the synthesis of the patched RTL (equiv) and matches it to
+the patched RTL (rtl).
+
+Placement of the fix. The groups are chosen from the routed layout: each term
+takes the nearest group, from the centre of the pins it connects, that has
+free cells for one of its forms (an AND2 as an AO22 or a NAND2 and inverter,
+an AND-OR as an AO22 or an AOI22 and inverter). The spare flop takes the clock
+of the leaf net that clocks ``start_launch`` and the scan enable net of that
+register. It is threaded into chain 37 after the nearest ``cfg_clk`` chain
+register whose QN has one SI follower, so chain 37 grows from 392 to 393
+flops and its end-to-end inversion changes, which the scan shift run traces
+from the netlist. The hops into and out of the flop are timed in the shift
+mode with the rest.
+
+Timing. The new crossing runs from ``clk`` registers through an AO22 and a
+NAND2 into the ``cfg_clk`` flop, timed at the coinciding edges as every
+crossing of the two clocks is. Hold at FF must cover the two trees' offset at
+those registers (at most 30 ps by the crossing budget) with the flop's hold
+time and the 8 ps of uncertainty. Where a new path misses, it is repaired with
+spare inverter pairs or a spare buffer in the path, or by a longer route.
+
+Routing. The nets whose pins change (the new nets, the nets that lose or gain
+a pin and the tie nets of the used groups) have their wires taken up and are
+routed again, held to M2 to M5. The cfg_clk leaf net that gains the flop is one
+of them; its wires lie on M2 to M4 and its buffer and sinks stay, so the
+clock tree's cells and places are kept. No other net is to change. The
+configuration ``gondomar_start_guard`` freezes M1 and V5 to M9, base layers,
+placement, ports, pins, pin order, outline and the clock tree (the used spare
+flop excepted, as a new sink), with goals of no cell added, removed, moved or
+resized and at most 100 nets rerouted. The finishing, extraction and GDS steps
+are the top's own, with no fill step run again. An XOR of the GDS against the
+release 1.3 top's, layer by layer, gives the changed masks. The spare check on
+the ECO top holds the used spares to the ECO's table of group, role, pin and
+net, every other spare pin to its tie net, and reports the complete groups
+left and their reach without holding it to 30 um.
+
 Fill and decap (since release 1.3). The fill of both levels puts decap cells
 wherever they fit and filler cells in the rest, at least half of the filled
 area being decap at each level. Each gap of a row takes the decap cells
