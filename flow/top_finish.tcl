@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
 
-# every row filled: decap, filler, the one-site filler too
-source $::env(FLOW_DIR)/fill.tcl
-fill_rows
+# every row filled: decap, filler, the one-site filler too; a metal-only ECO keeps the fill it has
+if {![info exists ::env(KEEP_FILL)]} {
+  source $::env(FLOW_DIR)/fill.tcl
+  fill_rows
+}
 global_connect
 check_placement -verbose
 
