@@ -39,7 +39,7 @@ SKEW_LIMIT ?= 100
 CROSSING_LIMIT ?= 30
 FLAT_SOURCE = $(if $(TOP_ROUTED),top routed ($(TOP_FINAL)),top placed with estimated parasitics ($(TOP_PLACED_DB)))
 
-.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest spares spares-selftest
+.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest spares spares-selftest spares-eco-selftest
 .PHONY: flat-timing flat-timing-selftest flat-clocks flat-clocks-selftest flat-placed-top
 
 # A check whose tool stops before the closing count fails with a count of its own.
@@ -178,3 +178,14 @@ flat-clocks-selftest: flat-placed-top
 	for kind in "MISS insertion clk slow: .* at u_antenna_3/" "MISS skew slow"; do \
 	  grep -q "$$kind" $(SCRATCH)/flat/clocks.log || { echo "flat-clocks-selftest: missed '$$kind'"; exit 1; }; \
 	done; echo "flat-clocks-selftest: damaged clock nets fail as they should"
+
+# After a metal-only ECO: a copy of its table that gives one used pin another net must fail.
+spares-eco-selftest:
+	@mkdir -p $(SCRATCH)
+	@[ -s "$(SPARE_ECO_TABLE)" ] || { echo "spares-eco-selftest: no ECO table"; exit 1; }
+	@awk '!/^#/ && !done { $$4 = $$4 "_other"; done = 1 } { print }' $(SPARE_ECO_TABLE) > $(SCRATCH)/spares_eco_damaged.txt
+	@if INPUT_DB=$(OWN_DB) SPARE_ECO_TABLE=$(SCRATCH)/spares_eco_damaged.txt $(PNR_RUN) $(ROOT)/scripts/spares.tcl \
+	  > $(SCRATCH)/spares_eco_damaged.log 2>&1; then echo "spares-eco-selftest: the damaged table passed"; exit 1; fi
+	@grep -q 'the ECO table gives .*_other' $(SCRATCH)/spares_eco_damaged.log \
+	  || { echo "spares-eco-selftest: the damaged pin was not named"; tail -n 5 $(SCRATCH)/spares_eco_damaged.log; exit 1; }
+	@grep -m1 'MISS groups' $(SCRATCH)/spares_eco_damaged.log; echo "spares-eco-selftest: damaged table fails as it should"

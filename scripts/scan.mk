@@ -84,7 +84,7 @@ define scan_top_run
 done
 @cp $(2) $(1)/netlist.v && cp $(3) $(1)/partition.v
 $(call scan_cells,$(1))
-@python3 $(ROOT)/tests/scan/top_chains.py --most $(SCAN_TOP_MOST) $(1)/netlist.v $(SCAN_TOP_CHAINS) $(1)/chains.args \
+@python3 $(ROOT)/tests/scan/top_chains.py --most $(SCAN_TOP_MOST) $(if $(SCAN_ECO_TABLE),--eco-spares $(SCAN_ECO_TABLE)) $(1)/netlist.v $(SCAN_TOP_CHAINS) $(1)/chains.args \
   $(1)/partition.v > $(1)/trace.log; echo $$? > $(1)/trace.status; cat $(1)/trace.log
 @$(IVERILOG) -g2012 -DSCAN_TOP=$(SCAN_TOP_CHAINS) -o $(1)/scan.vvp -s scan_tb $(SCAN_TB) $(1)/netlist.v $(1)/partition.v $(1)/cells/*.v \
   $(SCAN_TOP_MODELS) > $(1)/compile.log 2>&1 \

@@ -23,6 +23,22 @@ proc open_output {iterm} {
 
 puts "spares on $::env(INPUT_DB)"
 
+# A metal-only ECO's table (group role pin net) names the spares it used and their pins' nets; those
+# groups are no longer complete, and the reach of the rest is reported without a limit.
+set eco_pins {}
+if {[info exists ::env(SPARE_ECO_TABLE)]} {
+  set file [open $::env(SPARE_ECO_TABLE)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 4} { error "spares: unreadable ECO table line: $line" }
+    lassign $line group role pin net
+    dict set eco_pins spare_g${group}_$role $pin $net
+  }
+  close $file
+  if {![dict size $eco_pins]} { error "spares: the ECO table $::env(SPARE_ECO_TABLE) is empty" }
+  puts "ECO table: [dict size $eco_pins] spares used"
+}
+
 # placed standard cells, spare groups and fill
 set cells {}
 set groups {}
@@ -61,6 +77,7 @@ set kinds {
   "XOR or XNOR" {^(XOR2|XNOR2)} "AO22 or mux" {^(AO22|MUX2)} TIEHI {^TIEHI} TIELO {^TIELO}
 }
 set complete {}
+set used_groups {}
 set misses {}
 if {[dict size $groups] == 0} { lappend misses "no spare groups in the layout" }
 dict for {group insts} $groups {
@@ -70,16 +87,27 @@ dict for {group insts} $groups {
     if {[lsearch -regexp $names $pattern] < 0} { lappend faults "no $kind" }
   }
   set ties [list ${group}_one ${group}_zero]
+  set used 0
   foreach inst $insts {
     set status [$inst getPlacementStatus]
     if {$status ni {FIRM LOCKED}} { lappend faults "[$inst getName] $status" }
     if {[string match TIE* [[$inst getMaster] getName]]} continue
+    set table {}
+    if {[dict exists $eco_pins [$inst getName]]} {
+      set table [dict get $eco_pins [$inst getName]]
+      incr used
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set pin "[$inst getName]/[$mterm getName]"
       set net [$iterm getNet]
-      if {[$mterm getIoType] eq "INPUT"} {
+      if {[dict exists $table [$mterm getName]]} {
+        set wanted [dict get $table [$mterm getName]]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+          lappend faults "$pin [expr {$net eq "NULL" ? "open" : "on [$net getName]"}], the ECO table gives $wanted"
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
         if {$net eq "NULL"} {
           lappend faults "$pin open"
         } elseif {[$net getName] ni $ties} {
@@ -106,6 +134,10 @@ dict for {group insts} $groups {
     lappend misses "$group: [join $faults {, }]"
     continue
   }
+  if {$used} {
+    dict set used_groups $group $used
+    continue
+  }
   set xs {}
   set ys {}
   foreach inst $insts {
@@ -116,7 +148,10 @@ dict for {group insts} $groups {
   dict set complete $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
-puts "groups: [dict size $complete] complete of [dict size $groups]"
+puts "groups: [dict size $complete] complete of [dict size $groups], [dict size $used_groups] used by the ECO"
+dict for {name pins} $eco_pins {
+  if {[$block findInst $name] eq "NULL"} { lappend misses "$name of the ECO table is not in the layout" }
+}
 judge groups $misses
 
 # flops: clock and scan input tied, output open
@@ -125,6 +160,7 @@ set misses {}
 dict for {group insts} $groups {
   foreach inst $insts {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $eco_pins [$inst getName]]} continue
     incr flops
     foreach pin {CLK SI} {
       set net [[$inst findITerm $pin] getNet]
@@ -170,7 +206,12 @@ if {$worst_cell eq ""} {
 } else {
   puts [format "reach: worst %.1f um at %s, limit %.1f um" [um $worst] $worst_cell $reach_limit]
 }
-judge reach $misses
+if {[dict size $eco_pins] && [dict size $complete]} {
+  puts [format "reach: after the ECO %d cells beyond %.1f um, worst %.1f um, reported and not held" \
+    [llength $misses] $reach_limit [um $worst]]
+} else {
+  judge reach $misses
+}
 
 # decap share of the fill
 set fill [expr {$decap + $filler}]

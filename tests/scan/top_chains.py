@@ -274,6 +274,7 @@ def plain_flops(modules, module, prefix=""):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--most", type=int, default=700, help="flops allowed on one chain")
+    parser.add_argument("--eco-spares", help="a metal-only ECO's table (group role pin net): its spare flops join the chains")
     parser.add_argument("netlist")
     parser.add_argument("chains", type=int)
     parser.add_argument("plusargs")
@@ -293,8 +294,22 @@ def main():
             print(f"hierarchy: {name} is a {cell}")
     tracer = Tracer(modules)
     flops = scan_flops(modules, top)
-    all_scan = [name for name in flops if not is_spare(name)]
-    spares = [name for name in flops if is_spare(name)]
+    used = set()
+    if arguments.eco_spares:
+        for line in open(arguments.eco_spares):
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and len(fields) == 4 and fields[1] == "flop":
+                used.add(f"spare_g{fields[0]}_flop")
+        print(f"chains: {len(used)} spare flops used by the ECO: {', '.join(sorted(used)) or 'none'}")
+        if not used:
+            print("trace: FAIL, the ECO table names no spare flop")
+            sys.exit(1)
+
+    def idle_spare(name):
+        return is_spare(name) and name not in used
+
+    all_scan = [name for name in flops if not idle_spare(name)]
+    spares = [name for name in flops if idle_spare(name)]
     all_plain = plain_flops(modules, top)
     on_chain = defaultdict(list)
     plain_on_chains = []
@@ -354,7 +369,7 @@ def main():
         out.write(f"+limit={2 * longest + 16}\n")
     twice = [name for name, indices in on_chain.items() if len(indices) > 1]
     missing = [name for name in all_scan if name not in on_chain]
-    threaded = [name for name in on_chain if is_spare(name)]
+    threaded = [name for name in on_chain if idle_spare(name)]
     if threaded:
         faults += 1
         print(f"chains: FAIL, {len(threaded)} spare flops on chains, such as {threaded[0]}")
