@@ -94,6 +94,7 @@ own-checks:
 	-@$(STEP) "equivalence antenna_partition" $(OWN) -f tools/equivalence.mk DESIGN=antenna_partition \
 	  EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
 	-@$(STEP) "changed masks gondomar_start_guard" $(ECO_FLOW) eco-masks
+	-@$(STEP) "bench run random 11 on the patched sources" $(OWN) -f tools/bench.mk bench-run BENCH_PLUSARGS="+test=random +seed=11"
 	@$(if $(KEEP_SUMMARY),,bash scripts/run_step.sh --close $(SUMMARY))
 
 # views for chip integration, of the partition and the ECO top of release 1.4

@@ -31,6 +31,8 @@ signoff_step() {
 step lock_design_bench_coverage_mutants signoff_step signoff/gondomar.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step eco_source make --no-print-directory eco-source
 step eco_lock_design_bench signoff_step signoff/gondomar_start_guard.toml --only lock,design,bench --out build/ci/eco_function
+# the sign-off bench takes twelve runs, so the ECO's configuration leaves out one of the three random seeds
+step eco_random_11 make --no-print-directory -f tools/bench.mk bench-run BENCH_PLUSARGS="+test=random +seed=11"
 step partition_lock_design signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design
 step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
 step partition_place make --no-print-directory partition-place

@@ -84,3 +84,20 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset_sync_cfg.stage"]
 reason = "the configuration reset pin is asynchronous and enters only its two-stage synchronizer"
+
+# faulty copies of the fix, each planted in the patched sources that the bench runs
+[[fault]]
+patch = "eco/start_guard/faults/answer_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/start_guard/faults/bit3_other_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/start_guard/faults/answer_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/start_guard/faults/start_restarts.patch"
+fails = "bench"
