@@ -259,7 +259,7 @@ G11   serious   No step proved the changed top.                             The 
                                                                             synthesis) and rtl (against the patched RTL) run on
                                                                             the ECO top.
 G12   serious   Hold on the new crossing at FF was estimated 30 to 40 ps    The plan states the budget and the repair by spare    flat timing in both modes, sign-off slack at FF,
-                short from the clock figures alone.                         inverters, buffer or wire.                            paths report through every used spare (run eco-1)
+                short from the clock figures alone.                         inverters, buffer or wire.                            paths report through every used spare (run guard-1)
 G13   serious   Taking up the wires of the cfg_clk leaf contradicted the    The leaf's wires lie on M2 to M4 and are routed       frozen check (clock tree, layers V5 to M9), changed
                 frozen clock tree, and a net with wires on M6 or M7 could   again there; the clock tree's cells, places and       masks, flat clocks
                 not be routed again.                                        sinks stay; every touched net is held to M2 to M5.

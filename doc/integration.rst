@@ -65,6 +65,30 @@ extraction of the partition, which gives about 9% more wire capacitance than
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 defines every START (interface specification, Configuration
+registers, START and RECEIVING). For software, a START arms the input once: a
+START written while the input is started changes nothing, and one accepted
+while a symbol is being received answers SLVERR. ``STATUS`` bit 3 (RECEIVING)
+shows the copy that decides that answer. A driver that used a second START to
+restart the tone count must now apply a core reset and arm again; a driver
+that writes START only once after each core reset sees no change. Every
+other register, bit and port behaves as in release 1.3.
+
+For the chip, release 1.4 is a metal-only ECO of the top of release 1.3. Its
+cells, fill, decap, taps, ports, pins, outline, power pins and reserved tracks
+are those of release 1.3, and the partitions and their views are unchanged.
+The masks that differ are V1, M2, V2, M3, V3, M4, V4 and M5 (an XOR of the
+top's GDS against release 1.3's, ``runs/eco_start_guard.rst``); M1, V0 and
+everything from V5 up are the same. The ECO used 12 spare cells of the groups
+012, 022, 024 and 025 in the west column, among them one spare flop, which is
+now a sink of ``clknet_leaf_12_cfg_clk`` and stands in chain 37 after
+``write_data[29]``, so that chain holds 393 flops. 49 complete spare groups stay for a later fix. The top's
+netlist, GDS, SPEF, Liberty and SDC views are those of the ECO top and replace
+the views of release 1.3.
+
 Changes in release 1.3
 ----------------------
 
@@ -203,11 +227,13 @@ chains       clock    cycles from ``scan_in`` to ``scan_out``
 ===========  =======  ============================================
 0 to 27      clk      696 or 697 (two corridor stages included)
 28 to 36     clk      659
-37           cfg_clk  392
+37           cfg_clk  393 (392 up to release 1.3)
 ===========  =======  ============================================
 
 The cycles are those of the scan shift run on the routed layout of release
-1.3 (spin-4); spare flops are on no chain.
+1.3 (spin-4) and, for chain 37, on the ECO top of release 1.4 (guard-1), where
+the spare flop that samples the receiving state follows ``write_data[29]``;
+every other spare flop is on no chain.
 Some chains invert, and the netlist gives the polarity of each.
 
 Pin map

@@ -402,6 +402,52 @@ netlists, lines and branches reached 99.1% and 96.7%, and the mutants were
 caught 30 of 30 and 17 of 20, with the same three control survivors as in
 release 1.1.
 
+Release 1.4: the START guard
+----------------------------
+
+The START guard is verified by a patch of this bench (``eco/start_guard/tb.patch``,
+applied with the RTL patch to a copy of the sources); the model needs no
+change, since the bench numbers the tones itself. The bench records F and L
+of every symbol from the FFT port, and the copy of the receiving state for a
+``cfg_clk`` edge t is 1 exactly when F + 2 <= t <= L + 1. Every CTRL write's
+answer and every ``STATUS`` bit 3, in every run, is compared with that rule. A
+START arms the bench's tone count only while the input is not started, and
+only the arming write keeps the source's beats away. Within two ``clk`` edges
+of the core entering or leaving reset the bench takes either answer, because
+the specification fixes no edge there.
+
+The run ``+test=start_guard +seed=13`` streams 24 symbols of 1 to 4 RB in runs
+of equal settings, with and without gaps and at least 24 back-to-back pairs on
+both ``cfg_clk`` phases, while one process writes CTRL back to back (70% START,
+10% START = 0, 20% START without ``axi_wstrb[0]``, random beat order) and
+another reads ``STATUS`` back to back. The slave takes one write and one read
+at a time, so an access is accepted at most every third ``cfg_clk`` cycle, and
+the random phases cover every edge instead. The run fails unless STARTs and
+reads were accepted at every offset from F - 4 to F + 4 and from L - 4 to
+L + 4, at L + 1 to L + 3 of back-to-back pairs, and with both values of bit 3
+at the same edge as a START. It also applies a core reset inside a symbol and
+one while idle, with STARTs through both. With seed 13 it made 3,310 writes, 162
+refused STARTs and 4,082 reads over 91 symbols, 22 of them back to back.
+Every output tone is compared with the model.
+
+Four faulty copies of the fix each fail it (``[[fault]]`` entries of
+``signoff/gondomar_start_guard.toml``): the answer taken from a copy one
+``cfg_clk`` edge late, bit 3 from a copy delayed by one ``clk`` edge, an
+answer that ignores ``axi_wstrb[0]``, and a START after arming that restarts
+the count. Only ``start_guard`` catches the first, third and fourth; the second
+also fails eight of the other runs, whose reads now check bit 3.
+
+The sign-off bench holds twelve runs, so the ECO's configuration keeps eleven
+runs of the locked bench and ``start_guard``, and the third random seed
+(``+test=random +seed=11``) runs on the patched sources in CI and in ``make
+signoff`` (``tools/bench.mk``). On the unpatched bench, 11 of the 12 runs fail
+on the patched RTL because of bit 3, which is the expectation that the change
+names.
+
+Not checked: a core reset shorter than a START's effect (every reset of the
+bench lasts 40 cycles), ``STATUS`` bits 0 to 2 in the back-to-back reads of
+``start_guard``, and a configuration reset during that run.
+
 Open points
 -----------
 

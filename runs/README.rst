@@ -57,6 +57,7 @@ spin-5                 antenna_partition  SIGNOFF PASS, d483bce (8)   +107.0   0
 spin-5                 gondomar           SIGNOFF PASS, d483bce (8)   +41.3    0         +8.9     0         0           4,279
 release-1.3            antenna_partition  --release PASS, 366f5bc     +107.0   0         +8.1     0         0           3,822
 release-1.3            gondomar           --release PASS, 366f5bc     +41.3    0         +8.9     0         0           4,279
+guard-1                ECO top            SIGNOFF OPEN, 7454f88 (9)   +41.3    0         +8.9     0         0           4,279
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -97,6 +98,13 @@ figure that the record of the run does not keep.
 where all 14 own checks passed, the spare check of both levels among them.
 Commit 4f83bb1 adds the record and excerpts.
 
+(9) The ECO top of release 1.4 with the partitions of release 1.3, signed off
+with ``--record`` under its own configuration, ``gondomar_start_guard``, after
+a whole run of the partition (SIGNOFF PASS). 30 checks passed and the frozen
+check is open on its M1 item, a pending 'tool:' row; every own check passed
+(16 of 16). Its frozen check gave no cell added, removed, moved or resized and
+33 nets rerouted (``eco_start_guard.rst``).
+
 Records
 -------
 
@@ -114,4 +122,5 @@ Records
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1 and handoff-2 (release 1.3).
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
+* ``eco_start_guard.rst``: the START guard as a metal-only ECO on the routed top of release 1.3, run guard-1.
 * ``spin_1_3.rst``: release 1.3's spin with spare groups and decap fill, runs spin-1 to spin-5, and the table against release 1.2.

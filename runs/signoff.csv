@@ -40,3 +40,17 @@ gondomar_doppler_status,setup_slack_ns,0.033985
 gondomar_doppler_status,synth_cells,16382
 gondomar_doppler_status,timed_endpoints,27426
 gondomar_doppler_status,wire_length_um,347244
+gondomar_start_guard,bench_symbol_cycles,19656
+gondomar_start_guard,cell_area_um2,4278.97
+gondomar_start_guard,core_area_um2,108854
+gondomar_start_guard,die_area_um2,108854
+gondomar_start_guard,excepted_endpoints,8
+gondomar_start_guard,exceptions,10
+gondomar_start_guard,hold_slack_ns,0.008945
+gondomar_start_guard,max_delays_ns,0.904
+gondomar_start_guard,period_ns,0.904
+gondomar_start_guard,power_mw,305.55
+gondomar_start_guard,setup_slack_ns,0.041341
+gondomar_start_guard,synth_cells,16383
+gondomar_start_guard,timed_endpoints,27430
+gondomar_start_guard,wire_length_um,348055

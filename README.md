@@ -17,6 +17,25 @@ without the power grid. The pins are marked outside the die by group.
 
 ## Status
 
+Release 1.4 makes every START defined: START arms the
+input once, a START accepted while a symbol is being received answers SLVERR,
+and `STATUS` bit 3 (RECEIVING) shows the copy that decides the answer
+(`doc/interface.rst`, Configuration registers). It is a metal-only ECO on the
+routed top of release 1.3: the layout script rewires 12 spare cells of four
+groups (one of them a spare flop on chain 37) and routes the 33 nets it
+touches on M2 to M5, and adds, removes, moves and resizes no cell, fill, decap
+or tap included. The masks that differ from release 1.3 are V1, M2, V2, M3,
+V3, M4, V4 and M5 (`runs/eco_start_guard.rst`). The RTL and bench changes are
+patches in `eco/start_guard`, which make applies to a copy of the sources. One item is open: the sign-off command's frozen check counts each VIA12 that
+the ECO adds at a cell's M1 pin as a change of M1, while the GDS shows the M1
+mask unchanged. It stands in `signoff/pending` as a 'tool:' row, and the
+changed-mask check (`make -f flow/eco.mk eco-masks`, every change within V1 to
+M5) stands in for it, so `gondomar_start_guard` is not signed off by the
+command on that item. The figures of the release 1.4 column are those of the
+`--record` run guard-1 (commit 7454f88, same layouts) and of the own checks on
+it. `make` in a checkout of 366f5bc still rebuilds release 1.3, and in this
+checkout `make top` rebuilds its top byte for byte before the ECO starts.
+
 Release 1.3 is commit 366f5bc, a full spin of both levels from release 1.2's
 function, which the sources now hold (the `DOPPLER` register at 0x014,
 `doc/interface.rst`, checked by the top bench's twelfth run, `+test=doppler
@@ -90,41 +109,42 @@ The figures of release 1.2 are those of run eco-1 and of the own checks on it,
 from the layouts of commit 1893fa7, and its partitions are those of release
 1.1.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|---|---|
-| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles | 19,656 cycles |
-| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same | +107.0 ps (+60 ps target) |
-| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same | +8.1 ps (FF) |
-| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps | +41.3 ps (+30 ps target) |
-| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps | +30.2 ps (+30 ps target) |
-| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) | +8.9 ps (FF) |
-| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps | +8.2 ps |
-| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) | 401.2 ps (SS) |
-| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) |
-| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) |
-| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS |
-| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
-| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed; a pending row until release 1.3) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) |
-| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top |
-| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same |
-| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same |
-| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same | 50.0%, 54.1% |
-| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells | 1,009 partition, 1,341 top (targets 1,200 and 1,500) |
-| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same | 23,976, 480 spares and 1,669 taps, from 21,504 |
-| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) | 26,257, 636 spares and 7,927 taps, from 16,382 |
-| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps | 122,161, 2,556 spares and 14,603 taps |
-| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
-| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top |
-| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
-| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels | none at both levels, spares and decap included |
-| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) | 38 chains: 694 to 695 flops (partition), 659 (top clk), 392 (cfg_clk); spares on none |
-| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before | 99.1% and 96.7% (top), 98.9% and 96.45% (partition) |
-| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) |
-| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 | |
-| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 | |
-| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 | |
-| spare cells per level (release 1.3) | 1.5% to 2.5% of the placed cells, every cell within 30 um of a group | | | | 1.96% partition (worst reach 23.5 um), 2.36% top (28.3 um) |
-| decap share of the filled area (release 1.3) | at least 50% per level | | | | 53.3% partition, 97.1% top |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
+|---|---|---|---|---|---|---|
+| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles | 19,656 cycles | 19,656 cycles |
+| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same | +107.0 ps (+60 ps target) | same |
+| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same | +8.1 ps (FF) | same |
+| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps | +41.3 ps (+30 ps target) | +41.3 ps (ECO top) |
+| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps | +30.2 ps (+30 ps target) | +30.3 ps |
+| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) | +8.9 ps (FF) | +8.9 ps (FF) |
+| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps | +8.2 ps | +8.2 ps |
+| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) | 401.2 ps (SS) | 401.2 ps (SS) |
+| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) |
+| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) | 24.0 ps worst pair (FF), the new sample 23.7 ps |
+| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS | same |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
+| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed; a pending row until release 1.3) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) | 70.0 mW partition, 305.55 mW top (within 0.5% of 305.55 mW) |
+| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top | 12.0% partition, 12.7% top |
+| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same | same |
+| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same | same |
+| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same | 50.0%, 54.1% | same |
+| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells | 1,009 partition, 1,341 top (targets 1,200 and 1,500) | same |
+| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same | 23,976, 480 spares and 1,669 taps, from 21,504 | same |
+| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) | 26,257, 636 spares and 7,927 taps, from 16,382 | 26,257, 636 spares (12 used) and 7,927 taps |
+| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps | 122,161, 2,556 spares and 14,603 taps | 122,161, 2,556 spares and 14,603 taps |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
+| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels | none at both levels, spares and decap included | none at both levels |
+| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) | 38 chains: 694 to 695 flops (partition), 659 (top clk), 392 (cfg_clk); spares on none | 38 chains: partition as before, 659 (top clk), 393 (cfg_clk, with the used spare flop) |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before | 99.1% and 96.7% (top), 98.9% and 96.45% (partition) | 99.1% and 96.7% (top, patched bench), partition as before |
+| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top, patched bench); partition as before |
+| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 | | 0 (at most 0, release 1.4) |
+| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 | | 0, 0, 0 (none, release 1.4) |
+| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 | | 33 (at most 100, release 1.4) |
+| spare cells per level (release 1.3) | 1.5% to 2.5% of the placed cells, every cell within 30 um of a group | | | | 1.96% partition (worst reach 23.5 um), 2.36% top (28.3 um) | top: 12 used of 4 groups, 49 complete groups left, worst reach 54.0 um (reported, not held) |
+| ECO: masks changed (release 1.4) | wires and vias on V1 to M5 only; spare cells only | | | | | V1, M2, V2, M3, V3, M4, V4, M5 (GDS XOR); 12 spare cells |
+| decap share of the filled area (release 1.3) | at least 50% per level | | | | 53.3% partition, 97.1% top | same |
 
 The placed-instance counts leave out fill and decap cells and count tap
 cells, and since release 1.3 spare cells, apart (`make counts`). The top stays half again over its estimate, mostly in the
@@ -153,6 +173,7 @@ derate, so every figure that involves a macro is an estimate.
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | the project's own checks (floorplan and scan targets, CI sequence) |
 | `tests/` | test inputs (`tests/cases/`) and the scan and four-state benches |
+| `eco/` | the metal-only ECO of release 1.4: its RTL and bench patches, faults, net query and layout script (`eco/start_guard`) |
 | `runs/` | record of the runs, their figures, excerpts and pictures |
 
 ## Tools
@@ -169,17 +190,22 @@ All of them are expected on the PATH, with the ASAP7 platform under
     make test
 
 runs the CI sequence: the lock, design, bench, coverage and mutant checks of
-the sign-off command, the four-state reset simulation, the
+the sign-off command, the lock, design and bench checks of the ECO's
+configuration on the patched sources, the four-state reset simulation, the
 partition's flow to checked global placement with its floorplan and scan
 targets, equivalence of the placed netlist with the RTL, and the early
 sign-off runs of both levels. It prints one line per step and closes
 with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, signs off
-both (`antenna_partition` and `gondomar`) and runs the project's own checks
+`make signoff` rebuilds both levels from a clean checkout to GDS, applies the
+ECO of release 1.4 to the routed top (`flow/eco.mk`), signs off the partition,
+the release 1.3 top and the ECO top (`antenna_partition`, `gondomar` and
+`gondomar_start_guard`) and runs the project's own checks on the ECO top with
+the partitions
 (flat timing and clocks, rules, spare groups and decap share, utilization and Vt mix, scan shift through
-every chain, four-state reset run, floorplan and scan targets of both levels,
-and equivalence of the partition). Every step runs whatever failed before it,
+every chain, four-state reset run on the patched RTL, floorplan and scan
+targets of both levels, equivalence of the partition, the changed masks of the
+ECO and the locked bench's third random run on the patched sources). Every step runs whatever failed before it,
 and the run ends with one verdict line for each level and own check and exits
 non-zero if any failed. `make signoff SIGNOFF_FLAGS=--release` applies the
 release bars.
@@ -187,7 +213,7 @@ release bars.
 `make handoff` adds the views for chip integration in `build/handoff/`: GDS,
 abstract LEF with the reserved tracks open, one Liberty file per corner, the
 routed netlists, SPEF and a stand-alone SDC for each mode and corner, for
-both levels, and loads each view back into a fresh session
+both levels (the top's from the ECO top), and loads each view back into a fresh session
 (`doc/integration.rst`, Hand-off views). `make rules` runs the rules check on
 both routed levels and puts its reports beside the views.
 
