@@ -647,7 +647,10 @@ the kit's delay cells are not in the mix. A metal-only ECO is signed off as a
 release: the sign-off command at both levels, flat timing in both modes, the
 flat clock check with the crossing relation over old and new crossing
 registers, the rules check, the scan shift run and the equivalence of the
-partition.
+partition. The first such ECO, the START guard of release 1.4 (below),
+used 12 cells of four groups in the top's west column: one spare flop, AND
+terms from an AO22 or from a NAND2 and an inverter, AND-OR terms from an AOI22
+and an inverter, a NOR2 and an inverter, with no hold repair.
 
 START guard (release 1.4, a metal-only ECO). Release 1.4 makes every START
 defined (interface specification, Configuration registers, START and
