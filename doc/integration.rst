@@ -149,7 +149,8 @@ slow corner (360 + 383.8), and the one on ``fft_ready`` becomes
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). The figures below are those of the hand-off
-views of release 1.3 (run handoff-2, ``make handoff`` on the release build).
+views of release 1.4 (run handoff-3, ``make handoff`` on the release build),
+which equal release 1.3's to 0.1 ps.
 They are the same in both modes.
 
 =====================  =========  =======  ==============  ===============  ===========
@@ -158,9 +159,9 @@ level                  clock      corner   late mean, ps   early mean, ps   regi
 ``gondomar``           clk        slow     383.8           333.0            5,995
 ``gondomar``           clk        typical  302.7           264.0            5,995
 ``gondomar``           clk        fast     260.3           227.6            5,995
-``gondomar``           cfg_clk    slow     370.5           324.5            393
-``gondomar``           cfg_clk    typical  307.7           270.5            393
-``gondomar``           cfg_clk    fast     274.1           241.6            393
+``gondomar``           cfg_clk    slow     370.5           324.5            394
+``gondomar``           cfg_clk    typical  307.7           270.5            394
+``gondomar``           cfg_clk    fast     274.1           241.6            394
 ``antenna_partition``  clk        slow     147.1           123.3            4,869
 ``antenna_partition``  clk        typical  112.5           95.3             4,869
 ``antenna_partition``  clk        fast     94.5            80.7             4,869

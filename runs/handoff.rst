@@ -138,3 +138,28 @@ outputs are up to 37 ps tighter in the hand-off SDC for the reason given
 above. Every port slack is positive. ``make handoff-selftest`` on the same build
 then saw each of its five damaged copies fail (misspelt port, unknown
 command, truncated Liberty, obstructed M7 track, emptied cell).
+
+Run handoff-3, release 1.4
+--------------------------
+
+Run handoff-3 is ``make handoff THREADS=8`` in the clean clone of commit
+d73f6ee (release 1.4), on the build of its release run. The top's views are
+those of the ECO top (``build/gondomar_start_guard``, stage 18_finish), and
+the partition's those of release 1.3. The hand-off wrote its 26 views and
+passed its 22 load checks. The mean register latencies equal release 1.3's to
+0.1 ps; ``cfg_clk`` now reaches 394 registers, the spare flop of the ECO
+included. ``make -f flow/handoff.mk handoff-compare`` on the same views, with
+the ECO top, printed::
+
+    antenna_partition slow antenna_partition.sdc: input max 136.7, input min 37.0, output max 175.5, output min 74.8, sign-off mean clk 135.2
+    antenna_partition slow antenna_partition_func_slow.sdc: input max 136.5, input min 36.8, output max 168.6, output min 68.0
+    antenna_partition fast antenna_partition.sdc: input max 246.7, input min 16.0, output max 257.8, output min 32.0, sign-off mean clk 87.6
+    antenna_partition fast antenna_partition_func_fast.sdc: input max 246.6, input min 15.9, output max 254.3, output min 28.5
+    gondomar slow gondomar.sdc: input max 43.0, input min 48.6, output max 695.7, output min 73.0, sign-off mean clk 358.5, sign-off mean cfg_clk 347.5
+    gondomar slow gondomar_func_slow.sdc: input max 42.4, input min 48.6, output max 658.6, output min 35.8
+    gondomar fast gondomar.sdc: input max 164.0, input min 10.4, output max 784.5, output min 34.2, sign-off mean clk 244.0, sign-off mean cfg_clk 257.8
+    gondomar fast gondomar_func_fast.sdc: input max 164.0, input min 10.5, output max 757.2, output min 6.9
+
+The figures equal handoff-2's but for the top's fast input and output minimum
+slacks (10.4 and 10.5 ps against 10.9, and 34.2 against 34.3 ps). The
+self-tests were not run again on this build.

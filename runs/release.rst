@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit d73f6ee. The run was made from a clean clone of that
+commit with an empty ``build/`` (linked to an empty folder)::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt both levels of release 1.3 from the RTL, byte for byte as release
+1.3's layouts, applied the START guard ECO to the routed top, and ran the
+sign-off command with the release bars on the three configurations, each
+against its record (spin-5 for the two levels of release 1.3, guard-1 for the
+ECO top)::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL gondomar_start_guard (not signed off): 31 passed; failed: frozen; not applicable: antenna, rebuilt
+
+The own checks all passed in the same run, and it ended with exit 1 because of
+the ECO top's verdict::
+
+    PASS sign-off antenna_partition: SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, r ...
+    PASS sign-off gondomar: SIGNOFF PASS gondomar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FAIL sign-off gondomar_start_guard: SIGNOFF FAIL gondomar_start_guard (not signed off): 31 passed; failed: fro ...
+    PASS rules antenna_partition
+    PASS rules gondomar_start_guard
+    PASS spares antenna_partition
+    PASS spares gondomar_start_guard
+    PASS utilization and Vt antenna_partition
+    PASS utilization and Vt gondomar_start_guard
+    PASS flat timing
+    PASS flat clocks
+    PASS scan shift antenna_partition
+    PASS scan shift gondomar_start_guard
+    PASS four-state reset
+    PASS targets antenna_partition
+    PASS targets gondomar
+    PASS equivalence antenna_partition
+    PASS changed masks gondomar_start_guard
+    PASS bench run random 11 on the patched sources
+    18 passed, 1 failed
+
+The ECO top is not signed off by the command: with the release bars a pending
+row is not allowed, and its one row stands for the frozen check's M1 item,
+which counts the VIA12s that the ECO adds and takes away at cells' M1 pins
+(31, all VIA12) while the changed-mask check, which stands in for it, finds
+the M1 mask unchanged and every change within V1 to M5. Every other check of
+the ECO top passed, its record items among them. Flat timing gave +30.3 ps of
+setup at SS and +8.2 ps of hold at FF in both modes, the flat clocks 401.2 ps
+of insertion, skew of 86.2, 58.5 and 48.2 ps and cfg_clk within 24.0 ps of
+clk at the crossing registers, the new sample included; the spare check 49
+complete groups of 53 at the top, the four used ones held to the ECO's table;
+the scan shift run all 38 chains with 393 flops on chain 37; the mask XOR the
+changes on V1 to M5 alone. All are as in guard-1 (``eco_start_guard.rst``),
+and the excerpts ``excerpts/*_release-1.4.txt`` hold each sign-off check's
+line and the selected items.
+
+CI (``.ci/run``) passed on another clean clone of the same commit with an
+empty ``HOME``, 12 steps of 12. ``make handoff`` on the release build wrote
+the 26 views, the top's from the ECO top, and passed its 22 load checks (run
+handoff-3, ``handoff.rst``).
+
 Release 1.3
 -----------
 

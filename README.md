@@ -17,7 +17,7 @@ without the power grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.4 makes every START defined: START arms the
+Release 1.4 is commit d73f6ee. It makes every START defined: START arms the
 input once, a START accepted while a symbol is being received answers SLVERR,
 and `STATUS` bit 3 (RECEIVING) shows the copy that decides the answer
 (`doc/interface.rst`, Configuration registers). It is a metal-only ECO on the
@@ -26,15 +26,27 @@ groups (one of them a spare flop on chain 37) and routes the 33 nets it
 touches on M2 to M5, and adds, removes, moves and resizes no cell, fill, decap
 or tap included. The masks that differ from release 1.3 are V1, M2, V2, M3,
 V3, M4, V4 and M5 (`runs/eco_start_guard.rst`). The RTL and bench changes are
-patches in `eco/start_guard`, which make applies to a copy of the sources. One item is open: the sign-off command's frozen check counts each VIA12 that
+patches in `eco/start_guard`, which make applies to a copy of the sources. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+release 1.3's two levels byte for byte, applied the ECO and gave SIGNOFF PASS
+with the release bars for `antenna_partition` (29 passed) and `gondomar` (30
+passed), and SIGNOFF FAIL for `gondomar_start_guard` (31 passed, every record
+item of run guard-1 among them; failed: frozen); all 18 own checks passed
+(`runs/release.rst`, excerpts in `runs/excerpts/`). CI passed 12 of 12 on
+another clean clone with an empty HOME, and `make handoff` built and loaded the
+views from that release build, the top's from the ECO top (run handoff-3,
+`runs/handoff.rst`). One item is open: the sign-off command's frozen check counts each VIA12 that
 the ECO adds at a cell's M1 pin as a change of M1, while the GDS shows the M1
 mask unchanged. It stands in `signoff/pending` as a 'tool:' row, and the
 changed-mask check (`make -f flow/eco.mk eco-masks`, every change within V1 to
 M5) stands in for it, so `gondomar_start_guard` is not signed off by the
-command on that item. The figures of the release 1.4 column are those of the
+command: with the release bars its pending row fails the run. The figures of the release 1.4 column are those of the
 `--record` run guard-1 (commit 7454f88, same layouts) and of the own checks on
 it. `make` in a checkout of 366f5bc still rebuilds release 1.3, and in this
 checkout `make top` rebuilds its top byte for byte before the ECO starts.
+The sign-off bench holds twelve runs, so the ECO's configuration runs eleven
+runs of the locked bench and the new `+test=start_guard +seed=13`, and the
+locked bench's third random seed runs on the patched sources in CI and in
+`make signoff` (`doc/verification.rst`, Release 1.4).
 
 Release 1.3 is commit 366f5bc, a full spin of both levels from release 1.2's
 function, which the sources now hold (the `DOPPLER` register at 0x014,
@@ -52,8 +64,8 @@ that release build (run handoff-2, `runs/handoff.rst`).
 The spin, its closure runs and its table against release 1.2 are in
 `runs/spin_1_3.rst`; the figures of the release 1.3 column are those of the
 `--record` run spin-5 (commit d483bce, same layouts) and of the own checks on
-it. Nothing of the specification or of the release's targets is open, and the
-pending list is empty.
+it. At release 1.3 nothing of the specification or of the release's targets was
+open, and the pending list was empty.
 
 Release 1.2 is commit 06723c5. From a clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt the partition, the top of release 1.1 and the
