@@ -28,6 +28,7 @@ module config_registers (
   input  logic         mem_accept,
 
   input  logic         started,
+  input  logic         receiving,
   input  logic [15:0]  released,
   input  logic [6:0]   doppler_index,
   input  logic [11:0]  doppler_gain,
@@ -61,6 +62,7 @@ module config_registers (
   logic         core_in_reset;
   logic         status_in_reset;
   logic         status_started;
+  logic         status_receiving;
   logic [15:0]  status_released;
   logic [6:0]   status_index;
   logic [11:0]  status_gain;
@@ -75,6 +77,7 @@ module config_registers (
   logic         write_command;
   logic         write_memory;
   logic         symbol_bad;
+  logic         start_refused;
   logic         write_done;
   logic [13:0]  read_word;
 
@@ -101,7 +104,11 @@ module config_registers (
   assign write_command = (write_word == WORD_CTRL) || (write_word == WORD_TABLE_WRITE) || (write_word == WORD_WIENER_WRITE);
   assign write_memory = ((write_word == WORD_TABLE_WRITE) || (write_word == WORD_WIENER_WRITE)) && write_strobe[0];
 
-  assign write_error = ~write_mapped | ((write_word == WORD_SYMBOL) & symbol_bad) | (write_command & core_in_reset);
+  // a START while a symbol is being received, by the one copy that STATUS bit 3 reads, is refused
+  assign start_refused = (write_word == WORD_CTRL) & write_strobe[0] & write_data[0] & status_receiving;
+
+  assign write_error = ~write_mapped | ((write_word == WORD_SYMBOL) & symbol_bad) | (write_command & core_in_reset) |
+                       start_refused;
 
   // a second memory write holds its response until the first is written
   assign write_ready = ~(write_memory & ~core_in_reset & mem_pending);
@@ -158,6 +165,7 @@ module config_registers (
   always_ff @(posedge cfg_clk) begin
     status_in_reset <= core_in_reset;
     status_started <= started;
+    status_receiving <= receiving;
     status_released <= released;
     status_index <= doppler_index;
     status_gain <= doppler_gain;
@@ -175,7 +183,7 @@ module config_registers (
       WORD_CTRL: read_data = 32'd0;
       WORD_SYMBOL: read_data = symbol_value;
       WORD_SEED: read_data = {1'b0, dmrs_seed};
-      WORD_STATUS: read_data = {status_released, 13'd0, mem_pending, status_started, status_in_reset};
+      WORD_STATUS: read_data = {status_released, 12'd0, status_receiving, mem_pending, status_started, status_in_reset};
       WORD_DOPPLER: read_data = {status_updated, 3'd0, status_gain, 9'd0, status_index};
       WORD_TABLE_DATA0: read_data = table_data[31:0];
       WORD_TABLE_DATA1: read_data = table_data[63:32];

@@ -73,6 +73,7 @@ module gondomar (
   logic         table_accept;
   logic         wiener_accept;
   logic         started;
+  logic         receiving;
   logic [15:0]  released;
   logic [6:0]   doppler_index;
   logic [11:0]  doppler_gain;
@@ -134,6 +135,7 @@ module gondomar (
     .mem_data      (mem_data),
     .mem_accept    (table_accept | wiener_accept),
     .started       (started),
+    .receiving     (receiving),
     .released      (released),
     .doppler_index (doppler_index),
     .doppler_gain  (doppler_gain),
@@ -171,7 +173,8 @@ module gondomar (
     .out_comb      (slice_comb),
     .out_seed      (slice_seed),
     .out_buffer    (slice_buffer),
-    .started       (started)
+    .started       (started),
+    .receiving     (receiving)
   );
 
   // doppler update and memories

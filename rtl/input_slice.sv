@@ -21,7 +21,8 @@ module input_slice (
   output logic        out_comb,
   output logic [30:0] out_seed,
   output logic        out_buffer,
-  output logic        started
+  output logic        started,
+  output logic        receiving
 );
 
   logic        beat_valid;
@@ -32,6 +33,7 @@ module input_slice (
 
   logic        take;
   logic        first;
+  logic        arm;
   logic [11:0] symbol_tones;
   logic [11:0] left_next;
   logic [1:0]  free_next;
@@ -56,9 +58,16 @@ module input_slice (
   assign first = take & (left == 12'd0);
   assign symbol_tones = {cfg_num_rb, 3'd0} + {1'b0, cfg_num_rb, 2'd0};
 
+  // START arms the input once: once started, a START changes nothing here
+  assign arm = start & ~started;
+
+  // a symbol is being received while tones of it are left to count, from the edge after its
+  // first beat is accepted to the edge after its last
+  assign receiving = left != 12'd0;
+
   always_comb begin
     left_next = left;
-    if (start) begin
+    if (arm) begin
       left_next = 12'd0;
     end else if (first) begin
       left_next = symbol_tones - 12'd1;
@@ -68,7 +77,7 @@ module input_slice (
   end
 
   assign free_next = free - {1'b0, first} + {1'b0, buffer_return};
-  assign started_next = started | start;
+  assign started_next = started | arm;
 
   // fft_valid selects the next fft_ready, so the beat that ends a symbol
   // drops ready in the same edge when no buffer is free and no beat is ever
