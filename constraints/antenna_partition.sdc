@@ -1,4 +1,8 @@
-create_clock -name clk -period 904 [get_ports clk]
+# The grade's clk period (ps) comes from the environment: 813.8 at 1228.8 MHz, 904 at 1105.92 MHz.
+set clk_period $::env(CLK_PERIOD_PS)
+set half_period [expr {ceil($clk_period / 2.0)}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -10,9 +14,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 452 $inputs
+set_input_delay {*}$outside -max $half_period $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 452 [all_outputs]
+set_output_delay {*}$outside -max $half_period [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # on-chip variation

@@ -1,5 +1,9 @@
-create_clock -name clk -period 904 [get_ports clk]
-create_clock -name cfg_clk -period 1808 [get_ports cfg_clk]
+# The grade's clk period (ps) comes from the environment: 813.8 at 1228.8 MHz, 904 at 1105.92 MHz.
+set clk_period $::env(CLK_PERIOD_PS)
+set half_period [expr {ceil($clk_period / 2.0)}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -36,28 +40,28 @@ set_output_delay {*}$config -min 0 $axi_outputs
 set_case_analysis 0 [get_ports scan_en]
 
 # resets and scan chains 0 to 36 on clk, chain 37 on cfg_clk
-set_input_delay {*}$core -max 452 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -max $half_period [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
 for {set chain 0} {$chain < 37} {incr chain} {
-  set_input_delay {*}$core -max 452 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core -max $half_period [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core -max 452 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core -max $half_period [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$config -max 452 [get_ports {cfg_rst_n scan_in[37]}]
+set_input_delay {*}$config -max $half_period [get_ports {cfg_rst_n scan_in[37]}]
 set_input_delay {*}$config -min 0 [get_ports {cfg_rst_n scan_in[37]}]
-set_output_delay {*}$config -max 452 [get_ports {scan_out[37]}]
+set_output_delay {*}$config -max $half_period [get_ports {scan_out[37]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[37]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is bounded
 # to one clk period there and carries no hold check
-set_max_delay 904 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n, for the reason above
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is
 # bounded to one clk period there and carries no hold check
-set_max_delay 904 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # no hold check on the asynchronous cfg_rst_n, for the reason above
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -15,6 +15,11 @@ FLOW_DIR := $(ROOT)/flow
 BUILD := $(ROOT)/build
 RESULTS ?= $(BUILD)/$(DESIGN)
 SDC := $(ROOT)/constraints/$(DESIGN).sdc
+
+# Both levels are built at the 1228.8 MHz grade and signed off at both grades on the same layouts.
+# The constraints take the clk period (ps) from the environment.
+CLK_PERIOD_PS ?= 813.8
+export CLK_PERIOD_PS
 NETLIST := $(RESULTS)/synth/$(DESIGN).v
 
 RTL_FILES ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/$(DESIGN).json))
@@ -136,12 +141,12 @@ FORCE:
 
 $(NETLIST): FORCE
 	@mkdir -p $(RESULTS)/synth
-	@$(call rerun,0_synth,$(RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl,TOP LANES MACROS BLACKBOXES,SYNTH_DIR=$(RESULTS)/synth SDC_FILE=$(SDC) $(SYNTH_RUN),$(NETLIST))
+	@$(call rerun,0_synth,$(RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl,TOP LANES MACROS BLACKBOXES CLK_PERIOD_PS,SYNTH_DIR=$(RESULTS)/synth SDC_FILE=$(SDC) $(SYNTH_RUN),$(NETLIST))
 
 # a copy at three lanes, for the cell count only
 $(RESULTS)/synth_lanes3/$(DESIGN).v: FORCE
 	@mkdir -p $(@D)
-	@$(call rerun,0_synth_lanes3,$(RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl,TOP MACROS,LANES=3 SYNTH_DIR=$(@D) SDC_FILE=$(SDC) $(SYNTH_RUN),$@)
+	@$(call rerun,0_synth_lanes3,$(RTL_FILES) $(SDC) $(ROOT)/tools/synth.tcl,TOP MACROS CLK_PERIOD_PS,LANES=3 SYNTH_DIR=$(@D) SDC_FILE=$(SDC) $(SYNTH_RUN),$@)
 
 # scripts that a stage sources besides load.tcl and its own
 STAGE_INPUTS_8_place_initial := $(FLOW_DIR)/spares.tcl
@@ -151,7 +156,7 @@ STAGE_INPUTS_16_finish := $(FLOW_DIR)/fill.tcl
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define stage
 $(RESULTS)/$(1).odb: $(3) $(EXTRA_LEFS) FORCE
-	@$$(call rerun,$(1),$(3) $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS $(4),STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+	@$$(call rerun,$(1),$(3) $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS CLK_PERIOD_PS $(4),STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
 $(eval $(call stage,1_floorplan,$(FLOORPLAN_SCRIPT),$(NETLIST),UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR))
@@ -211,7 +216,7 @@ export SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN ECO_HOLD_MARGIN PORT_HOLD_MARG
 # $(call backend_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define backend_stage
 $(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
-	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(FLOW_DIR)/load.tcl $(PNR_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS $(4),STAGE=$(1) INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(FLOW_DIR)/load.tcl $(PNR_HOOKS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)) $(SDC),PLATFORM_SUM MACROS CLK_PERIOD_PS $(4),STAGE=$(1) INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
 $(eval $(call backend_stage,11_cts,cts,10_place,SIGNAL_LAYERS CLOCK_TRUNK_LAYERS CLOCK_PORT CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_STEP SCAN_DOMAINS))
@@ -225,18 +230,18 @@ $(FINAL).def $(FINAL).spef: $(RESULTS)/16_fill.odb ;
 
 # stream with the kit's cells as instances
 $(FINAL).gds: $(FINAL).def FORCE
-	@$(call rerun,17_gds,$(FINAL).def $(FLOW_DIR)/gds.py,PLATFORM_SUM MACROS,klayout -zz -rd def=$(FINAL).def -rd gds=$@ \
+	@$(call rerun,17_gds,$(FINAL).def $(FLOW_DIR)/gds.py,PLATFORM_SUM MACROS CLK_PERIOD_PS,klayout -zz -rd def=$(FINAL).def -rd gds=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' -r $(FLOW_DIR)/gds.py,$@)
 
 # abstract and netlist for the top
 $(VIEWS).lef: $(RESULTS)/$(ABSTRACT_STAGE).odb FORCE
-	@$(call rerun,views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_SUM MACROS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
+	@$(call rerun,views,$< $(FLOW_DIR)/load.tcl $(FLOW_DIR)/views.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/views.tcl,$@)
 
 # one timing view a corner, each in a session of its own and without the driving cells
 $(VIEWS)_%.lib: $(FINAL).spef FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(SDC) > $(VIEWS)_views.sdc
-	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_SUM MACROS,CORNER=$* LIB_CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
+	@$(call rerun,liberty_$*,$(RESULTS)/16_fill.odb $(FINAL).spef $(VIEWS)_views.sdc $(FLOW_DIR)/load.tcl $(FLOW_DIR)/liberty.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,CORNER=$* LIB_CORNER=$* SDC=$(VIEWS)_views.sdc INPUT_DB=$(RESULTS)/16_fill.odb SPEF=$(FINAL).spef $(PNR_RUN) $(FLOW_DIR)/liberty.tcl,$@)
 
 .PHONY: flow-cts flow-route flow-final flow-libs flow-picture-routed
 flow-cts: $(RESULTS)/11_cts.odb
@@ -322,7 +327,7 @@ $(PARTITION_MODEL): $(EXTRA_LEFS) FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(ROOT)/constraints/antenna_partition.sdc > $(@D)/antenna_partition.sdc
 	@$(call rerun,partition_model,$(BUILD)/antenna_partition/10_place.odb $(@D)/antenna_partition.sdc $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_partition_model.tcl,PLATFORM_SUM,DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' \
+	  $(FLOW_DIR)/top_partition_model.tcl,PLATFORM_SUM CLK_PERIOD_PS,DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' \
 	  EXTRA_LEFS= SDC=$(@D)/antenna_partition.sdc INPUT_DB=$(BUILD)/antenna_partition/10_place.odb PARTITION_MODEL=$@ \
 	  $(PNR_RUN) $(FLOW_DIR)/top_partition_model.tcl,$@)
 
@@ -373,7 +378,7 @@ export TOP_ROUTING_ADJUSTMENT TOP_CLOCK_MAX_SKEW CLOCK_TRIM_BUFFERS ECO_SETUP_MA
 # $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define top_stage
 $(RESULTS)/$(1).odb: $(RESULTS)/$(3).odb FORCE
-	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(TOP_INPUTS) $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)),PLATFORM_SUM MACROS $(4),STAGE=$(1) \
+	@$$(call rerun,$(1),$(RESULTS)/$(3).odb $(TOP_INPUTS) $(FLOW_DIR)/$(2).tcl $(STAGE_INPUTS_$(1)),PLATFORM_SUM MACROS CLK_PERIOD_PS $(4),STAGE=$(1) \
 	  INPUT_DB=$(RESULTS)/$(3).odb $(PNR_RUN) $(FLOW_DIR)/$(2).tcl,$(RESULTS)/$(1).odb)
 endef
 
@@ -394,18 +399,18 @@ ROUTED_SPEF := $(RESULTS)/14_detailed_route.spef
 export ROUTED_SPEF
 
 $(ROUTED_SPEF): $(RESULTS)/14_detailed_route.odb
-	@$(call rerun,14_extract,$(RESULTS)/14_detailed_route.def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS,\
+	@$(call rerun,14_extract,$(RESULTS)/14_detailed_route.def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,\
 	  DEF=$(RESULTS)/14_detailed_route.def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
 $(RESULTS)/15_extracted_eco.odb: $(ROUTED_SPEF)
 
 $(RESULTS)/16_finish.spef: $(RESULTS)/16_finish.odb
-	@$(call rerun,16_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS,\
+	@$(call rerun,16_extract,$(FINAL).def $(EXTRA_LEFS) $(FLOW_DIR)/top_extract.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,\
 	  DEF=$(FINAL).def SPEF=$@ openroad -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/top_extract.tcl,$@)
 
 # partitions merged as instances of their own GDS
 flow-top-gds: $(RESULTS)/16_finish.odb $(RESULTS)/16_finish.spef
-	@$(call rerun,17_gds,$(RESULTS)/16_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_SUM MACROS,\
+	@$(call rerun,17_gds,$(RESULTS)/16_finish.odb $(FINAL).def $(PARTITION_GDS) $(FLOW_DIR)/top_gds.py,PLATFORM_SUM MACROS CLK_PERIOD_PS,\
 	  klayout -zz -rd def=$(FINAL).def -rd gds=$(FINAL).gds -rd platform=$(PLATFORM_DIR) -rd macros='$(MACROS)' \
 	  -rd block_lefs='$(EXTRA_LEFS)' -rd blocks='$(PARTITION_GDS)' -r $(FLOW_DIR)/top_gds.py,$(FINAL).gds)
 
@@ -421,13 +426,13 @@ TOP_VIEWS := $(RESULTS)/handoff/$(DESIGN)
 FINISH_STAGE ?= 16_finish
 $(TOP_VIEWS).lef: $(RESULTS)/$(FINISH_STAGE).odb FORCE
 	@mkdir -p $(RESULTS)/handoff
-	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,\
+	@$(call rerun,top_views,$< $(EXTRA_LEFS) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,\
 	  CORNER=abstract INPUT_DB=$< $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 $(TOP_VIEWS)_%.lib: $(RESULTS)/$(FINISH_STAGE).spef FORCE
 	@mkdir -p $(RESULTS)/handoff
 	@grep -v set_driving_cell $(SDC) > $(TOP_VIEWS)_views.sdc
 	@$(call rerun,top_liberty_$*,$(RESULTS)/$(FINISH_STAGE).odb $< $(TOP_VIEWS)_views.sdc $(PARTITION_VIEWS)_$*.lib $(FLOW_DIR)/load.tcl \
-	  $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS,CORNER=$* LIB_CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
+	  $(FLOW_DIR)/top_views.tcl,PLATFORM_SUM MACROS CLK_PERIOD_PS,CORNER=$* LIB_CORNER=$* SDC=$(TOP_VIEWS)_views.sdc INPUT_DB=$(RESULTS)/$(FINISH_STAGE).odb SPEF=$< \
 	  $(PNR_RUN) $(FLOW_DIR)/top_views.tcl,$@)
 flow-top-views: $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_typical.lib $(TOP_VIEWS)_fast.lib
 

@@ -26,10 +26,12 @@ gds = "build/antenna_partition/final/antenna_partition.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/antenna_partition.sdc"]
+vars = { CLK_PERIOD_PS = "904" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/antenna_partition_shift.sdc"]
+vars = { CLK_PERIOD_PS = "904" }
 
 [[macro]]
 name = "fakeram_256x128"

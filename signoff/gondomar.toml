@@ -10,10 +10,12 @@ gds = "build/gondomar/final/gondomar.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/gondomar.sdc"]
+vars = { CLK_PERIOD_PS = "904" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gondomar_shift.sdc"]
+vars = { CLK_PERIOD_PS = "904" }
 
 [[macro]]
 name = "fakeram_256x128"
