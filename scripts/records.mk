@@ -43,3 +43,26 @@ counts:
 	@python3 $(ROOT)/scripts/size_table.py --table $(SIZE_DIR)/table.txt \
 	  --level antenna_partition $(SIZE_DIR)/antenna_partition.counts $(BUILD)/antenna_partition/synth/antenna_partition.v $(PARTITION_ESTIMATE) \
 	  --level gondomar $(SIZE_DIR)/gondomar.counts $(BUILD)/gondomar/synth/gondomar.v $(TOP_ESTIMATE)
+
+# worst setup path of each class at the slow corner: placed with ideal clocks and estimated wires,
+# or routed with the tree and the final extraction (CLASS_STAGE=placed or routed)
+CLASS_STAGE ?= routed
+CLASS_DIR ?= $(BUILD)/classes
+CLASS_TOP_LIB = $(if $(filter placed,$(CLASS_STAGE)),$(BUILD)/gondomar/partition/antenna_partition_slow.lib,$(BUILD)/antenna_partition/views/antenna_partition_slow.lib)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_DIR)
+	@DESIGN=antenna_partition MACROS='fakeram_256x128 fakeram_256x64' EXTRA_LEFS= PARTITION_LIB= SDC=$(ROOT)/constraints/antenna_partition.sdc \
+	  INPUT_DB=$(BUILD)/antenna_partition/$(if $(filter placed,$(CLASS_STAGE)),10_place,16_fill).odb \
+	  CLOCK_TREE_BUILT=$(if $(filter placed,$(CLASS_STAGE)),0,1) SPEF=$(if $(filter placed,$(CLASS_STAGE)),,$(PARTITION_FINAL).spef) \
+	  $(PNR_RUN) $(ROOT)/scripts/path_classes.tcl > $(CLASS_DIR)/antenna_partition_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -n 12 $(CLASS_DIR)/antenna_partition_$(CLASS_STAGE).log; exit 1; }
+	@sed -n '/^class /,$$p' $(CLASS_DIR)/antenna_partition_$(CLASS_STAGE).log
+	@DESIGN=gondomar MACROS='fakeram_256x128 fakeram_256x64 fakeram7_128x64' EXTRA_LEFS=$(PARTITION_LEF) \
+	  PARTITION_LIB=$(CLASS_TOP_LIB) SDC=$(ROOT)/constraints/gondomar.sdc \
+	  INPUT_DB=$(BUILD)/gondomar/$(if $(filter placed,$(CLASS_STAGE)),10_place,16_finish).odb \
+	  CLOCK_TREE_BUILT=$(if $(filter placed,$(CLASS_STAGE)),0,1) SPEF=$(if $(filter placed,$(CLASS_STAGE)),,$(BUILD)/gondomar/16_finish.spef) \
+	  $(PNR_RUN) $(ROOT)/scripts/path_classes.tcl > $(CLASS_DIR)/gondomar_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -n 12 $(CLASS_DIR)/gondomar_$(CLASS_STAGE).log; exit 1; }
+	@sed -n '/^class /,$$p' $(CLASS_DIR)/gondomar_$(CLASS_STAGE).log
