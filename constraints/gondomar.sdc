@@ -39,22 +39,24 @@ set_output_delay {*}$config -min 0 $axi_outputs
 # the partitions' own scan_en pins through the top with no register and a port budget on each side
 set_case_analysis 0 [get_ports scan_en]
 
-# resets and scan chains 0 to 36 on clk, chain 37 on cfg_clk
-set_input_delay {*}$core -max $half_period [get_ports {rst_n scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+# scan enable and scan chains 0 to 36 on clk, chain 37 on cfg_clk; the resets have no clock and are
+# bounded below
+set_input_delay {*}$core -max $half_period [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 for {set chain 0} {$chain < 37} {incr chain} {
   set_input_delay {*}$core -max $half_period [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$core -max $half_period [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$config -max $half_period [get_ports {cfg_rst_n scan_in[37]}]
-set_input_delay {*}$config -min 0 [get_ports {cfg_rst_n scan_in[37]}]
+set_input_delay {*}$config -max $half_period [get_ports {scan_in[37]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$config -max $half_period [get_ports {scan_out[37]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[37]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is bounded
-# to one clk period there and carries no hold check
+# to one clk period there and carries no hold check. It has no input delay: one against the mean
+# clock arrival would add the tree's latency (about 420 ps at SS) to a bound that ignores latency.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n, for the reason above
 set_false_path -hold -from [get_ports rst_n]
