@@ -36,6 +36,7 @@ MACRO_SCRIPT := top_macros
 PIN_SCRIPT := top_pins
 SCAN_EXCLUDE := *u_reset_sync_*stage* *u_scan_pipeline_*
 SCAN_DOMAINS := clk {28 9} cfg_clk {37 1}
+SCAN_PINS_AT_ENDS := 28 29 30 31 32 33 34 35 36
 PDN_SCRIPT := top_pdn
 PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_TOP_M6_WIDTH PDN_TOP_M6_SPACING \
   PDN_TOP_M6_PITCH PDN_TOP_M6_OFFSET PDN_M7_PITCH PDN_M7_GROUP_OFFSET PDN_M7_GROUPS_APART PDN_M8_WIDTH PDN_M8_SPACING \
@@ -60,6 +61,7 @@ MACRO_SCRIPT := macros
 PIN_SCRIPT := pins
 SCAN_EXCLUDE :=
 SCAN_DOMAINS := clk {0 7}
+SCAN_PINS_AT_ENDS :=
 PDN_SCRIPT := pdn
 PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET PDN_M6_GROUPS_APART
 PLACE_INITIAL_SCRIPT := place_initial
@@ -121,7 +123,7 @@ export ROOT PLATFORM_DIR FLOW_DIR RESULTS DESIGN SDC NETLIST MACROS TOP LANES RT
 export WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR
 export UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH CLOCK_PORT PIN_TRACKS HALO_X HALO_Y TAP_DISTANCE
 export ROW_MIN_WIDTH PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET
-export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
+export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS SCAN_PINS_AT_ENDS PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
 
 # A step runs again only when the sum over its inputs' content and settings changes.
 # $(call rerun,NAME,INPUT FILES,SETTINGS,COMMAND,OUTPUT)
@@ -186,7 +188,10 @@ MACRO_CLOCK_STEP ?= 40
 # placement (runs/spin_1_3.rst), and 70 ps moved 6% of its cells to SLVT for 0.01 mW on the workload.
 # Set with := by level, since the top's make exports its own value to the partition's views.
 PARTITION_SETUP_MARGIN ?= 70
-TOP_SETUP_MARGIN ?= 10
+# The top's own sign-off counts only the top's registers in the port budgets' mean clock, and the flat
+# check all of them: an output port launched by a top register read up to 45 ps worse flat (eq_data
+# at 813.8 ps, runs/speed_grade.rst), so the top repairs setup to 40 ps.
+TOP_SETUP_MARGIN ?= 40
 SETUP_MARGIN := $(if $(filter gondomar,$(DESIGN)),$(TOP_SETUP_MARGIN),$(PARTITION_SETUP_MARGIN))
 # Hold margins on top of the 8 ps uncertainty, one a stage: each covers the 99th percentile by
 # which that stage's wire model read hold better than the sign-off extraction, end by end, on the
@@ -343,10 +348,12 @@ TOP_CLOCK_LAYERS ?= M6-M7
 CLOCK_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 CLOCK_TRUNK_STEP ?= 150
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
-# mean register latency behind the partition's clock pin at the slow and fast corners, from its routed tree
-# (143.6 and 90.3 ps on the partition of run hold-6), less 10 and 7 ps: the top's register tree spreads later than the partitions',
-# and its latest registers set the skew against the partitions' early macro clock pins
-PARTITION_CLOCK_MEAN ?= 134 83
+# Mean register latency behind the partition's clock pin at the slow and fast corners, from its routed
+# tree (146.4 and 90.7 ps on the partition built at 813.8 ps), less 20 ps at both. The tree stage's
+# estimate reads the top's register tree about 30 ps earlier than its extraction and the trunk about
+# 16 ps earlier, so with less taken off the top's registers ended 20 to 40 ps after the partitions' at
+# SS (runs/speed_grade.rst).
+PARTITION_CLOCK_MEAN ?= 126 70
 TOP_ROUTING_ADJUSTMENT ?= 0.2
 # The top's register tree is balanced within 45 ps rather than 20, which let the builder end it about
 # 30 ps earlier (305 to 319 ps against 330 to 341 at SS), and the port budgets count from its mean.
@@ -384,7 +391,7 @@ endef
 
 $(eval $(call top_stage,11_clock_tree,top_cts,10_place,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
   CLOCK_MAX_SKEW CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAD \
-  SCAN_DOMAINS TOP_CLOCK_MAX_SKEW))
+  SCAN_DOMAINS SCAN_PINS_AT_ENDS TOP_CLOCK_MAX_SKEW))
 $(eval $(call top_stage,12_timing,top_repair,11_clock_tree,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS))
 $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTING_ADJUSTMENT \
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS))

@@ -94,6 +94,51 @@ proc drop_scan_net {net} {
   odb::dbNet_destroy $net
 }
 
+# Scan pins of a chain that ends far from the west column: both pins move along the south edge to
+# the chain's end, on a free M5 track clear of the straps, so that the output leaves within its
+# half-period budget. The chain is turned to end at its flop nearest the edge, which puts its first
+# flop beside it as well.
+proc pins_at_end {index x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [list "scan_in\[$index\]" "scan_out\[$index\]"]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $names} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+    }
+  }
+  set strap_width [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+  set right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set start [expr {round(($x - 0.012) / 0.048)}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach track [list [expr {$start + $step}] [expr {$start - $step}]] {
+      set places [list [expr {0.012 + 0.048 * $track}] [expr {0.012 + 0.048 * ($track + 2)}]]
+      set free 1
+      foreach place $places {
+        if {$place < 1.0 || $place > $right - 1.0} { set free 0 }
+        set phase [expr {fmod($place - $::env(PDN_M5_OFFSET) + 0.048, $::env(PDN_M5_PITCH))}]
+        if {$phase < $strap_width + 0.096} { set free 0 }
+        foreach other $taken {
+          if {abs($other - $place) < 0.095} { set free 0 }
+        }
+      }
+      if {$free} {
+        foreach name $names place $places {
+          place_pin -pin_name $name -layer M5 -location [list $place 0] -force_to_die_boundary
+        }
+        return [lindex $places 0]
+      }
+    }
+  }
+  error "scan order: no free south-edge track for chain $index near $x um"
+}
+
+set pins_at_ends {}
+if {[info exists ::env(SCAN_PINS_AT_ENDS)]} { set pins_at_ends $::env(SCAN_PINS_AT_ENDS) }
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   # spare flops join no chain and hang on no clock (spares.tcl)
@@ -117,6 +162,23 @@ dict for {port plan} $::env(SCAN_DOMAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set index [expr {$first + $chain}]
+    if {$index in $pins_at_ends} {
+      set last 0
+      set lowest ""
+      set place 0
+      foreach flop $members {
+        set y [lindex [$flop getLocation] 1]
+        if {$lowest eq "" || $y < $lowest} {
+          set lowest $y
+          set last $place
+        }
+        incr place
+      }
+      set members [concat [lrange $members [expr {$last + 1}] end] [lrange $members 0 $last]]
+      set end_x [expr {[lindex [[lindex $members end] getLocation] 0] / double($dbu)}]
+      set pin_x [pins_at_end $index $end_x]
+      puts [format "scan order: chain %d ends at %.1f um, pins at %.3f um" $index $end_x $pin_x]
+    }
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach flop $members {
       [$flop findITerm SI] connect $net

@@ -50,6 +50,9 @@ proc miss {aim measure} {
   tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {abs([$aim $scene] - [$measure $scene])} }]
 }
 proc balance {net loads aim measure master places prefix} {
+  foreach scene {slow fast} {
+    puts [format "clock balance %s: %s aim %.1f ps, measured %.1f ps" $prefix $scene [$aim $scene] [$measure $scene]]
+  }
   set miss [miss $aim $measure]
   set start $miss
   set count 0

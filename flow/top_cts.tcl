@@ -93,9 +93,11 @@ if {[partition_registers slow] > [top_registers slow]} {
   balance $register_branch [input_pins $register_branch] partition_registers top_registers $::env(CLOCK_DELAY_BUFFER) \
     $places clk_delay_registers
 } else {
-  set trunk_start [[$block findInst clk_trunk_1] findITerm A]
-  balance $trunk_root [list $trunk_start] top_registers partition_registers $::env(CLOCK_DELAY_BUFFER) \
-    [lrepeat 16 [list [expr {$root_x + round(4.0 * $dbu)}] $trunk_y]] clk_delay_trunk
+  # the delay cells stand at the trunk's first repeater, so that the weak cells drive no long wire
+  set trunk_first [$block findInst clk_trunk_1]
+  lassign [$trunk_first getLocation] first_x first_y
+  balance $trunk_root [list [$trunk_first findITerm A]] top_registers partition_registers $::env(CLOCK_DELAY_BUFFER) \
+    [lrepeat 16 [list [expr {$first_x - round(4.0 * $dbu)}] $first_y]] clk_delay_trunk
 }
 
 # cfg_clk's registers at the crossings aimed at the clk registers they meet there
