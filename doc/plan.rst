@@ -10,9 +10,9 @@ demodulation reference signal (DMRS) and subtracts it from every tone.
 
 The block is a top level, ``gondomar``, that holds four copies of one hardened
 partition, ``antenna_partition`` (instances ``u_antenna_0`` to ``u_antenna_3``,
-west to east), one per antenna, on ASAP7 at 1105.92 MHz. Its ports and
-registers, and the outcome wherever requests meet, are given in the Gondomar-CE
-interface specification.
+west to east), one per antenna, on ASAP7 in two speed grades, 1105.92 MHz and
+1228.8 MHz. Its ports and registers, and the outcome wherever requests meet,
+are given in the Gondomar-CE interface specification.
 
 Processing
 ----------
@@ -319,12 +319,12 @@ every figure that rests on it is an estimate.
 Clocks and resets
 -----------------
 
-========  ===========  =========  ============================================
-clock     frequency    period     use
-========  ===========  =========  ============================================
-clk       1105.92 MHz  0.904 ns   all processing, nine times 122.88 Msps
-cfg_clk   552.96 MHz   1.808 ns   AXI4-Lite slave and configuration registers
-========  ===========  =========  ============================================
+========  ======================  ======================  ============================================
+clock     1105.92 MHz grade       1228.8 MHz grade        use
+========  ======================  ======================  ============================================
+clk       1105.92 MHz, 0.904 ns   1228.8 MHz, 0.8138 ns   all processing, nine or ten times 122.88 Msps
+cfg_clk   552.96 MHz, 1.808 ns    614.4 MHz, 1.6276 ns    AXI4-Lite slave and configuration registers
+========  ======================  ======================  ============================================
 
 ``cfg_clk`` is the synchronous half-rate clock, its rising edges on every
 other rising edge of ``clk``, so paths between the domains are timed as one
@@ -359,7 +359,9 @@ The top's trunk runs from the corner pin along the corridor with a repeater at
 most every 150 um, then splits twice into equal branches to the partitions'
 clock pins. The top's register tree starts beside the pin, and whichever of it
 and the partitions comes earlier is delayed to the other, counting the
-partitions' registers at their pin arrival plus 134 ps at SS and 83 ps at FF.
+partitions' registers at their pin arrival plus the partition's mean register
+latency behind its clock pin less 20 ps at both corners (126 and 70 ps since
+release 1.5, Speed grades).
 cfg_clk reaches its registers through a delay line of the trunk's cells, aimed
 at the clk registers that it meets at the crossings. Inside a partition each
 memory is clocked through its own chain of repeaters from a buffer beside the
@@ -378,36 +380,244 @@ integration notes (Clocks and port timing).
 Timing budgets
 --------------
 
-===============================================================  ======================
-item                                                             budget
-===============================================================  ======================
-setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty                0.904 ns clk
-hold, FF, 5% OCV, 8 ps uncertainty                               0 ns
-FFT input and output delay                                       360 ps
-equalizer input and output delay                                 405 ps
-AXI4-Lite input and output delay, cfg_clk                        900 ps
-other top ports (resets, scan)                                   452 ps
-asynchronous reset inputs into their synchronizers               set_max_delay 0.904 ns
-partition ports, each way, half the period                       452 ps
-placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better
-Vt                                                               LVT, SLVT at most 25%
-===============================================================  ======================
+===============================================================  ======================  =======================
+item                                                             1105.92 MHz grade       1228.8 MHz grade
+===============================================================  ======================  =======================
+setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty                0.904 ns clk            0.8138 ns clk
+hold, FF, 5% OCV, 8 ps uncertainty                               0 ns                    0 ns
+FFT input and output delay                                       360 ps                  360 ps
+equalizer input and output delay                                 405 ps                  405 ps
+AXI4-Lite input and output delay, cfg_clk                        900 ps                  900 ps
+other top ports (scan_en, scan chains), half the period          452 ps                  407 ps
+asynchronous reset inputs into their synchronizers               set_max_delay 0.904 ns  set_max_delay 0.8138 ns
+partition ports, each way, half the period                       452 ps                  407 ps
+placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better        -45 ps or better
+Vt                                                               LVT, SLVT at most 25%   LVT, SLVT at most 25%
+===============================================================  ======================  =======================
 
 The partition's ports are registered on both sides, so a path between a
 partition and the top crosses one corridor stage of the top and spends half
 the period on each side of the partition edge. No path between registers is
 false or multicycle. The only exceptions are at the ports. The two reset pins
-carry the maximum delay above and no hold check, and ``scan_en`` is held at 0
-in mission mode and timed in the shift mode.
+carry the maximum delay above, no input delay and no hold check, and
+``scan_en`` is held at 0 in mission mode and timed in the shift mode.
 
 The sign-off finds a setup slack at SS of +86.6 ps in the partition and
 +34.7 ps at the top (run hold-8), where the worst path is ``rst_n`` into its
-synchronizer. That path's slack is what the input's 452 ps and the 0.904 ns
-bound leave after the mean clock latency. Hold slack at FF is +7.9 ps in the
+synchronizer. That path's slack was what the input's 452 ps and the 0.904 ns
+bound left after the mean clock latency, until release 1.5 took the input
+delay off the reset pins (Speed grades). Hold slack at FF is +7.9 ps in the
 partition and +8.9 ps at the top. Timed flat over both levels, the same layouts
 keep +37.6 ps of setup at SS and +8.1 ps of hold at FF in both modes (own flat
 timing check). SLVT cells are 10.2% of the partition's cells and 13.9% of the
 top's (own cell mix check).
+
+Speed grades
+------------
+
+Since release 1.5 the block has two speed grades, 1105.92 MHz and 1228.8 MHz
+(Clocks and resets). Each level has one routed layout, built with the
+constraints of the 1228.8 MHz grade, and that layout is signed off at both
+grades in configurations of their own.
+
+===========  ==========  ==================================  ==========================
+grade        clk period  sign-off configuration, partition   sign-off configuration, top
+===========  ==========  ==================================  ==========================
+1105.92 MHz  904 ps      ``antenna_partition``               ``gondomar``
+1228.8 MHz   813.8 ps    ``antenna_partition_1228``          ``gondomar_1228``
+===========  ==========  ==================================  ==========================
+
+The constraints are written once, by clock and interface, and take the clk
+period in ps from ``CLK_PERIOD_PS`` in the environment. ``cfg_clk`` runs at
+twice that period, ``scan_en`` and the scan ports get half of it, rounded up
+to the picosecond, and each reset bound is one period. The flow
+builds both levels at 813.8 ps, and each mode of a configuration reads the
+constraints at its grade's period. The workload and every bench run of a
+configuration run clk at the grade's period, so the power check times the rate
+that it signs off. The limits of the two grades differ only in the functional
+periods, the longest set_max_delay and the default port budget. Uncertainty,
+derates, the FFT, equalizer and AXI4-Lite budgets (the modem's), the cell
+limits, the IR shares, layers, outlines and the symbol bound are the same.
+
+A symbol lasts 43,844 clk cycles at 1228.8 MHz against 39,460 at 1105.92 MHz.
+The bound stays 39,460 cycles at both grades, and LANES 3 needs 19,656
+(Schedule).
+
+One layout serves both grades because the slower grade only adds time. At
+904 ps every path between registers, every crossing, each reset bound and each
+port with a fixed budget gains at least 90.2 ps over 813.8 ps, and a port at
+the default budget gains 45.2 ps, since its budget grows with the period. Hold
+does not depend on the period. A layout that meets 0 ps of setup at 813.8 ps
+therefore keeps at least +45 ps at 904 ps, above the +30 ps that the
+1105.92 MHz grade asks at the top and flat since release 1.2. At 1228.8 MHz
+setup at SS must be 0 ps or better at both levels and flat, and hold 0 ps or
+better at every corner.
+
+Timing is closed at 1228.8 MHz without easing uncertainty, derates or port
+budgets. Each class of path is fixed at its cause: the RTL where logic depth
+needs it, the placement of macros, pins or registers where wire delay does, the
+clock tree where skew does, and Vt and sizing last. The RTL may change for
+timing only and keeps the architecture of this specification: one 28-bit
+saturating add per lane product and cycle, overlapping passes, at most 10
+cycles from grid read to cleaned tone, LANES 3 and the sizes of the units and
+memories.
+
+Budgets at 813.8 ps
+~~~~~~~~~~~~~~~~~~~
+
+A port budget counts from the mean clock arrival at the registers, and the rest
+of the period is the block's side of the path, from which the 30 ps of
+uncertainty still comes.
+
+======================================  ===============  ===============  =================
+ports                                   budget outside   left at 904 ps   left at 813.8 ps
+======================================  ===============  ===============  =================
+FFT stream                              360 ps           544 ps           453.8 ps
+equalizer stream                        405 ps           499 ps           408.8 ps
+AXI4-Lite, of the cfg_clk period        900 ps           908 ps           727.6 ps
+``scan_en`` and scan chains             half the period  452 ps           406.8 ps
+partition ports, each side              half the period  452 ps           406.8 ps
+======================================  ===============  ===============  =================
+
+Half of 813.8 ps is 406.9 ps, which the constraints round up to 407 ps. Each
+level's own sign-off thus gives the other side of a partition port 407 ps and
+keeps 406.8 ps for its own, and the two sides together fit the period. A path
+between a partition and the top still crosses one corridor stage of the top,
+and one stage is still enough. The stage into the farthest partition,
+``u_antenna_3``, keeps +168.9 ps after routing and the path back +137.3 ps
+(run grade-1, below).
+
+First estimate
+~~~~~~~~~~~~~~
+
+Run grade-1 built both levels at 813.8 ps from release 1.4's sources and
+floorplan, with scan flops, clock gates, OCV and uncertainty in. The path class
+report gives the worst setup slack at SS of each class, once at the placed
+stage with ideal clocks and estimated wires and once on the routed layout with
+the propagated tree and the flow's final extraction. The grid read rests on the
+macros' typical view, so its figures are estimates.
+
+=========  =============================================  ===========  ===============================================
+level      class                                          placed, ps   routed, ps
+=========  =============================================  ===========  ===============================================
+partition  grid macro read into the read register         +241.2       +300.5
+partition  tone window into the lanes                     +264.5       +179.4
+partition  band accumulator (28-bit saturating add)       +39.1        +119.0 (``scan_en`` into SE, data paths higher)
+partition  complex multiply                               +16.3        +89.2
+partition  Wiener smoother                                +17.4        +99.1
+partition  inputs                                         +31.3        +110.2
+partition  outputs                                        +124.2       +156.3
+partition  register to register, worst                    -2.7         +88.7
+top        corridor stage into ``u_antenna_3``            +451.8       +168.9
+top        ``u_antenna_3`` outputs into the corridor      +223.3       +137.3
+top        broadcast into the corridor stages             +136.1       +106.7
+top        Doppler estimator multiplier                   +45.1        +46.3
+top        clk to cfg_clk crossing                        +319.1       +259.1
+top        cfg_clk to clk crossing                        +163.3       +108.4
+top        reset synchronizers (``cfg_rst_n``)            +384.4       -14.3
+                                                          (no tree)
+top        equalizer and FFT ports                        +57.1        +39.6
+top        ``eq_ready`` into the packer                   +71.6        +38.4
+top        scan outputs at the default budget             +85.3        +39.3 top alone, -8.2 flat (``scan_out[32]``)
+=========  =============================================  ===========  ===============================================
+
+The sign-off's timing checks at 1228.8 MHz on run grade-1 passed in the
+partition (36 of 36) and failed at the top only on setup in the functional mode
+at SS, -14.0 ps from ``cfg_rst_n`` into the first stage of its synchronizer
+(``rst_n`` came out at -32.9 ps in the flow's own report). Timed flat over both
+levels (own flat timing check), the functional mode at SS gave -14.1 ps on
+``cfg_rst_n``, -8.2 ps on ``scan_out[32]`` and +5.7 ps on the ``eq_data``
+outputs, and hold at FF +8.3 ps. The grade therefore changes the reset
+constraints, the scan pins of the top's clk chains, the top's repair margin
+and the aim of the top's tree.
+
+Reset pins. The two reset pins carried an input delay of half the period against
+the mean clock arrival, with a set_max_delay of one period that ignores clock
+latency. The timer adds the reference register's clock latency to such an
+input delay, and the bound cannot take it back, so at 813.8 ps the 407 ps of
+input delay and about 420 ps of latency at SS already exceed the bound. The
+bound is meant for the wire from the pin to the first stage. The asynchronous
+reset pins therefore carry no input delay, only the set_max_delay of one clk
+period and no hold check, as they already did in the shift mode, and the
+sign-off command times them by the bound alone. Neither the RTL nor the tree
+changes.
+
+Scan outputs. The top's clk chains (28 to 36) end on flops of the output
+packer in the corridor, up to 480 um east of their pins under the west column,
+and the wire uses up the 407 ps budget. At the clock tree stage each of these
+chains is turned to end at its flop nearest the south edge, and both its scan
+pins move along the south edge to that flop, on a free M5 track clear of the
+straps. The flop that follows it in tree order becomes the chain's first, so
+the scan input lies beside it as well. The pins stay on the south edge and the
+chain lengths do not change. The turn takes at most one hop per chain, from
+the old last flop to the old first, out of tree order.
+
+Equalizer outputs. The placer puts the ``eq_data`` output registers in the
+corridor beside the packer's FIFO, up to 180 um from their pins on the east
+edge, so each output spends about 260 ps in repeaters. Moving the registers to
+the rows of their pins was tried and brought the outputs within budget, but
+``eq_ready``, which enables all 192 of them, then missed by 22.5 ps, because
+its pin, the packer's control and the registers lay up to 200 um apart. The
+registers therefore stay where the placer puts them. The top alone times its
+ports against the mean clock of its own registers, while the flat check counts
+the partitions' registers too, and an output launched by a late top register
+read up to 45 ps worse flat than alone. The top's repair thus aims at 40 ps of
+setup slack instead of 10 ps, and the tree is aimed as below.
+
+Clock tree. The top's register tree and the trunk to the partitions are
+balanced at the tree stage, before routing, against the partitions' mean
+register latency behind their clock pins. That latency is 146.4 ps at SS and
+90.7 ps at FF on the partition of run grade-1. The tree stage's estimate reads
+the top's register tree about 30 ps earlier than its extraction and the trunk
+about 16 ps earlier, so with the aim of release 1.4 (the mean less 10 ps at SS
+and 7 ps at FF) the top's registers ended 20 to 40 ps after the partitions' at
+SS, and the balance added no delay to the trunk. The aim is now the mean less
+20 ps at both corners (126 and 70 ps), and the delay cells of the trunk stand
+beside its first repeater, where a weak cell drives no long wire. The greatest
+insertion on run grade-1 with the reset and scan pin changes in was 428.6 ps
+at SS (limit 595 ps) and the skew 95.9 ps at SS over 25,467 sinks, within
+4.1 ps of the 100 ps limit, so the spread of the top's tree is the figure to
+watch.
+
+RTL. The RTL does not change for the grade. After routing at 813.8 ps the
+partition's complex multiply, band accumulator and Wiener smoother keep about
++90 ps or more, and the top's Doppler estimator multiplier +46.3 ps, so no
+class needs less logic depth.
+
+Floorplan and grid. Apart from the scan pins above, the outlines, pins, macro
+places, power grid and layers are those of release 1.4. The spare groups are
+placed to follow the logic (Floorplan, Spare cells).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Only the logic's power grows with the clock rate, because a macro's power is a
+fixed figure (Power), 30 mW in each partition and 7.5 mW in the top's own
+three macros. Run grade-1's partition bears this out. It draws 70.3 mW on the
+workload at 904 ps and 74.6 mW at 813.8 ps (sign-off power check), and its
+40.3 mW of logic at 904 ps, scaled by 904/813.8, would give 74.8 mW. The whole
+block's figures below are estimates from four partitions of run grade-1 and the
+top's own logic of release 1.4 (17.9 mW at 904 ps, from runs guard-1 and
+spin-5), scaled the same way.
+
+==============================  ==================  =================
+workload power at TT            1105.92 MHz grade   1228.8 MHz grade
+==============================  ==================  =================
+partition, target               71.4 mW             77.8 mW
+partition, run grade-1          70.3 mW             74.6 mW
+whole block, target             311.6 mW            339.5 mW
+whole block, estimate           306.6 mW            325.8 mW
+==============================  ==================  =================
+
+The 1105.92 MHz targets are release 1.4's figures (70.0 and 305.55 mW) plus
+2%, and the 1228.8 MHz targets are release 1.3's (70.0 and 305.6 mW) scaled by
+the clock ratio 904/813.8.
+
+Static IR drop grows with the current. The partition's stays within its 1.0% at
+813.8 ps in run grade-1. The top's worst rail, VSS at 1.85% in release 1.4,
+would come to about 1.97% if it grew in proportion to the block's estimated
+power (325.8 against 305.55 mW), within the 2.0% share by a small margin. The
+grid stays as it is, and the top's IR check at 1228.8 MHz decides it.
 
 Test
 ----
@@ -486,7 +696,8 @@ region        position (um)                         contents
 ============  ====================================  ==============================================================
 west column   x 0 to 65.664, full height            top logic and the three top macros against the west edge, FFT
                                                     pins on the west edge below the macros, clock, reset, AXI and
-                                                    scan pins on the south edge
+                                                    scan pins on the south edge (since release 1.5 the pins of the
+                                                    top's clk chains stand at their chains' ends, Speed grades)
 partitions    ``u_antenna_a`` at x = 65.664 +       four in a row, ``u_antenna_0`` nearest the clock corner
               119.232a, y = 17.28
 channels      10.368 wide, between neighbours       corridor risers and repeaters
