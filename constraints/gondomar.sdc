@@ -1,6 +1,7 @@
 # The grade's clk period (ps) comes from the environment: 813.8 at 1228.8 MHz, 904 at 1105.92 MHz.
 set clk_period $::env(CLK_PERIOD_PS)
 set half_period [expr {ceil($clk_period / 2.0)}]
+set own_half [expr {$clk_period - $half_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
@@ -55,15 +56,16 @@ set_output_delay {*}$config -max $half_period [get_ports {scan_out[37]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[37]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is bounded
-# to one clk period there and carries no hold check. It has no input delay: one against the mean
-# clock arrival would add the tree's latency (about 420 ps at SS) to a bound that ignores latency.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# there to the block's half of the clk period, the modem keeping the other half, and carries no hold
+# check. It has no input delay: one against the mean clock arrival would add the tree's latency
+# (about 420 ps at SS) to a bound that ignores latency.
+set_max_delay $own_half -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n, for the reason above
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is
-# bounded to one clk period there and carries no hold check
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
+# bounded as rst_n's and carries no hold check
+set_max_delay $own_half -ignore_clock_latency -from [get_ports cfg_rst_n]
 # no hold check on the asynchronous cfg_rst_n, for the reason above
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -52,14 +52,14 @@ set_output_delay {*}$config -max 2500 [get_ports {scan_out[37]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[37]}]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is bounded
-# to one functional clk period there and carries no hold check
-set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
+# to the block's half of the functional clk period there and carries no hold check
+set_max_delay [expr {$::env(CLK_PERIOD_PS) - ceil($::env(CLK_PERIOD_PS) / 2.0)}] -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on the asynchronous rst_n, for the reason above
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer, so the path is
-# bounded to one functional clk period there and carries no hold check
-set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_ports cfg_rst_n]
+# bounded to the block's half of the functional clk period there and carries no hold check
+set_max_delay [expr {$::env(CLK_PERIOD_PS) - ceil($::env(CLK_PERIOD_PS) / 2.0)}] -ignore_clock_latency -from [get_ports cfg_rst_n]
 # no hold check on the asynchronous cfg_rst_n, for the reason above
 set_false_path -hold -from [get_ports cfg_rst_n]
 

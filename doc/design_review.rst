@@ -273,3 +273,56 @@ The reader's worked table of expected answers (F on and between ``cfg_clk``
 edges, the last beat on and between them, back-to-back symbols in both phases)
 agrees with the specification's window, and the ``start_guard`` run checks the
 same cases by the rule.
+
+Release 1.5: the 1228.8 MHz grade
+---------------------------------
+
+Before the changes that run grade-1 led to, a reader who had only the
+requirements and the specification's section on speed grades worked six cases
+through it at 813.8 ps and recomputed its budgets, gains and power figures. The
+grid read holds even if the 10% derate of the typical macro view is missing
+from its figure, because the routed path uses 483.3 ps and 10% of that is
+48.3 ps against +300.5 ps. The tone window (+179.4 ps) and the lanes' operands
+(+89.2 ps) hold, and the 10-cycle bound counts cycles of an unchanged RTL. The
+band accumulator keeps +119.0 ps. The broadcast keeps +106.7 ps into the
+corridor, and the stage into ``u_antenna_3`` uses 207.9 ps of the top's
+376.8 ps while the partition's inputs use 266.6 ps of theirs, so about 270 ps
+remain flat with the top's registers 40 ps late. The ``cfg_clk`` to ``clk``
+crossing is timed over one ``clk`` period, since every ``cfg_clk`` edge falls
+on a ``clk`` edge, and keeps +108.4 ps at SS (+198.6 ps at 904 ps). Its hold at
+FF does not depend on the period and passed in the top's sign-off. The greatest
+insertion, 428.6 ps, stays within 595 ps even if the new aim adds 60 ps to the
+trunk. The budgets table, the 90.2 and 45.2 ps gains, the symbol counts (43,844
+and 19,656 cycles), the power figures (74.8, 306.6 and 325.8 mW) and the
+targets (71.4, 311.66, 77.76 and 339.47 mW before rounding) agree with the
+requirements' figures.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+H1    serious   Reset pins. Without the 407 ps input delay the bound gives  Bound the path from each reset pin to its first       sign-off timing of both grades (functional mode, SS)
+                the path from pin to first stage 813.8 ps, where the        stage at 406.8 ps, with clock latency counted on      and the flow's timing report on ``rst_n`` and
+                block's side of a port is 406.8 ps, so the modem's          neither side, so the modem keeps its 407 ps. Run      ``cfg_rst_n``
+                half-period budget is eased. A 500 ps path passes, yet      grade-1's -14.0 ps with 407 ps and about 420 ps of
+                after the modem's 407 ps it ends 93.2 ps past the period.   latency leaves about 1 ps of wire, which meets it.
+H2    serious   Top VSS under the west column's DMRS memory. The plan       Run the top's static IR at 813.8 ps on run grade-1    sign-off ``ir`` of ``gondomar_1228`` (worst VSS
+                scales 1.85% by the whole block's power (1.066, so 1.97%),  before the layout work, and keep a denser VSS feed    point)
+                but no partition lies under the west column. The top's own  under the west column ready for a result above 1.9%.
+                power grows by 1.078 (27.4 against 25.4 mW), giving 1.99%,
+                and its logic by 1.111, giving 2.06%, against the 2.0%
+                share. The grid stays as it is, with no remedy.
+H3    minor     Top outputs, flat. ``scan_out[32]`` reads at least          Set the repair margin from the measured penalty       own flat timing check at SS at 813.8 ps on every top
+                +39.3 ps alone (the class's worst) and -8.2 ps flat, a      (50 ps), or state the aim's gain and show it flat.    output (``eq_data``, ``eq_ready``, scan outputs)
+                penalty of at least 47.5 ps against the stated 45 ps. An
+                output repaired to the 40 ps margin then reads -7.5 ps
+                flat unless the new aim returns it, and the plan does not
+                say by how much.
+H4    minor     Aim of the top's tree. With the stated errors (top's tree   Aim at SS from the offset measured after extraction   clock report of the routed top at SS, TT and FF
+                30 ps late, trunk 16 ps late) the old aim of the mean less  and give the FF figure that follows. Measure skew     (mean latency of the top's and the partitions'
+                10 ps predicts +4 ps, not the 20 to 40 ps measured. If the  again at SS, TT and FF with the new aim.              registers, skew, insertion)
+                other 16 to 36 ps stays, the new aim leaves the top's
+                registers 10 to 30 ps after the partitions' at SS. At FF a
+                tree aimed at 126 ps reads 78 ps if it scales like the
+                partition's (90.7/146.4), not 70 ps. The 95.9 ps skew,
+                4.1 ps from the limit, was measured with the old aim.
+====  ========  ==========================================================  ====================================================  ====================================================

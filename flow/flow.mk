@@ -368,8 +368,11 @@ CLOCK_TRIM_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUF
 # The ECO repairs setup on the routed extraction, and the eq_ready paths into the output packer came
 # out 10 to 17 ps worse on the final one, so the top's ECO keeps a wider margin.
 ECO_SETUP_MARGIN ?= 30
-# hold cells on paths under this setup slack (ps) that hold can spare with this margin (ps) to keep
-HOLD_RECOVERY_BELOW ?= 60
+# Hold cells on paths under this setup slack (ps) that hold can spare with this margin (ps) to keep.
+# Every path qualifies: at 813.8 ps the global route stage read hold at the crossings and the
+# partition pins 40 to 50 ps worse than the extraction, and 1,171 cells there left their ends
+# 39.6 ps and more (runs/speed_grade.rst).
+HOLD_RECOVERY_BELOW ?= 1000
 HOLD_RECOVERY_MARGIN ?= 10
 PARTITION_VIEWS := $(BUILD)/antenna_partition/views/antenna_partition
 PARTITION_GDS := $(BUILD)/antenna_partition/final/antenna_partition.gds

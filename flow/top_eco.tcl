@@ -26,17 +26,12 @@ if {[llength $trimmed]} { set_dont_touch $trimmed }
 resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_TRIM_BUFFERS) crossing_clk crossing_config
 
 # Hold cells that earlier stages put on paths now short of setup are taken out where hold, on this
-# extraction and in both modes, keeps the cell's own fast delay plus a margin: the estimates of the
-# placement and global route stages read hold worse than the routed wires do, and on the eq_ready
-# fanout three such cells took 97 ps of setup.
+# extraction, keeps the cell's own fast delay plus a margin: the estimates of the placement and
+# global route stages read hold worse than the routed wires do, and on the eq_ready fanout three such
+# cells took 97 ps of setup. The mission mode judges each cell; the shift mode's hold repair below
+# puts back any that the shift paths need.
 proc hold_slack {pin} {
-  set slack [get_property $pin slack_min]
-  read_sdc $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
-  set slack [expr {min($slack, [get_property $pin slack_min])}]
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  return $slack
+  return [get_property $pin slack_min]
 }
 set removed 0
 set cells {}
@@ -57,6 +52,19 @@ foreach entry [lsort -real -index 1 $cells] {
   incr removed
 }
 puts "hold recovery: $removed of [llength $cells] hold cells on paths under $::env(HOLD_RECOVERY_BELOW) ps taken out"
+
+# A buffer ahead of a removed cell can be left driving nothing; spares have open outputs by design.
+set dangling 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  incr dangling
+}
+puts "hold recovery: $dangling buffers driving nothing taken out"
 
 # setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
 # setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup
