@@ -57,7 +57,53 @@ if {$check eq "liberty"} {
     set extra [lmap port $liberty_ports { expr {$port in $lef_ports ? [continue] : $port} }]
     verdict 0 "[file tail $library_file]: ports differ from the abstract (missing [llength $missing], first [lrange $missing 0 4], extra [llength $extra], first [lrange $extra 0 4])"
   }
-  verdict 1 "[file tail $library_file]: library $library, cell $design with the abstract's [llength $liberty_ports] signal pins"
+
+  # minimum period of each clock pin against that clock's period in the grade's SDC
+  set sdc_name [file tail $::env(SDC_FILE)]
+  set periods {}
+  set file [open $::env(SDC_FILE)]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*create_clock\M} $line]} continue
+    if {![regexp {^\s*create_clock -name \S+ -period ([0-9.]+) \[get_ports (\w+)\]\s*$} $line -> period port]} {
+      verdict 0 "[file tail $library_file]: clock of $sdc_name not understood: [string trim $line]"
+    }
+    dict set periods $port $period
+  }
+  close $file
+  if {[dict size $periods] == 0} { verdict 0 "[file tail $library_file]: no clock in $sdc_name" }
+
+  set file [open $library_file]
+  set pin ""
+  set in_period 0
+  set minimum {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(pin|bus)\("?([^"\)]+)"?\)} $line -> kind name]} {
+      set pin $name
+      set in_period 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set in_period 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*minimum_period\s*;} $line]} {
+      set in_period 1
+    } elseif {$in_period && [regexp {^\s*values\("([^"]*)"\)} $line -> value]} {
+      if {![string is double -strict $value]} { verdict 0 "[file tail $library_file]: minimum period of $pin not understood: $value" }
+      if {![dict exists $periods $pin]} { verdict 0 "[file tail $library_file]: minimum period on $pin, which no clock of $sdc_name reaches" }
+      if {![dict exists $minimum $pin] || $value > [dict get $minimum $pin]} { dict set minimum $pin $value }
+    }
+  }
+  close $file
+  set figures {}
+  dict for {port period} $periods {
+    if {$port ni $liberty_ports} continue
+    if {![dict exists $minimum $port]} { verdict 0 "[file tail $library_file]: no minimum period on clock pin $port" }
+    set value [dict get $minimum $port]
+    if {$value > $period} {
+      verdict 0 [format "%s: minimum period of %s %.3f ps above its clock's %s ps in %s" \
+        [file tail $library_file] $port $value $period $sdc_name]
+    }
+    lappend figures [format "%s %.3f of %s ps" $port $value $period]
+  }
+  verdict 1 "[file tail $library_file]: library $library, cell $design with the abstract's [llength $liberty_ports] signal pins,\
+    minimum period [join $figures {, }]"
 }
 
 # SDC in a session of the hand-off views and the kit's Liberty only

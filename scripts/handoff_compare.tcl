@@ -24,7 +24,7 @@ if {[llength [info commands mean_clock_arrival]]} {
     lappend figures [format "sign-off mean %s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
   }
 }
-set line "$::env(DESIGN) $corner [file tail $::env(TEST_SDC)]: [join $figures {, }]"
+set line "$::env(DESIGN) $corner clk $::env(CLK_PERIOD_PS) ps [file tail $::env(TEST_SDC)]: [join $figures {, }]"
 set file [open $::env(COMPARE_REPORT) a]
 puts $file $line
 close $file
