@@ -39,7 +39,8 @@ SKEW_LIMIT ?= 100
 CROSSING_LIMIT ?= 30
 FLAT_SOURCE = $(if $(TOP_ROUTED),top routed ($(TOP_FINAL)),top placed with estimated parasitics ($(TOP_PLACED_DB)))
 
-.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest spares spares-selftest spares-eco-selftest
+.PHONY: owncheck owncheck-selftest rules rules-selftest cell-mix cell-mix-selftest spares spares-selftest spares-spread-selftest
+.PHONY: spares-eco-selftest
 .PHONY: flat-timing flat-timing-selftest flat-clocks flat-clocks-selftest flat-placed-top
 
 # A check whose tool stops before the closing count fails with a count of its own.
@@ -62,7 +63,7 @@ owncheck:
 
 owncheck-selftest:
 	@$(MAKE) --no-print-directory -k -f $(ROOT)/scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(BUILD)/antenna_partition \
-	  rules-selftest cell-mix-selftest spares-selftest flat-timing-selftest flat-clocks-selftest
+	  rules-selftest cell-mix-selftest spares-selftest spares-spread-selftest flat-timing-selftest flat-clocks-selftest
 
 # padding, clock layers and reserved tracks on one database
 rules:
@@ -102,8 +103,8 @@ spares:
 	@mkdir -p $(RESULTS)/spares
 	@$(call own_run,$(RESULTS)/spares/spares.log,INPUT_DB=$(OWN_DB) $(PNR_RUN) $(ROOT)/scripts/spares.tcl)
 
-# The group whose loss strands the most cells is dropped, and the damaged copy must show one group
-# less and more reach misses than the original.
+# The fewest groups that alone reach some cell are dropped, and the damaged copy must show those
+# groups less and more reach misses than the original.
 spares-selftest:
 	@mkdir -p $(SCRATCH)
 	@INPUT_DB=$(OWN_DB) DAMAGED_DB=$(SCRATCH)/spares_damaged.odb $(PNR_RUN) $(ROOT)/tests/cases/drop_spare_group.tcl \
@@ -114,11 +115,30 @@ spares-selftest:
 	if [ $$? -eq 0 ]; then echo "spares-selftest: the damaged layout passed"; exit 1; fi; \
 	groups() { sed -n 's/^spares: .* in \([0-9]*\) groups,.*/\1/p' $$1; }; \
 	reach() { sed -n 's/^reach: [A-Z]* (\([0-9]*\) misses)$$/\1/p' $$1; }; \
+	dropped=$$(sed -n 's/^damage: \([0-9]*\) of [0-9]* groups dropped .*/\1/p' $(SCRATCH)/spares_damage.log); \
 	before=$$(groups $(SCRATCH)/spares_original.log); after=$$(groups $(SCRATCH)/spares_damaged.log); \
-	[ -n "$$before" ] && [ "$$after" = "$$((before - 1))" ] || { echo "spares-selftest: $$before groups before the drop, $$after after"; exit 1; }; \
+	[ -n "$$before" ] && [ -n "$$dropped" ] && [ "$$after" = "$$((before - dropped))" ] \
+	  || { echo "spares-selftest: $$before groups before dropping $$dropped, $$after after"; exit 1; }; \
 	before=$$(reach $(SCRATCH)/spares_original.log); after=$$(reach $(SCRATCH)/spares_damaged.log); \
 	[ -n "$$before" ] && [ "$${after:-0}" -gt "$$before" ] || { echo "spares-selftest: $$before reach misses before the drop, $$after after"; exit 1; }; \
 	grep -E '^(spares|reach):' $(SCRATCH)/spares_damaged.log; echo "spares-selftest: damaged layout fails as it should"
+
+# Every group of the square with the most logic is moved by whole squares into the square with the
+# least, and the damaged copy must fail the spread rule in both.
+spares-spread-selftest:
+	@mkdir -p $(SCRATCH)
+	@INPUT_DB=$(OWN_DB) DAMAGED_DB=$(SCRATCH)/spread_damaged.odb $(PNR_RUN) $(ROOT)/tests/cases/move_spare_square.tcl \
+	  > $(SCRATCH)/spread_damage.log 2>&1 || { tail -n 20 $(SCRATCH)/spread_damage.log; exit 1; }
+	@grep '^damage:' $(SCRATCH)/spread_damage.log
+	@INPUT_DB=$(SCRATCH)/spread_damaged.odb $(PNR_RUN) $(ROOT)/scripts/spares.tcl > $(SCRATCH)/spread_damaged.log 2>&1; \
+	if [ $$? -eq 0 ]; then echo "spares-spread-selftest: the damaged layout passed"; exit 1; fi; \
+	squares=$$(sed -n 's/^damage: .* from \([a-z-]*\) to \([a-z-]*\)$$/\1 \2/p' $(SCRATCH)/spread_damage.log); \
+	[ -n "$$squares" ] || { echo "spares-spread-selftest: no squares in the damage log"; exit 1; }; \
+	for square in $$squares; do \
+	  grep -q "MISS spread: $$square " $(SCRATCH)/spread_damaged.log || { echo "spares-spread-selftest: missed $$square"; exit 1; }; \
+	done; \
+	grep -q '^spread: FAIL' $(SCRATCH)/spread_damaged.log || { echo "spares-spread-selftest: no verdict of the spread rule"; exit 1; }; \
+	grep 'MISS spread' $(SCRATCH)/spread_damaged.log; echo "spares-spread-selftest: damaged layout fails as it should"
 
 # netlist and placement estimates of the top until it is routed
 flat-placed-top:

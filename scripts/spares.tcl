@@ -4,6 +4,7 @@ set share_low 1.5
 set share_high 2.5
 set reach_limit 30.0
 set decap_floor 50.0
+set spread_limit 5.0
 set results {}
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
@@ -212,6 +213,50 @@ if {[dict size $eco_pins] && [dict size $complete]} {
 } else {
   judge reach $misses
 }
+
+# groups by square of a 3 by 3 grid over the core, against the logic cells there
+set core [$block getCoreArea]
+set square_names {south-west south south-east west centre east north-west north north-east}
+proc square_of {core x y} {
+  set column [expr {min(2, max(0, int(3 * ($x - [$core xMin]) / double([$core dx]))))}]
+  set row [expr {min(2, max(0, int(3 * ($y - [$core yMin]) / double([$core dy]))))}]
+  return [expr {3 * $row + $column}]
+}
+set square_groups [lrepeat 9 0]
+set square_cells [lrepeat 9 0]
+dict for {group insts} $groups {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set square [square_of $core [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  lset square_groups $square [expr {[lindex $square_groups $square] + 1}]
+}
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} continue
+  set square [square_of $core {*}[centre [$inst getBBox]]]
+  lset square_cells $square [expr {[lindex $square_cells $square] + 1}]
+}
+set group_total [dict size $groups]
+set cell_total [tcl::mathop::+ {*}$square_cells]
+set misses {}
+if {$group_total == 0 || $cell_total == 0} {
+  lappend misses "$group_total groups and $cell_total logic cells, nothing to compare"
+} else {
+  foreach name $square_names groups_here $square_groups cells_here $square_cells {
+    set group_share [expr {100.0 * $groups_here / $group_total}]
+    set cell_share [expr {100.0 * $cells_here / $cell_total}]
+    set line [format "%s %.1f%% of groups (%d of %d), %.1f%% of cells (%d of %d)" $name $group_share $groups_here \
+      $group_total $cell_share $cells_here $cell_total]
+    puts "spread: $line"
+    if {abs($group_share - $cell_share) > $spread_limit} { lappend misses "$line, apart by more than $spread_limit points" }
+  }
+}
+judge spread $misses
 
 # decap share of the fill
 set fill [expr {$decap + $filler}]

@@ -26,42 +26,47 @@ dict for {group boxes} $groups {
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
-# cells that only their nearest group reaches
-set stranded {}
+# The groups within reach of each cell; the fewest groups that reach some cell alone are dropped,
+# those that strand the most cells among equals.
+set sets {}
 foreach cell $cells {
   lassign $cell name x y
-  set first Inf
-  set second Inf
-  set nearest ""
+  set reaching {}
   dict for {group point} $centres {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$distance < $first} {
-      set second $first
-      set first $distance
-      set nearest $group
-    } elseif {$distance < $second} {
-      set second $distance
-    }
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $limit} { lappend reaching $group }
   }
-  if {$first <= $limit && $second > $limit} { dict lappend stranded $nearest $name }
+  if {[llength $reaching]} { dict lappend sets $reaching $name }
 }
-if {[dict size $stranded] == 0} { error "no group whose loss leaves a cell out of reach" }
+if {[dict size $sets] == 0} { error "no cell within reach of a group" }
 set chosen ""
-dict for {group names} $stranded {
-  if {$chosen eq "" || [llength $names] > [llength [dict get $stranded $chosen]]} { set chosen $group }
+dict for {reaching names} $sets {
+  if {$chosen eq "" || [llength $reaching] < [llength $chosen] ||
+      ([llength $reaching] == [llength $chosen] && [llength $names] > [llength [dict get $sets $chosen]])} {
+    set chosen $reaching
+  }
+}
+set stranded {}
+dict for {reaching names} $sets {
+  set inside 1
+  foreach group $reaching { if {$group ni $chosen} { set inside 0; break } }
+  if {$inside} { lappend stranded {*}$names }
 }
 
 # the spares and their nets are dont_touch, which stops their removal
-set doomed [lmap inst [$block getInsts] { expr {[string match ${chosen}_* [$inst getName]] ? $inst : [continue]} }]
+set doomed {}
 set nets {}
-foreach suffix {one zero} {
-  set net [$block findNet ${chosen}_$suffix]
-  if {$net ne "NULL"} { lappend nets $net }
+foreach group $chosen {
+  foreach inst [$block getInsts] {
+    if {[string match ${group}_* [$inst getName]]} { lappend doomed $inst }
+  }
+  foreach suffix {one zero} {
+    set net [$block findNet ${group}_$suffix]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
 }
 foreach object [concat $doomed $nets] { $object setDoNotTouch 0 }
 foreach inst $doomed { odb::dbInst_destroy $inst }
 foreach net $nets { odb::dbNet_destroy $net }
-set names [dict get $stranded $chosen]
-puts "damage: $chosen dropped of [dict size $groups] groups, [llength $names] cells out of reach such as [lindex $names 0]"
+puts "damage: [llength $chosen] of [dict size $groups] groups dropped ($chosen), [llength $stranded] cells out of reach such as [lindex $stranded 0]"
 
 write_db $::env(DAMAGED_DB)
