@@ -798,29 +798,49 @@ long, narrow standard-cell areas need about 50 groups for the reach below, and
 16 cells a group would put its spares above 2.5%.
 
 Placement. Spares are placed by a query in the step before global placement
-and fixed, so that placement works around them. Candidate group centres stand
-on a checkerboard of pitch 10 um (points (i a, j a) and ((i + 1/2) a, (j + 1/2)
-a)) over the core, each moved to the nearest position within a/2 where the
-whole group fits in two free rows. Samples are the free sites of every row,
-1 um apart. The groups kept cover every sample within 29 um
-(Manhattan, centre to centre): each sample not yet reached, those that the
-fewest candidates reach first, takes the candidate that reaches most unreached
-samples, and a kept group that every sample it reaches can spare is dropped.
-Further groups then go where the fewest groups reach, up to 2.2% of the level's
-cells at that point (placement adds about 10% more cells in the partition and
-60% at the top). The reach comes first, the amount second. Both are measured on
-the routed layout of each level: spare cells are 1.5% to 2.5% of the placed
-standard cells (taps, fill and decap apart, spares included), and every placed
-standard cell that is not a spare lies within 30 um (Manhattan, centre to
-centre) of the centre of a complete group, one whose 12 cells are all present,
-unused and tied. The reach is a straight measure that ignores macros, so a
-group that serves a cell in a partition's macro channel can stand in the centre
-column. Because every row site counts, the top's east column, the corridor and
-the channels between the partitions hold groups of their own wherever no other
-group is within reach. Spares and their padding count in utilization; the
-outlines stay. The groups' tie nets are ``spare_gNNN_one`` and
-``spare_gNNN_zero``. At the top a search for spares excludes
-``u_antenna_*/spare_g*``, which belong to the partitions.
+and fixed, so that placement works around them. Since release 1.5 the groups
+follow the logic over a grid of 3 by 3 equal squares on the core. The query
+first estimates where the level's cells will stand, by a global placement and
+a design repair without the groups. Both run inside an ECO journal of the
+database and are undone, so the real placement starts from the same database
+as before. Each buffer that this repair adds counts three times in the
+estimate, because the later repairs buffer the same long nets again.
+
+Candidate group centres stand on a checkerboard of pitch 10 um (points (i a,
+j a) and ((i + 1/2) a, (j + 1/2) a)) over the core, each moved to the nearest
+position within a/2 where the whole group fits in two free rows. Samples are
+the free row sites, 1 um apart, within 20 um (Manhattan) of a cell of the
+estimate, a port or a pin of a macro or partition. Row sites beyond that, such
+as the upper channels between the top's partitions, get no groups of their
+own. The groups kept cover every sample within 29 um (Manhattan, centre to
+centre): each sample not yet reached, those that the fewest candidates reach
+first, takes the candidate that reaches most unreached samples, from a square
+that still has room at its share of the cells where such a candidate reaches
+it, and a kept group that every sample it reaches can spare is dropped. The
+total starts at 2.2% of the level's cells at that point (placement adds about
+10% more cells in the partition and 60% at the top) and grows until every
+square can hold a share of the groups within 4 percentage points of its share
+of the estimated cells. Each further group goes to the square whose share of
+the groups lies furthest below its share of the cells, and within that square
+to the candidate farthest from every kept group. The remaining point up to the
+rule's 5 is left for the error of the estimate.
+
+Reach, distribution and amount are measured on the routed layout of each
+level. Spare cells are 1.5% to 2.5% of the placed standard cells (taps, fill
+and decap apart, spares included). Every placed standard cell that is not a
+spare lies within 30 um (Manhattan, centre to centre) of the centre of a
+complete group, one whose 12 cells are all present, unused and tied. Each
+square's share of the level's groups is within 5 percentage points of its
+share of the placed standard cells (spares, fill, decap and taps apart). A
+group belongs to the square that holds the centre of its cells, and a cell to
+the square that holds its own centre. The reach is a straight measure that
+ignores macros, so a group that serves a cell in a partition's macro channel
+can stand in the centre column. A square with few cells can still need groups
+for reach, such as the top's east column with its port buffers, and those
+groups lower the share left for the busier squares. Spares and their padding
+count in utilization, and the outlines stay. The groups' tie nets are
+``spare_gNNN_one`` and ``spare_gNNN_zero``. At the top a search for spares
+excludes ``u_antenna_*/spare_g*``, which belong to the partitions.
 
 Ties. Every input of a spare, a flop's clock pin among them, is tied: the NAND
 inputs to the group's TIEHI, all others (flop D, SI, SE and CLK included) to

@@ -44,7 +44,7 @@ PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_TOP_M
   PDN_M7_EDGE_GAP
 PLACE_INITIAL_SCRIPT := top_place_initial
 PLACE_SCRIPT := top_place
-PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
+PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE SPARE_SPREAD SPARE_MARGIN SPARE_REPAIR_WEIGHT PARTITION_LIB_SUM SCAN_ENABLE_PORT SCAN_TREE_LEAF SCAN_TREE_LEAF_LOADS SCAN_TREE_BRANCH \
   SCAN_TREE_BRANCH_LOADS SCAN_TREE_ROOT_LOADS
 CHECK_SCRIPT := top_check
 PICTURE_STAGE := 10_place
@@ -66,7 +66,7 @@ PDN_SCRIPT := pdn
 PDN_SETTINGS := PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET PDN_M6_GROUPS_APART
 PLACE_INITIAL_SCRIPT := place_initial
 PLACE_SCRIPT := place
-PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
+PLACE_SETTINGS := PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE SPARE_SPREAD SPARE_MARGIN SPARE_REPAIR_WEIGHT
 CHECK_SCRIPT := check
 PICTURE_STAGE := 10_place
 endif
@@ -108,22 +108,28 @@ PLACE_DENSITY ?= 0.62
 
 # Spare-cell groups, fixed before global placement (flow/spares.tcl; doc/plan.rst, Spare cells):
 # role:master, left to right in the row, the padded cells placed between the others by the script.
-# Candidate groups stand on a checkerboard of SPARE_PITCH; those that no row site needs within
-# SPARE_REACH (Manhattan, centre to centre: 30 um in the specification, less a cell's half-width)
-# are dropped down to SPARE_SHARE percent of the level's cells before placement, which adds 10%
-# (partition) to 60% (top) more.
+# Candidate groups stand on a checkerboard of SPARE_PITCH. The groups kept reach every row site
+# within SPARE_MARGIN of an estimated cell, a port or a pin, within SPARE_REACH (Manhattan, centre to
+# centre: 30 um in the specification, less a cell's half-width). They number at least SPARE_SHARE
+# percent of the level's cells before placement, which adds 10% (partition) to 60% (top) more, and
+# each square of a 3 by 3 grid holds a share of them within SPARE_SPREAD points of its share of the
+# estimated cells (5 in the specification, less the estimate's error).
 SPARE_GROUP ?= tie_high:TIEHIx1_ASAP7_75t_L inv0:INVx1_ASAP7_75t_L nand:NAND2x1_ASAP7_75t_L flop:SDFHx1_ASAP7_75t_L \
   aoi22:AOI22x1_ASAP7_75t_L buf:BUFx4f_ASAP7_75t_L / tie_low:TIELOx1_ASAP7_75t_L inv1:INVx1_ASAP7_75t_L \
   oai22:OAI22x1_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L xnor:XNOR2x1_ASAP7_75t_L nor:NOR2x1_ASAP7_75t_L
 SPARE_PITCH ?= 10
 SPARE_REACH ?= 29
 SPARE_SHARE ?= 2.2
+SPARE_SPREAD ?= 4
+SPARE_MARGIN ?= 20
+# each buffer of the estimate's repair stands for this many cells of the later repairs
+SPARE_REPAIR_WEIGHT ?= 3
 
 export ROOT PLATFORM_DIR FLOW_DIR RESULTS DESIGN SDC NETLIST MACROS TOP LANES RTL_FILES THREADS BLACKBOXES EXTRA_LEFS
 export WEST_COLUMN PARTITION_CHANNEL EAST_COLUMN CORRIDOR
 export UTILIZATION SOUTH_STRIP COLUMN_CHANNEL CENTRE_WIDTH CLOCK_PORT PIN_TRACKS HALO_X HALO_Y TAP_DISTANCE
 export ROW_MIN_WIDTH PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_GROUP_OFFSET
-export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS SCAN_PINS_AT_ENDS PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE
+export PDN_M6_GROUPS_APART SCAN_ENABLE_PORT SCAN_EXCLUDE SCAN_DOMAINS SCAN_PINS_AT_ENDS PLACE_DENSITY SPARE_GROUP SPARE_PITCH SPARE_REACH SPARE_SHARE SPARE_SPREAD SPARE_MARGIN SPARE_REPAIR_WEIGHT
 
 # A step runs again only when the sum over its inputs' content and settings changes.
 # $(call rerun,NAME,INPUT FILES,SETTINGS,COMMAND,OUTPUT)

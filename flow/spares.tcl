@@ -2,11 +2,10 @@
 # so that placement works around them. Each group spans two abutting rows, SPARE_GROUP giving the
 # cells of each (role:master, the rows parted by '/'): in each row left to right in that order, with
 # one free site on each side of a padded cell and unpadded cells at both ends, so that no neighbour
-# the placer brings needs a gap. Group centres stand on a checkerboard of pitch
-# SPARE_PITCH over the core (points (i a, j a) and ((i + 1/2) a, (j + 1/2) a)), each moved to the
-# nearest row position where the whole group fits; a row site that no group then reaches within
-# SPARE_REACH (Manhattan, centre to centre) gets a group of its own, nearest first.
-# Groups that no row site needs for reach are then dropped, down to a share of the level's cells.
+# the placer brings needs a gap. Candidate centres stand on a checkerboard of pitch SPARE_PITCH over
+# the core, each moved to the nearest row position where the whole group fits. The groups kept reach
+# every row site near the estimated cells within SPARE_REACH, and their count in each square of a 3
+# by 3 grid follows that square's share of the cells.
 # Inputs are tied to the group's tie cells, outputs stay open, and nothing joins a clock or a chain.
 
 proc spare_masters {} {
@@ -159,6 +158,115 @@ proc spare_take {rows taken left width} {
   return $out
 }
 
+# square of the 3 by 3 grid over the core that holds a point, row by row from the south-west
+proc spare_square {core x y} {
+  set column [expr {min(2, max(0, int(3 * ($x - [$core xMin]) / double([$core dx]))))}]
+  set row [expr {min(2, max(0, int(3 * ($y - [$core yMin]) / double([$core dy]))))}]
+  return [expr {3 * $row + $column}]
+}
+
+# Where the level's cells will stand: each square's share of them and the micrometre bins within
+# SPARE_MARGIN (Manhattan) of a cell, a port or a pin of a macro or partition. The first placement
+# and repair run inside an ECO journal and are undone, so that the real placement starts from the
+# same database as before. Later repairs buffer the same long nets again, so each buffer that this
+# repair adds counts SPARE_REPAIR_WEIGHT times.
+proc spare_estimate {core} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set anchors {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set logic {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} { dict set logic [$inst getName] 1 }
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+
+  odb::dbDatabase_beginEco $block
+  apply_padding
+  global_placement -density $::env(PLACE_DENSITY)
+  estimate_parasitics -placement
+  repair_design
+  set weights [lrepeat 9 0.0]
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend anchors [list $x $y]
+    set weight 1.0
+    if {![dict exists $logic [$inst getName]]} {
+      set weight $::env(SPARE_REPAIR_WEIGHT)
+      incr repaired
+    }
+    set square [spare_square $core $x $y]
+    lset weights $square [expr {[lindex $weights $square] + $weight}]
+  }
+  odb::dbDatabase_undoEco $block
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { error "spares: the estimate was not undone" }
+  }
+  puts "spares: estimate of [dict size $logic] cells and $repaired repair buffers"
+
+  set near {}
+  set frontier {}
+  foreach anchor $anchors {
+    set bin [lmap value $anchor { expr {$value / $dbu} }]
+    if {[dict exists $near $bin]} continue
+    dict set near $bin 1
+    lappend frontier $bin
+  }
+  for {set step 0} {$step < $::env(SPARE_MARGIN)} {incr step} {
+    set next {}
+    foreach bin $frontier {
+      lassign $bin i j
+      foreach neighbour [list [list [expr {$i + 1}] $j] [list [expr {$i - 1}] $j] [list $i [expr {$j + 1}]] [list $i [expr {$j - 1}]]] {
+        if {[dict exists $near $neighbour]} continue
+        dict set near $neighbour 1
+        lappend next $neighbour
+      }
+    }
+    set frontier $next
+  }
+  set total [tcl::mathop::+ {*}$weights]
+  if {$total == 0} { error "spares: no cells in the estimate" }
+  return [list [lmap weight $weights { expr {$weight / $total} }] $near]
+}
+
+# total groups over the squares, none below its floor, each further group to the square whose group
+# share lies furthest below its cell share
+proc spare_apportion {total shares floors} {
+  set targets $floors
+  for {set count [tcl::mathop::+ {*}$floors]} {$count < $total} {incr count} {
+    set best 0
+    set best_gap -Inf
+    foreach share $shares target $targets index {0 1 2 3 4 5 6 7 8} {
+      set gap [expr {$share - double($target) / $total}]
+      if {$gap > $best_gap} { set best $index; set best_gap $gap }
+    }
+    lset targets $best [expr {[lindex $targets $best] + 1}]
+  }
+  return $targets
+}
+
+# largest gap between a square's group share and its cell share
+proc spare_gap {targets shares} {
+  set total [tcl::mathop::+ {*}$targets]
+  set worst 0.0
+  foreach share $shares target $targets {
+    set worst [expr {max($worst, abs(double($target) / $total - $share))}]
+  }
+  return $worst
+}
+
 proc insert_spares {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -175,6 +283,8 @@ proc insert_spares {} {
   set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
   set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
   set core [$block getCoreArea]
+  set square_names {south-west south south-east west centre east north-west north north-east}
+  lassign [spare_estimate $core] cell_shares near
   set rows [spare_free_rows]
 
   # checkerboard points over the core, west to east, south to north
@@ -197,7 +307,7 @@ proc insert_spares {} {
   }
   set lattice [llength $placed]
 
-  # samples: the free sites of every row, a micrometre apart
+  # samples: the free sites of every row near the estimated cells, a micrometre apart
   set samples {}
   set sample_rows {}
   foreach entry $rows {
@@ -208,6 +318,7 @@ proc insert_spares {} {
     foreach span $spans {
       lassign $span sx0 sx1
       for {set x $sx0} {$x < $sx1} {incr x $dbu} {
+        if {![dict exists $near [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]} continue
         lappend samples [list $x $y]
         lappend xs $x
       }
@@ -233,8 +344,8 @@ proc insert_spares {} {
     incr added
   }
 
-  # The groups kept cover the samples, and then make up SPARE_SHARE percent of the level's cells
-  # before placement (placement adds more).
+  # the share of the level's cells, and each square's room for groups at that share
+  set candidate_squares [lmap centre $centres { spare_square $core {*}$centre }]
   set logic 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE"} { incr logic }
@@ -242,6 +353,10 @@ proc insert_spares {} {
   set cells_per_group 0
   foreach layout $layouts { incr cells_per_group [llength $layout] }
   set floor [expr {int(ceil($::env(SPARE_SHARE) / 100.0 * $logic / $cells_per_group))}]
+  set spread [expr {$::env(SPARE_SPREAD) / 100.0}]
+  set room [lmap share $cell_shares { expr {int(floor(($share + $spread) * $floor))} }]
+
+  # samples that each candidate reaches
   set reached {}
   foreach centre $centres {
     lassign $centre cx cy
@@ -271,47 +386,87 @@ proc insert_spares {} {
     incr index
   }
 
-  # each sample still unreached, fewest options first, takes the candidate that reaches most
-  # unreached samples
+  # Each sample still unreached, fewest options first, takes the candidate that reaches most
+  # unreached samples, from a square with room left where one reaches it. A group in a square of
+  # little logic counts against that square's share, so reach is met from the busier squares first.
   set counts [lrepeat [llength $samples] 0]
+  set per_square [lrepeat 9 0]
   set chosen {}
   foreach entry [lsort -integer -index 1 $order] {
     set index [lindex $entry 0]
     if {[lindex $counts $index]} continue
     set best ""
-    set best_gain -1
+    set best_key {-1 -1}
     foreach group [lindex $options $index] {
+      set square [lindex $candidate_squares $group]
       set gain 0
       foreach hit [lindex $reached $group] { if {![lindex $counts $hit]} { incr gain } }
-      if {$gain > $best_gain} { set best $group; set best_gain $gain }
+      set key [list [expr {[lindex $per_square $square] < [lindex $room $square]}] $gain]
+      if {[lindex $key 0] > [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && $gain > [lindex $best_key 1])} {
+        set best $group
+        set best_key $key
+      }
     }
     lappend chosen $best
+    set square [lindex $candidate_squares $best]
+    lset per_square $square [expr {[lindex $per_square $square] + 1}]
     foreach hit [lindex $reached $best] { lset counts $hit [expr {[lindex $counts $hit] + 1}] }
   }
 
-  # groups that every sample they reach can spare, fewest samples first
-  foreach group [lsort -command {apply {{a b} { expr {[llength [lindex $::spare_reached $a]] - [llength [lindex $::spare_reached $b]]} }}} \
-      [set ::spare_reached $reached; set chosen]] {
+  # groups that every sample they reach can spare, those of the fullest squares and fewest samples first
+  set drop_order [lmap group $chosen {
+    set square [lindex $candidate_squares $group]
+    list $group [expr {[lindex $per_square $square] - [lindex $room $square]}] [llength [lindex $reached $group]]
+  }]
+  foreach entry [lsort -integer -index 1 -decreasing [lsort -integer -index 2 $drop_order]] {
+    set group [lindex $entry 0]
     set needed 0
     foreach hit [lindex $reached $group] { if {[lindex $counts $hit] < 2} { set needed 1; break } }
     if {$needed} continue
     foreach hit [lindex $reached $group] { lset counts $hit [expr {[lindex $counts $hit] - 1}] }
     set chosen [lsearch -all -inline -not -exact $chosen $group]
+    set square [lindex $candidate_squares $group]
+    lset per_square $square [expr {[lindex $per_square $square] - 1}]
+  }
+  set for_reach [llength $chosen]
+
+  # The total starts at the share of the level's cells and grows until no square's group share
+  # lies more than SPARE_SPREAD points from its cell share.
+  set total [expr {max($floor, [llength $chosen])}]
+  set targets [spare_apportion $total $cell_shares $per_square]
+  while {[spare_gap $targets $cell_shares] > $spread} {
+    if {$total >= 2 * max($floor, [llength $chosen])} {
+      error "spares: no total up to $total groups keeps every square within $::env(SPARE_SPREAD) points"
+    }
+    incr total
+    set targets [spare_apportion $total $cell_shares $per_square]
   }
 
-  # up to the share of the level's cells, each further group where the fewest groups reach
-  while {[llength $chosen] < $floor} {
-    set best ""
-    set best_gain -1
-    for {set group 0} {$group < [llength $centres]} {incr group} {
-      if {$group in $chosen} continue
-      set gain 0
-      foreach hit [lindex $reached $group] { incr gain [expr {[lindex $counts $hit] < 2}] }
-      if {$gain > $best_gain} { set best $group; set best_gain $gain }
+  # each square up to its target, every further group where its nearest group is farthest
+  for {set square 0} {$square < 9} {incr square} {
+    while {[lindex $per_square $square] < [lindex $targets $square]} {
+      set best ""
+      set best_distance -1
+      for {set group 0} {$group < [llength $centres]} {incr group} {
+        if {[lindex $candidate_squares $group] != $square || $group in $chosen} continue
+        lassign [lindex $centres $group] x y
+        set nearest Inf
+        foreach other $chosen {
+          lassign [lindex $centres $other] ox oy
+          set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
+        }
+        if {$nearest > $best_distance} { set best $group; set best_distance $nearest }
+      }
+      if {$best eq ""} {
+        error "spares: the [lindex $square_names $square] square holds [lindex $per_square $square] candidates, [lindex $targets $square] wanted"
+      }
+      lappend chosen $best
+      lset per_square $square [expr {[lindex $per_square $square] + 1}]
     }
-    if {$best eq ""} break
-    lappend chosen $best
-    foreach hit [lindex $reached $best] { lset counts $hit [expr {[lindex $counts $hit] + 1}] }
+  }
+  foreach name $square_names share $cell_shares count $per_square {
+    puts [format "spares: %-10s %5.1f%% of the cells, %2d groups (%4.1f%%)" $name [expr {100 * $share}] $count \
+      [expr {100.0 * $count / [llength $chosen]}]]
   }
   set dropped [expr {[llength $placed] - [llength $chosen]}]
   set placed [lmap group [lsort -integer $chosen] { lindex $placed $group }]
@@ -362,8 +517,8 @@ proc insert_spares {} {
   foreach net [$block getNets] {
     if {[string match spare_* [$net getName]]} { set_dont_touch [get_nets [$net getName]] }
   }
-  puts [format "spares: %d groups (%d on the checkerboard of %.1f um, %d added for reach, %d dropped), %d cells, %d other cells, group %.3f um wide" \
-    $index $lattice $::env(SPARE_PITCH) $added $dropped $cells $logic [expr {$width / double($dbu)}]]
+  puts [format "spares: %d groups (%d on the checkerboard of %.1f um, %d added for reach, %d needed for reach, %d dropped), %d cells, %d other cells, group %.3f um wide" \
+    $index $lattice $::env(SPARE_PITCH) $added $for_reach $dropped $cells $logic [expr {$width / double($dbu)}]]
 }
 
 proc is_spare {inst} {
