@@ -88,17 +88,14 @@ detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64
 detailed_route -output_drc $reports/15_extracted_eco_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 7
 
 # The signal nets that the router's markers name are taken up and routed again on their guides,
-# once or twice, so that they can find another way past the crowded corridor cells. Markers against
-# a partition's abstract, beside its M5 pins, are left: the abstract's merged obstruction covers
-# the pins' neighbourhood, the sign-off check on the real layout finds no fault there, and routing
-# those nets again changes nothing. A round that leaves more markers than it found ends the rounds.
+# once or twice, so that they can find another way past the crowded corridor cells. A round that
+# leaves more markers than it found ends the rounds.
 proc marked_nets {report} {
   set names {}
   set count 0
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {![regexp {srcs:(.*)} $line -> sources]} continue
-    if {[regexp {inst:u_antenna_\d+\s*$} $sources] || [regexp {inst:u_antenna_\d+ } $sources]} continue
     incr count
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
       if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
