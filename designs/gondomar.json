@@ -74,8 +74,8 @@
       "+test=axi +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=doppler +seed=12"
+      "+test=doppler +seed=12",
+      "+test=start_guard +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,6 +34,7 @@ name = "antenna_partition"
 lef = "build/antenna_partition/views/antenna_partition.lef"
 gds = "build/antenna_partition/final/antenna_partition.gds"
 lib = { slow = "build/antenna_partition/views/antenna_partition_slow.lib", typical = "build/antenna_partition/views/antenna_partition_typical.lib", fast = "build/antenna_partition/views/antenna_partition_fast.lib" }
+report = "build/signoff/antenna_partition_1228/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -57,3 +58,20 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset_sync_cfg.stage"]
 reason = "the configuration reset pin is asynchronous and enters only its two-stage synchronizer"
+
+# faulty copies of the START guard, each planted in the sources and caught by the bench
+[[fault]]
+patch = "tests/cases/faults/answer_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bit3_other_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/answer_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/start_restarts.patch"
+fails = "bench"
