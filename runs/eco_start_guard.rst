@@ -1,6 +1,11 @@
 ECO: the START guard
 ====================
 
+The files and make targets named here (``eco/start_guard``, ``flow/eco.mk``,
+``scripts/mask_xor.py``, ``signoff/gondomar_start_guard.toml``) are those of
+release 1.4, commit d73f6ee. Since release 1.5 the guard is part of the sources
+themselves, and its four faults are planted in them by both top configurations.
+
 Release 1.4 makes every START defined (interface specification, Configuration
 registers, START and RECEIVING). START arms the input once, and once the
 input is started a START changes nothing in the ``clk`` domain. A START

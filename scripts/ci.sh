@@ -23,24 +23,38 @@ step() {
 
 # a sign-off verdict line that is not PASS, OPEN or PARTIAL fails the step
 signoff_step() {
-  signoff run "$@"
+  signoff run -j "${THREADS:-4}" "$@"
   local status=$?
   return $status
 }
 
-step lock_design_bench_coverage_mutants signoff_step signoff/gondomar.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-step eco_source make --no-print-directory eco-source
-step eco_lock_design_bench signoff_step signoff/gondomar_start_guard.toml --only lock,design,bench --out build/ci/eco_function
-# the sign-off bench takes twelve runs, so the ECO's configuration leaves out one of the three random seeds
-step eco_random_11 make --no-print-directory -f tools/bench.mk bench-run BENCH_PLUSARGS="+test=random +seed=11"
-step partition_lock_design signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design
+# Coverage and mutants count cycles, not time, so they run at one grade: the 1228.8 MHz one, at
+# which both levels are built.
+step lock_design_bench_coverage_mutants_1228 signoff_step signoff/gondomar_1228.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/function_1228
+step lock_design_bench_1105 signoff_step signoff/gondomar.toml --only lock,design,bench --out build/ci/function_1105
+
+# the sign-off bench takes twelve runs, so the locked bench's third random seed runs here at both periods
+step random_11_1228 make --no-print-directory -f tools/bench.mk bench-run BENCH_DESIGN=designs/gondomar_1228.json \
+  BENCH_PERIOD_NS=0.8138 BENCH_PLUSARGS="+test=random +seed=11"
+step random_11_1105 make --no-print-directory -f tools/bench.mk bench-run BENCH_DESIGN=designs/gondomar.json \
+  BENCH_PERIOD_NS=0.904 BENCH_PLUSARGS="+test=random +seed=11"
+
+step partition_lock_design_1228 signoff_step signoff/antenna_partition_1228.toml --only lock,design --out build/ci/partition_design_1228
+step partition_lock_design_1105 signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design_1105
 step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
 step partition_place make --no-print-directory partition-place
 step targets make --no-print-directory targets
 step equivalence make --no-print-directory equivalence
 step top_synth make --no-print-directory top-synth
-step early_partition signoff_step signoff/antenna_partition.toml --early build/antenna_partition/10_place.def --out build/ci/early_partition
-step early_top signoff_step signoff/gondomar.toml --early build/gondomar/synth/gondomar.v --out build/ci/early_top
+
+# early runs
+step early_partition_1228 signoff_step signoff/antenna_partition_1228.toml --early build/antenna_partition/10_place.def \
+  --out build/ci/early_partition_1228
+step early_partition_1105 signoff_step signoff/antenna_partition.toml --early build/antenna_partition/10_place.def \
+  --out build/ci/early_partition_1105
+step early_top_1228 signoff_step signoff/gondomar_1228.toml --early build/gondomar/synth/gondomar.v --out build/ci/early_top_1228
+step early_top_1105 signoff_step signoff/gondomar.toml --early build/gondomar/synth/gondomar.v --out build/ci/early_top_1105
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
