@@ -185,9 +185,15 @@ S4    serious   Reach near macros was undefined: a north corner of the      Reac
                 partition lies on macros, the fallback had no bound, and    the fallback stops the flow when no group fits        (worst reach, group completeness)
                 "complete group" was not defined.                           within 29 um, a complete group has all 12 cells
                                                                             unused and tied, and the group's size is given.
+                                                                            Release 1.5: only the sites within ``SPARE_MARGIN``
+                                                                            (20 um) of an estimated cell, a port or a pin count
+                                                                            (``flow/spares.tcl``).
 S5    serious   No group was sure to stand in the top's east column,        Every row site counts for reach, so the east column   spare check on the routed top (the east column's
                 which only groups inside it can serve, and ECO logic        gets groups wherever none is within reach; ECO logic  cells within 30 um of a group)
                 could go between an output register and its port.           stays ahead of the port registers.
+                                                                            Release 1.5: only the sites within ``SPARE_MARGIN``
+                                                                            (20 um) of an estimated cell, a port or a pin count,
+                                                                            the east column's cells and ports among them.
 S6    minor     With a fixed pitch the amount could fall outside 1.5% to    Reach first, then candidates dropped down to 2.2% of  spare check (share at each level)
                 2.5%, and which rule gives way was not said.                the cells before placement; spares count in
                                                                             utilization.
@@ -305,24 +311,30 @@ H1    serious   Reset pins. Without the 407 ps input delay the bound gives  Boun
                 block's side of a port is 406.8 ps, so the modem's          neither side, so the modem keeps its 407 ps. Run      ``cfg_rst_n``
                 half-period budget is eased. A 500 ps path passes, yet      grade-1's -14.0 ps with 407 ps and about 420 ps of
                 after the modem's 407 ps it ends 93.2 ps past the period.   latency leaves about 1 ps of wire, which meets it.
+                                                                            Release 1.5: the bound is the block's half of the
+                                                                            period, the clk period less the modem's half-period
+                                                                            budget, 406.8 ps at 1228.8 MHz (452 ps at
+                                                                            1105.92 MHz).
 H2    serious   Top VSS under the west column's DMRS memory. The plan       Run the top's static IR at 813.8 ps on run grade-1    sign-off ``ir`` of ``gondomar_1228`` (worst VSS
                 scales 1.85% by the whole block's power (1.066, so 1.97%),  before the layout work, and keep a denser VSS feed    point)
                 but no partition lies under the west column. The top's own  under the west column ready for a result above 1.9%.
-                power grows by 1.078 (27.4 against 25.4 mW), giving 1.99%,
-                and its logic by 1.111, giving 2.06%, against the 2.0%
-                share. The grid stays as it is, with no remedy.
+                power grows by 1.078 (27.4 against 25.4 mW), giving 1.99%,  Release 1.5: kept open until the top's IR check at
+                and its logic by 1.111, giving 2.06%, against the 2.0%      1228.8 MHz has run. The figure is measured in the
+                share. The grid stays as it is, with no remedy.             record run of release 1.5
+                                                                            (``runs/speed_grade.rst``).
 H3    minor     Top outputs, flat. ``scan_out[32]`` reads at least          Set the repair margin from the measured penalty       own flat timing check at SS at 813.8 ps on every top
                 +39.3 ps alone (the class's worst) and -8.2 ps flat, a      (50 ps), or state the aim's gain and show it flat.    output (``eq_data``, ``eq_ready``, scan outputs)
-                penalty of at least 47.5 ps against the stated 45 ps. An
-                output repaired to the 40 ps margin then reads -7.5 ps
-                flat unless the new aim returns it, and the plan does not
-                say by how much.
+                penalty of at least 47.5 ps against the stated 45 ps. An    Release 1.5: the flat penalty was taken out at its
+                output repaired to the 40 ps margin then reads -7.5 ps      cause, the trunk's delay and the tree's aim (runs
+                flat unless the new aim returns it, and the plan does not   grade-5 and grade-6). The repair margin of 40 ps
+                say by how much.                                            stays, and the flat worst setup at SS was +27.9 ps
+                                                                            in run grade-7.
 H4    minor     Aim of the top's tree. With the stated errors (top's tree   Aim at SS from the offset measured after extraction   clock report of the routed top at SS, TT and FF
                 30 ps late, trunk 16 ps late) the old aim of the mean less  and give the FF figure that follows. Measure skew     (mean latency of the top's and the partitions'
                 10 ps predicts +4 ps, not the 20 to 40 ps measured. If the  again at SS, TT and FF with the new aim.              registers, skew, insertion)
-                other 16 to 36 ps stays, the new aim leaves the top's
-                registers 10 to 30 ps after the partitions' at SS. At FF a
-                tree aimed at 126 ps reads 78 ps if it scales like the
+                other 16 to 36 ps stays, the new aim leaves the top's       Release 1.5: the aim was measured again after
+                registers 10 to 30 ps after the partitions' at SS. At FF a  extraction (runs grade-5 to grade-8), and the skew
+                tree aimed at 126 ps reads 78 ps if it scales like the      at SS came to 73.3 to 77.7 ps.
                 partition's (90.7/146.4), not 70 ps. The 95.9 ps skew,
                 4.1 ps from the limit, was measured with the old aim.
 ====  ========  ==========================================================  ====================================================  ====================================================

@@ -17,22 +17,41 @@ loads each of them back into the tool an integrator would use: the SDC and
 Liberty into OpenSTA, the abstracts into OpenROAD and the GDS into KLayout.
 A view that loads with a warning, or that does not match the abstract, stops
 the build. ``make handoff-selftest`` shows each of these checks failing on a
-damaged copy. The files are named by level (``gondomar`` or
-``antenna_partition``), mode (``func`` or ``shift``) and corner (``slow``,
-``typical`` or ``fast``).
+damaged copy.
 
-=========  ==============================  =====================================================================
-view       files                           contents
-=========  ==============================  =====================================================================
-GDS        ``LEVEL.gds``                   the top with the four partitions merged in, and the partition alone
-LEF        ``LEVEL.lef``                   abstract with the reserved tracks open (M7 for the top, M6 for the
-                                           partition) and the supply pins (M8 and M9 for the top, M6 for the
-                                           partition)
-Liberty    ``LEVEL_CORNER.lib``            timing model of each corner, each written in a session of its own
-netlist    ``LEVEL.v``                     routed netlist, with the fill and tap cells
-SPEF       ``LEVEL.spef``                  extracted parasitics, one file for every corner
-SDC        ``LEVEL_MODE_CORNER.sdc``       constraints of each mode at each corner, standing alone
-=========  ==============================  =====================================================================
+Both speed grades come from the same layout, so the GDS, abstracts, netlists
+and SPEF serve both, and the timing views are written for each grade. The
+files are named by level (``gondomar`` or ``antenna_partition``), grade,
+mode (``func`` or ``shift``) and corner (``slow``, ``typical`` or ``fast``).
+
+===========  ============  ==========  ==========
+grade        file names    clk         cfg_clk
+===========  ============  ==========  ==========
+1228.8 MHz   ``1228``      813.8 ps    1627.6 ps
+1105.92 MHz  ``1105``      904 ps      1808 ps
+===========  ============  ==========  ==========
+
+=========  ================================  ===================================================================
+view       files                             contents
+=========  ================================  ===================================================================
+GDS        ``LEVEL.gds``                     the top with the four partitions merged in, and the partition alone
+LEF        ``LEVEL.lef``                     abstract with the reserved tracks open (M7 for the top, M6 for the
+                                             partition) and the supply pins (M8 and M9 for the top, M6 for the
+                                             partition)
+Liberty    ``LEVEL_GRADE_CORNER.lib``        timing model of each grade and corner, each written in a session of
+                                             its own
+netlist    ``LEVEL.v``                       routed netlist, with the fill and tap cells
+SPEF       ``LEVEL.spef``                    extracted parasitics, one file for every corner and grade
+SDC        ``LEVEL_GRADE_MODE_CORNER.sdc``   constraints of each grade, mode and corner, standing alone
+=========  ================================  ===================================================================
+
+The Liberty files of the two grades differ only in the clock pins' minimum
+period, which the model writer takes from the period of the constraints (the
+partition's slow ``clk`` pin reads 813.797 ps in the 1228.8 MHz model and
+856.835 ps in the 1105.92 MHz model). A timing run must load the files of one
+grade only. The models of the 1105.92 MHz grade fail the minimum period check
+at 813.8 ps, and each SDC carries its own grade's clocks, port budgets and
+reset bounds.
 
 The memories (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_128x64``)
 are empty cells in the GDS under their own names, because the PDK has LEF and
@@ -64,6 +83,34 @@ extraction of the partition, which gives about 9% more wire capacitance than
 ``antenna_partition.spef`` (35.3 pF against 32.4 pF over all nets in route-4).
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds the 1228.8 MHz grade (``clk`` at 813.8 ps, ``cfg_clk`` at
+1627.6 ps) beside the 1105.92 MHz grade. Both levels are laid out again, once,
+at 813.8 ps, and the same layouts are signed off at both grades, so every view
+is new and the timing views come in one set for each grade (Hand-off views).
+Nothing changes for software. The START guard of release 1.4 is now part of
+the RTL, and every register, bit and port behaves as in release 1.4.
+
+For the chip, the following changed:
+
+* The reset pins ``rst_n`` and ``cfg_rst_n`` carry no input delay and are
+  bounded by the block's half of the ``clk`` period, and the modem keeps the
+  other half (Clocks and port timing).
+* The scan pins of the top's ``clk`` chains 28 to 36 now stand on the south
+  edge beside each chain's last flop, and their x positions come from the
+  layout (see the hand-off LEF). The pins of chains 0 to 27 and 37 stay under
+  the west column as before (Pin map).
+* The partition's abstract has its M5 obstruction opened around each pin, out
+  to the wide-metal spacing, where it shows the layout's own M5 shapes instead.
+* The top's clock trees are new, aimed at the partitions' mean register
+  latency less 20 ps, so the latencies of the hand-off SDC move (Clocks and
+  port timing).
+
+The outlines, power pins, reserved tracks and every other pin are those of
+release 1.4. The spare groups of both levels are placed anew along the logic.
 
 Changes in release 1.4
 ----------------------
@@ -133,6 +180,18 @@ clock of ``clk``, its rising edges aligned with every other rising edge of
 ``clk`` at the pins, because the paths between the two domains are timed and
 have no synchronizer.
 
+The reset pins carry no input delay. Each is bounded from the pin to the first
+stage of its synchronizer by the block's half of the ``clk`` period, with
+clock latency counted on neither side and no hold check. The modem keeps the
+other half for its own path to the pin.
+
+=============  ==============  ==============
+grade          block's half    modem's half
+=============  ==============  ==============
+1228.8 MHz     406.8 ps        407 ps
+1105.92 MHz    452 ps          452 ps
+=============  ==============  ==============
+
 The port delays of the specification count from the mean arrival of the clock
 at the block's registers, not from the clock pin. The committed constraints
 find that arrival with a procedure of the sign-off, which an integrator's timer
@@ -141,17 +200,20 @@ written in as numbers. Every delay counts from the rising edge of ``clk`` or
 ``cfg_clk`` at its port, with the clock tree propagated, plus the mean
 register latency below. Input maximum and output minimum delays take the late
 mean and input minimum and output maximum delays the early mean, as the
-sign-off times a port against a register of the block. For example, the
-budget of 360 ps on ``fft_data`` becomes ``set_input_delay -max 743.8`` at the
-slow corner (360 + 383.8), and the one on ``fft_ready`` becomes
-``set_output_delay -max 27.0`` (360 - 333.0).
+sign-off times a port against a register of the block. For example, with the
+latency of release 1.4 below, the budget of 360 ps on ``fft_data`` becomes
+``set_input_delay -max 743.8`` at the slow corner (360 + 383.8), and the one on
+``fft_ready`` becomes ``set_output_delay -max 27.0`` (360 - 333.0).
 
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
-the SDC (late 1.05, early 0.95). The figures below are those of the hand-off
-views of release 1.4 (run handoff-3, ``make handoff`` on the release build),
-which equal release 1.3's to 0.1 ps.
-They are the same in both modes.
+the SDC (late 1.05, early 0.95). It is the same in both modes and at both
+grades, which share the layout and its parasitics.
+
+The latency table gives release 1.5's figures from run handoff-4 (``make
+handoff`` on the release build). Until that run is recorded here, the rows
+below are still those of release 1.4 (run handoff-3, equal to release 1.3's
+to 0.1 ps), and they do not describe the new trees of release 1.5.
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
@@ -219,9 +281,12 @@ Scan test
 
 The block has 38 scan chains. They shift with ``scan_en`` high and both clocks
 at 10 ns with their rising edges together, and the shift constraints give
-every scan port a budget of 2.5 ns. The scan pins are on the south edge east
-of the AXI pins, with the top's chains 37 down to 28 first and the partition
-chains 0 to 27 after them, toward the partitions.
+every scan port a budget of 2.5 ns. In mission mode each scan port's budget is
+half the ``clk`` period (407 or 452 ps). The pins of chain 37 and of the partition
+chains 0 to 27 are on the south edge east of the AXI pins, under the west
+column. Since release 1.5 the pins of the top's ``clk`` chains 28 to 36 stand
+further along the south edge, each pair beside its chain's last flop, so that
+the chain's output stays within its half-period budget.
 
 ===========  =======  ============================================
 chains       clock    cycles from ``scan_in`` to ``scan_out``
@@ -234,8 +299,9 @@ chains       clock    cycles from ``scan_in`` to ``scan_out``
 The cycles are those of the scan shift run on the routed layout of release
 1.3 (spin-4) and, for chain 37, on the ECO top of release 1.4 (guard-1), where
 the spare flop that samples the receiving state follows ``write_data[29]``;
-every other spare flop is on no chain.
-Some chains invert, and the netlist gives the polarity of each.
+every other spare flop is on no chain. The cycles of release 1.5 have not
+been recorded here. Some chains invert, and the netlist gives the polarity of
+each.
 
 Pin map
 -------
@@ -243,7 +309,8 @@ Pin map
 Every signal pin is on the die edge. The south pins stand 0.288 um apart, the
 west pins 0.384 um and the east pins 1.008 um, and the south and partition
 rows skip the M5 power straps. Positions are from the routed top of
-top-route-6 and count from the die's south-west corner.
+top-route-6 and count from the die's south-west corner, apart from the scan
+pins of chains 28 to 36, which the layout of release 1.5 places.
 
 =====  =====  ================================================================  ==================
 edge   layer  pins, in order                                                    position (um)
@@ -260,8 +327,12 @@ south  M5     ``clk``                                                           
               ``axi_arvalid``, ``axi_arready``, ``axi_araddr[0]`` to ``[15]``   x 20.556 to 25.644
               ``axi_rvalid``, ``axi_rready``, ``axi_rdata[0]`` to ``[31]``,     x 25.932 to 36.396
               ``axi_rresp[0]`` and ``[1]``
-              ``scan_in`` and ``scan_out`` of chains 37 down to 28, in pairs    x 36.684 to 42.348
+              ``scan_in`` and ``scan_out`` of chain 37, then up to release 1.4  x 36.684 to 42.348
+              those of chains 36 down to 28, in pairs
               ``scan_in`` and ``scan_out`` of chains 0 to 27, in pairs          x 42.636 to 59.052
+              ``scan_in`` and ``scan_out`` of chains 28 to 36, release 1.5      beside each chain's
+                                                                                last flop (hand-off
+                                                                                LEF)
 west   M4     ``fft_valid``                                                     y 1.020
               ``fft_data[0]`` to ``[95]``                                       y 1.404 to 37.884
               ``fft_ready``                                                     y 38.268
@@ -339,4 +410,6 @@ IR drop budget per rail      3% in all, 2.0% in the top and 1.0% in each partiti
 IR drop, partition           0.54% VDD, 0.76% VSS (hold-8, release 1.1)
 IR drop, top                 1.59% VDD, 1.85% VSS (hold-8, release 1.1)
 power on the workload at TT  70.2 mW a partition, 305.9 mW the whole block (hold-8, release 1.1)
+power at 1228.8 MHz          74.6 mW a partition on the workload at TT (grade-1) and about 325.8 mW the whole
+                             block, estimated from it. The top's IR drop at this grade is not yet measured.
 ===========================  ====================================================================================

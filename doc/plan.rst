@@ -389,7 +389,7 @@ FFT input and output delay                                       360 ps         
 equalizer input and output delay                                 405 ps                  405 ps
 AXI4-Lite input and output delay, cfg_clk                        900 ps                  900 ps
 other top ports (scan_en, scan chains), half the period          452 ps                  407 ps
-asynchronous reset inputs into their synchronizers               set_max_delay 0.904 ns  set_max_delay 0.8138 ns
+reset inputs into their synchronizers, the block's half period   set_max_delay 452 ps    set_max_delay 406.8 ps
 partition ports, each way, half the period                       452 ps                  407 ps
 placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better        -45 ps or better
 Vt                                                               LVT, SLVT at most 25%   LVT, SLVT at most 25%
@@ -402,15 +402,15 @@ false or multicycle. The only exceptions are at the ports. The two reset pins
 carry the maximum delay above, no input delay and no hold check, and
 ``scan_en`` is held at 0 in mission mode and timed in the shift mode.
 
-The sign-off finds a setup slack at SS of +86.6 ps in the partition and
-+34.7 ps at the top (run hold-8), where the worst path is ``rst_n`` into its
+The sign-off finds a setup slack at SS of +86.6 ps in the partition and +34.7
+ps at the top (run hold-8), where the worst path is ``rst_n`` into its
 synchronizer. That path's slack was what the input's 452 ps and the 0.904 ns
-bound left after the mean clock latency, until release 1.5 took the input
-delay off the reset pins (Speed grades). Hold slack at FF is +7.9 ps in the
-partition and +8.9 ps at the top. Timed flat over both levels, the same layouts
-keep +37.6 ps of setup at SS and +8.1 ps of hold at FF in both modes (own flat
-timing check). SLVT cells are 10.2% of the partition's cells and 13.9% of the
-top's (own cell mix check).
+bound left after the mean clock latency, until release 1.5 took the input delay
+off the reset pins and bounded them by the block's half of the period (Speed
+grades). Hold slack at FF is +7.9 ps in the partition and +8.9 ps at the top.
+Timed flat over both levels, the same layouts keep +37.6 ps of setup at SS and
++8.1 ps of hold at FF in both modes (own flat timing check). SLVT cells are
+10.2% of the partition's cells and 13.9% of the top's (own cell mix check).
 
 Speed grades
 ------------
@@ -430,7 +430,7 @@ grade        clk period  sign-off configuration, partition   sign-off configurat
 The constraints are written once, by clock and interface, and take the clk
 period in ps from ``CLK_PERIOD_PS`` in the environment. ``cfg_clk`` runs at
 twice that period, ``scan_en`` and the scan ports get half of it, rounded up
-to the picosecond, and each reset bound is one period. The flow
+to the picosecond, and each reset bound is the period less that half. The flow
 builds both levels at 813.8 ps, and each mode of a configuration reads the
 constraints at its grade's period. The workload and every bench run of a
 configuration run clk at the grade's period, so the power check times the rate
@@ -444,9 +444,9 @@ The bound stays 39,460 cycles at both grades, and LANES 3 needs 19,656
 (Schedule).
 
 One layout serves both grades because the slower grade only adds time. At
-904 ps every path between registers, every crossing, each reset bound and each
-port with a fixed budget gains at least 90.2 ps over 813.8 ps, and a port at
-the default budget gains 45.2 ps, since its budget grows with the period. Hold
+904 ps every path between registers, every crossing and each port with a
+fixed budget gains at least 90.2 ps over 813.8 ps, and a port at the default
+budget and each reset bound gain 45.2 ps, since they take half the period. Hold
 does not depend on the period. A layout that meets 0 ps of setup at 813.8 ps
 therefore keeps at least +45 ps at 904 ps, above the +30 ps that the
 1105.92 MHz grade asks at the top and flat since release 1.2. At 1228.8 MHz
@@ -537,10 +537,12 @@ latency. The timer adds the reference register's clock latency to such an
 input delay, and the bound cannot take it back, so at 813.8 ps the 407 ps of
 input delay and about 420 ps of latency at SS already exceed the bound. The
 bound is meant for the wire from the pin to the first stage. The asynchronous
-reset pins therefore carry no input delay, only the set_max_delay of one clk
-period and no hold check, as they already did in the shift mode, and the
-sign-off command times them by the bound alone. Neither the RTL nor the tree
-changes.
+reset pins therefore carry no input delay and no hold check, as they already
+did in the shift mode, and the sign-off command times them by the bound alone.
+Without the input delay, a bound of one period would give the block the
+modem's half as well (design review, finding H1), so the bound is the block's
+half, the clk period less the modem's half-period budget (406.8 ps at
+1228.8 MHz and 452 ps at 1105.92 MHz). Neither the RTL nor the tree changes.
 
 Scan outputs. The top's clk chains (28 to 36) end on flops of the output
 packer in the corridor, up to 480 um east of their pins under the west column,
@@ -577,7 +579,8 @@ beside its first repeater, where a weak cell drives no long wire. The greatest
 insertion on run grade-1 with the reset and scan pin changes in was 428.6 ps
 at SS (limit 595 ps) and the skew 95.9 ps at SS over 25,467 sinks, within
 4.1 ps of the 100 ps limit, so the spread of the top's tree is the figure to
-watch.
+watch. With the new aim, measured again after extraction in runs grade-5 to
+grade-8, the skew at SS came to 73.3 to 77.7 ps.
 
 RTL. The RTL does not change for the grade. After routing at 813.8 ps the
 partition's complex multiply, band accumulator and Wiener smoother keep about
@@ -586,7 +589,12 @@ class needs less logic depth.
 
 Floorplan and grid. Apart from the scan pins above, the outlines, pins, macro
 places, power grid and layers are those of release 1.4. The spare groups are
-placed to follow the logic (Floorplan, Spare cells).
+placed to follow the logic (Floorplan, Spare cells). The partition's abstract
+opens its M5 obstruction around each pin, out to the wide-metal spacing, and
+shows the layout's own M5 shapes there. The merged obstruction had come within
+0.024 um of two pins of each partition, and the top's router kept its wires
+at the wide-metal spacing from it (8 router markers at the top since release
+1.3, none after the change).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -633,25 +641,29 @@ chains hold 694 or 695 flops and the top's clk chains 656 or 657. Release 1.2
 added 20 flops on clk and 20 on cfg_clk at the top (the ``DOPPLER`` register),
 which its ECO threaded into the nearest chain of each clock. Since release 1.3
 the flow stitches them with the rest, so that the top's nine clk chains hold
-659 flops each and chain 37 holds 392 (scan shift run of spin-4). Spare flops
-are on no chain. Clock gates
-are the kit's ICG behind ``clock_gate``, with the test enable from ``scan_en``.
-The ``shift`` mode runs both clocks at 10 ns with scan_en at 1. The scan ports
-are declared in the RTL with outputs tied low. The flow stitches the chains by
-location after the first placement, and again in clock tree order once the tree
-is built: depth first, the flops of one leaf net in a row, so that the scan
-path from one flop to the next shares all but the last few picoseconds of its
-clock path and needs no hold repair.
+659 flops each and chain 37 holds 392 (scan shift run of spin-4). The START
+guard adds one ``cfg_clk`` register, the receiving copy, which was a spare flop
+on chain 37 in release 1.4 and is a register of the RTL since release 1.5.
+Spare flops are on no chain. Clock gates are the kit's ICG behind
+``clock_gate``, with the test enable from ``scan_en``. The ``shift`` mode runs
+both clocks at 10 ns with scan_en at 1. The scan ports are declared in the RTL
+with outputs tied low. The flow stitches the chains by location after the first
+placement, and again in clock tree order once the tree is built: depth first,
+the flops of one leaf net in a row, so that the scan path from one flop to the
+next shares all but the last few picoseconds of its clock path and needs no
+hold repair. Since release 1.5 each of the top's clk chains is then turned to
+end at its flop nearest the south edge, beside its scan pins (Speed grades), so
+it has one hop out of tree order, from its old last flop to its old first.
 
 Each partition chain has a register stage on each side of the corridor
 (``scan_pipeline``, one per partition). The scan input is registered on its way
 from the south-west scan pins to the partition, and the scan output on its way
 back. In mission mode a partition's scan inputs are still timed into its first
 scan flops, and a chain of the farthest partition runs about 480 um from the
-pins, more than the two 452 ps port budgets of the top and the partition leave
-for one register-to-register path. The stages are plain flops in the chain's
-own path, kept out of the top's chains, so each partition chain shifts two
-cycles longer than its flop count.
+pins, more than the two port budgets of half the period (452 or 407 ps) of the
+top and the partition leave for one register-to-register path. The stages are
+plain flops in the chain's own path, kept out of the top's chains, so each
+partition chain shifts two cycles longer than its flop count.
 
 Size
 ----
@@ -886,10 +898,12 @@ and an inverter, a NOR2 and an inverter, with no hold repair.
 START guard (release 1.4, a metal-only ECO). Release 1.4 makes every START
 defined (interface specification, Configuration registers, START and
 RECEIVING) by rewiring spare cells of the routed top of release 1.3, with every
-cell, fill, decap and tap left where and as it is. The frozen release keeps its
-sources, flow and sign-off configurations; the change stands as patches that
-make applies to a copy of the sources, and the layout change as a script on
-the routed top.
+cell, fill, decap and tap left where and as it is. The frozen release kept its
+sources, flow and sign-off configurations, the change stood as patches that
+make applied to a copy of the sources, and the layout change as a script on
+the routed top. Since release 1.5 the guard is part of the RTL, and the
+patches, the layout script and the configuration ``gondomar_start_guard``
+described below are in release 1.4's commit (d73f6ee) only.
 
 Logic. Every existing net is found by a query from the names of the registers
 that drive it, in the netlist of the routed top: the query evaluates each
@@ -1011,9 +1025,10 @@ um of spacing). The M7 power wires are bundles of three minimum-width wires,
 like the partitions' M6 straps. Outside the partitions a bundle of each net
 stands every 5.376 um, leaving M7 to the top's signals. Over a partition, where
 the top routes no signal on M7, every group of four tracks holds a bundle, VDD
-and VSS in turn. A partition draws 70.2 mW on the workload at TT (hold-8),
-about 3.5 W/mm2 over its outline, so a minimum-width M7 wire is the weak link,
-and this way a partition's current reaches M8 within about a micrometre.
+and VSS in turn. A partition draws 70.3 mW on the workload at TT at 904 ps and
+74.6 mW at 813.8 ps (run grade-1), about 3.8 W/mm2 over its outline at the
+higher rate, so a minimum-width M7 wire is the weak link, and this way a
+partition's current reaches M8 within about a micrometre.
 
 The corridor under each partition's pin row keeps its M5 straps up to 6 um
 below the partition's edge, and that strip is kept free of cells by a soft

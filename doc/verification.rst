@@ -36,8 +36,8 @@ Bench structure
 ============================  ===============================================================
 part                          job
 ============================  ===============================================================
-clock generator               clk from ``+period_ns`` (0.904 ns), cfg_clk toggled on every
-                              clk rising edge, both rising at the first edge
+clock generator               clk from ``+period_ns`` (0.904 or 0.8138 ns), cfg_clk toggled
+                              on every clk rising edge, both rising at the first edge
 FFT source                    plays a queue of planned symbols, tones from a two-cluster
                               channel with opposite rotations, QPSK pilots from the Gold
                               sequence, rare full-scale tones, optional valid gaps
@@ -113,8 +113,9 @@ Besides the scoreboard, every run checks the following at the ports:
 Runs
 ----
 
-Each run is ``+test=NAME +seed=N``, and the sign-off command appends
-``+period_ns=0.904``. ``+verbose`` prints the steps of a run. Each run has a
+Each run is ``+test=NAME +seed=N``, and the sign-off command appends the clk
+period of its configuration's grade (``+period_ns=0.904`` or
+``+period_ns=0.8138``). ``+verbose`` prints the steps of a run. Each run has a
 watchdog of 110,000 to 320,000 cycles and ends with ``BENCH PASS`` or
 ``BENCH FAIL``.
 
@@ -405,16 +406,18 @@ release 1.1.
 Release 1.4: the START guard
 ----------------------------
 
-The START guard is verified by a patch of this bench (``eco/start_guard/tb.patch``,
-applied with the RTL patch to a copy of the sources); the model needs no
-change, since the bench numbers the tones itself. The bench records F and L
-of every symbol from the FFT port, and the copy of the receiving state for a
-``cfg_clk`` edge t is 1 exactly when F + 2 <= t <= L + 1. Every CTRL write's
-answer and every ``STATUS`` bit 3, in every run, is compared with that rule. A
-START arms the bench's tone count only while the input is not started, and
-only the arming write keeps the source's beats away. Within two ``clk`` edges
-of the core entering or leaving reset the bench takes either answer, because
-the specification fixes no edge there.
+In release 1.4 the START guard was verified by a patch of this bench, applied
+with the RTL patch to a copy of the sources (``eco/start_guard`` in commit
+d73f6ee). Since release 1.5 both are in the sources, and the patched bench is
+the locked one (Release 1.5 below). The model needs no change, since the bench
+numbers the tones itself. The bench records F and L of every symbol from the
+FFT port, and the copy of the receiving state for a ``cfg_clk`` edge t is 1
+exactly when F + 2 <= t <= L + 1. Every CTRL write's answer and every
+``STATUS`` bit 3, in every run, is compared with that rule. A START arms the
+bench's tone count only while the input is not started, and only the arming
+write keeps the source's beats away. Within two ``clk`` edges of the core
+entering or leaving reset the bench takes either answer, because the
+specification fixes no edge there.
 
 The run ``+test=start_guard +seed=13`` streams 24 symbols of 1 to 4 RB in runs
 of equal settings, with and without gaps and at least 24 back-to-back pairs on
@@ -430,23 +433,81 @@ one while idle, with STARTs through both. With seed 13 it made 3,310 writes, 162
 refused STARTs and 4,082 reads over 91 symbols, 22 of them back to back.
 Every output tone is compared with the model.
 
-Four faulty copies of the fix each fail it (``[[fault]]`` entries of
-``signoff/gondomar_start_guard.toml``): the answer taken from a copy one
-``cfg_clk`` edge late, bit 3 from a copy delayed by one ``clk`` edge, an
-answer that ignores ``axi_wstrb[0]``, and a START after arming that restarts
-the count. Only ``start_guard`` catches the first, third and fourth; the second
-also fails eight of the other runs, whose reads now check bit 3.
+Four faulty copies of the fix each fail it (in release 1.4 ``[[fault]]``
+entries of the ECO's configuration ``gondomar_start_guard``, since release 1.5
+of both top configurations): the answer taken from a copy one ``cfg_clk`` edge
+late, bit 3 from a copy delayed by one ``clk`` edge, an answer that ignores
+``axi_wstrb[0]``, and a START after arming that restarts the count. Only
+``start_guard`` catches the first, third and fourth; the second also fails
+eight of the other runs, whose reads now check bit 3.
 
-The sign-off bench holds twelve runs, so the ECO's configuration keeps eleven
-runs of the locked bench and ``start_guard``, and the third random seed
-(``+test=random +seed=11``) runs on the patched sources in CI and in ``make
-signoff`` (``tools/bench.mk``). On the unpatched bench, 11 of the 12 runs fail
-on the patched RTL because of bit 3, which is the expectation that the change
-names.
+The sign-off bench holds twelve runs, so in release 1.4 the ECO's configuration
+kept eleven runs of the bench then locked and ``start_guard``, and the third
+random seed (``+test=random +seed=11``) ran on the patched sources in CI and in
+``make signoff``. On the bench of release 1.3, 11 of the 12 runs fail on the
+patched RTL because of bit 3, which is the expectation that the change names.
 
 Not checked: a core reset shorter than a START's effect (every reset of the
 bench lasts 40 cycles), ``STATUS`` bits 0 to 2 in the back-to-back reads of
 ``start_guard``, and a configuration reset during that run.
+
+Release 1.5: the 1228.8 MHz grade
+---------------------------------
+
+The grade changes no function of the RTL (specification, Speed grades). The
+sources of release 1.5 hold the START guard of release 1.4, and
+``tb/gondomar_tb.sv`` with its ``start_guard`` run is the locked bench, which
+has 13 runs. The same sources and bench serve both grades. Each configuration
+runs clk at its grade's period, the bench's ``period_ns`` in the design
+description. Every delay of the bench is a fraction of that period, so the
+grade changes no cycle of a run.
+
+The sign-off command takes at most twelve runs of a bench, so the runs are
+shared out as follows.
+
+===========================================  ==============================================  ================
+runs                                         where                                           clk period
+===========================================  ==============================================  ================
+the twelve runs of release 1.3 without       bench group of ``gondomar_1228``                0.8138 ns
+``+test=random +seed=11``, and
+``+test=start_guard +seed=13``
+the same twelve runs                         bench group of ``gondomar``                     0.904 ns
+``+test=random +seed=11``                    the simulator rule (``tools/bench.mk``), in     0.8138 and
+                                             ``make signoff`` and in CI, once for each       0.904 ns
+                                             grade
+the eleven runs of the Runs table            bench group of ``antenna_partition_1228`` and   0.8138 and
+                                             ``antenna_partition``                           0.904 ns
+``partition_reset_tb``, ``+seed=1``          extra bench of both partition configurations    0.8138 and
+                                                                                             0.904 ns
+===========================================  ==============================================  ================
+
+The random seed 11 runs by hand as follows, and the run passes only if the
+bench prints ``BENCH PASS``::
+
+    make -f tools/bench.mk bench-run BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+    make -f tools/bench.mk bench-run BENCH_DESIGN=designs/gondomar.json BENCH_PERIOD_NS=0.904
+
+The four faulty copies of the START guard of release 1.4 (``answer_late``,
+``bit3_other_copy``, ``answer_no_strobe`` and ``start_restarts``) are kept in
+``tests/cases/faults/`` and are ``[[fault]]`` entries of both top
+configurations, which plant each one in the sources and require the bench to
+fail. Each failed the bench at both grades, 4 of 4 (commit ebea44a). At
+1228.8 MHz ``start_guard`` caught ``answer_late``, ``answer_no_strobe`` and
+``start_restarts``, and ``workload`` (seed 1) caught ``bit3_other_copy``.
+
+CI runs the lock, design, bench, coverage and mutant checks on
+``gondomar_1228``, the lock, design and bench checks on ``gondomar``, the
+random seed 11 at both periods, the lock and design checks of the partition at
+both grades, the four-state reset run, the partition's flow to placement, the
+floorplan and scan targets, equivalence, the top's synthesis and the early runs
+of both grades. Coverage and mutants count cycles, so CI runs them at the
+1228.8 MHz grade only. In a run of the CI script on a clean clone of the
+release 1.5 make and CI changes, before the layout's closure (15 of 15 steps
+passed), the top's configuration reached 99.1% of lines and 96.7% of
+branches and caught 30 of 30 mutants over all modules and 17 of 20 in control
+logic, as in release 1.4. These figures are those of that CI run. The sign-off
+runs of release 1.5, with the gate-level runs and the partition's coverage and
+mutants, are not recorded in this document.
 
 Open points
 -----------
