@@ -380,6 +380,8 @@ ECO_SETUP_MARGIN ?= 30
 # 39.6 ps and more (runs/speed_grade.rst).
 HOLD_RECOVERY_BELOW ?= 1000
 HOLD_RECOVERY_MARGIN ?= 10
+# extra hold (ps) on the top's clk outputs, for the flat mean clock (flow/top_eco.tcl)
+TOP_PORT_HOLD_MARGIN ?= 40
 PARTITION_VIEWS := $(BUILD)/antenna_partition/views/antenna_partition
 PARTITION_GDS := $(BUILD)/antenna_partition/final/antenna_partition.gds
 SHIFT_SDC := $(ROOT)/constraints/$(DESIGN)_shift.sdc
@@ -388,7 +390,7 @@ TOP_INPUTS := $(EXTRA_LEFS) $(PARTITION_VIEWS)_slow.lib $(PARTITION_VIEWS)_fast.
   $(FLOW_DIR)/top_corners.tcl $(SDC) $(SHIFT_SDC)
 
 export TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_DELAY_BUFFER PARTITION_CLOCK_MEAN
-export TOP_ROUTING_ADJUSTMENT TOP_CLOCK_MAX_SKEW CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN HOLD_RECOVERY_BELOW HOLD_RECOVERY_MARGIN PARTITION_VIEWS SHIFT_SDC TOP_CLOCK_BUFFERS
+export TOP_ROUTING_ADJUSTMENT TOP_CLOCK_MAX_SKEW CLOCK_TRIM_BUFFERS ECO_SETUP_MARGIN HOLD_RECOVERY_BELOW HOLD_RECOVERY_MARGIN TOP_PORT_HOLD_MARGIN PARTITION_VIEWS SHIFT_SDC TOP_CLOCK_BUFFERS
 
 # The partition's views count by content only, so that a top run never starts the partition's flow.
 # $(call top_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
@@ -407,7 +409,7 @@ $(eval $(call top_stage,13_global_route,top_groute,12_timing,TOP_SIGNAL_LAYERS T
 $(eval $(call top_stage,14_detailed_route,top_route,13_global_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS))
 $(eval $(call top_stage,15_extracted_eco,top_eco,14_detailed_route,TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS CLOCK_DELAY_BUFFER \
   CLOCK_TRIM_BUFFERS PARTITION_CLOCK_MEAN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_CELLS HOLD_RECOVERY_BELOW \
-  HOLD_RECOVERY_MARGIN))
+  HOLD_RECOVERY_MARGIN TOP_PORT_HOLD_MARGIN))
 $(eval $(call top_stage,16_finish,top_finish,15_extracted_eco,FILL_CELLS))
 
 # The routed layout is extracted by OpenROAD, as sign-off extracts it, for the ECO's hold repair.

@@ -25,6 +25,20 @@ set trimmed [get_cells -quiet cfg_clk_delay_extracted*]
 if {[llength $trimmed]} { set_dont_touch $trimmed }
 resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_TRIM_BUFFERS) crossing_clk crossing_config
 
+# The flat check counts the partitions' registers in the clk outputs' mean clock, which at FF came
+# out later than the top's own, so a scan output beside its last flop missed hold by 4 ps flat while
+# it passed alone (a top register reads about 35 ps earlier against the flat mean at FF); the clk
+# outputs get TOP_PORT_HOLD_MARGIN more hold here.
+proc pad_output_hold {} {
+  set outputs {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[string match axi_* $name] || $name eq "scan_out\[37\]"} continue
+    lappend outputs $port
+  }
+  set_output_delay {*}[at_mean_arrival clk] -min -$::env(TOP_PORT_HOLD_MARGIN) $outputs
+}
+
 # Hold cells that earlier stages put on paths now short of setup are taken out where hold, on this
 # extraction, keeps the cell's own fast delay plus a margin: the estimates of the placement and
 # global route stages read hold worse than the routed wires do, and on the eq_ready fanout three such
@@ -33,6 +47,7 @@ resize_end {^cfg_clk_delay} {^cfg_clk_delay_(fine|trim|extracted)} $::env(CLOCK_
 proc hold_slack {pin} {
   return [get_property $pin slack_min]
 }
+pad_output_hold
 set removed 0
 set cells {}
 foreach inst [get_cells -quiet hold*] {
@@ -69,9 +84,11 @@ puts "hold recovery: $dangling buffers driving nothing taken out"
 # setup first, with a margin for the rerouted wires, so that the hold cells that follow go where
 # setup leaves room; a hold cell on an input path otherwise took the last picoseconds of setup
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+pad_output_hold
 repair_hold $::env(ECO_HOLD_MARGIN)
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+pad_output_hold
 repair_hold $::env(ECO_HOLD_MARGIN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
