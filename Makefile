@@ -49,12 +49,17 @@ top: partition
 SIGNOFF_FLAGS ?=
 SUMMARY ?= build/signoff_summary.txt
 STEP = bash scripts/run_step.sh $(SUMMARY)
+# the two grades of a level are signed off side by side, each with its log in build/ and SIGNOFF_JOBS workers
+SIGNOFF_JOBS ?= 6
 signoff: top
 	@rm -f $(SUMMARY)
-	-@$(STEP) "sign-off antenna_partition" signoff run signoff/antenna_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	-@$(STEP) "sign-off antenna_partition_1228" signoff run signoff/antenna_partition_1228.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	-@$(STEP) "sign-off gondomar" signoff run signoff/gondomar.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	-@$(STEP) "sign-off gondomar_1228" signoff run signoff/gondomar_1228.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	-@$(STEP) "sign-off antenna_partition" signoff run signoff/antenna_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_antenna_partition.log & \
+	$(STEP) "sign-off antenna_partition_1228" signoff run signoff/antenna_partition_1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_antenna_partition_1228.log & wait; tail -n 1 build/signoff_antenna_partition*.log
+	-@$(STEP) "sign-off gondomar" signoff run signoff/gondomar.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_gondomar.log & \
+	$(STEP) "sign-off gondomar_1228" signoff run signoff/gondomar_1228.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff_gondomar_1228.log & wait; tail -n 1 build/signoff_gondomar*.log
 	-@$(MAKE) --no-print-directory own-checks SUMMARY=$(SUMMARY) KEEP_SUMMARY=1
 	@bash scripts/run_step.sh --close $(SUMMARY)
 
