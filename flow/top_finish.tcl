@@ -1,5 +1,15 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# The hard blockages under the partitions' pin rows kept the placement stages out of the strip
+# without straps; the taps there predate them, so they go before the fill and the placement check.
+foreach partition [$block getInsts] {
+  if {![string match u_antenna_* [$partition getName]]} continue
+  set edge [[$partition getBBox] yMin]
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] == $edge && ![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+  }
+}
+
 # every row filled: decap, filler, the one-site filler too; a metal-only ECO keeps the fill it has
 if {![info exists ::env(KEEP_FILL)]} {
   source $::env(FLOW_DIR)/fill.tcl

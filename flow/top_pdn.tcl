@@ -74,9 +74,10 @@ foreach partition [macros_matching *u_antenna_*] {
   set left [expr {[tcl::mathfunc::min {*}$low] - $margin}]
   set right [expr {[tcl::mathfunc::max {*}$high] + $margin}]
   lappend windows [list $left $right [$box yMin]]
-  # soft, since the taps in that strip stay where they are
+  # Hard: with a soft one the clock tree and repair put the partition's trunk buffer, a register
+  # tree buffer and four repair buffers there, where no strap reaches, and the top's VSS dropped
+  # 2.44% at 1228.8 MHz (17.1 mV under u_antenna_3). The taps already in the strip stay.
   set blockage [odb::dbBlockage_create $block $left [expr {[$box yMin] - $clearance}] $right [$box yMin]]
-  $blockage setSoft
 }
 set removed 0
 set shortened 0
