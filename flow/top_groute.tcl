@@ -26,6 +26,16 @@ foreach partition [macros_matching *u_antenna_*] {
   odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + round(0.032 * $dbu)}]
 }
 
+# M2 to M4 over a partition are its own. Its abstract leaves a sliver inside the outline open, where
+# a top wire ran up M3 0.17 um inside u_antenna_2's east edge and met the partition's own M3 corner
+# to corner (M3.S.6 in the sign-off deck, run grade-10), so those layers are closed over the outline.
+foreach partition [macros_matching *u_antenna_*] {
+  set box [$partition getBBox]
+  foreach name {M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_ROUTING_ADJUSTMENT)
 set reports $::env(RESULTS)/reports
 file mkdir $reports
