@@ -58,6 +58,23 @@ spin-5                 gondomar           SIGNOFF PASS, d483bce (8)   +41.3    0
 release-1.3            antenna_partition  --release PASS, 366f5bc     +107.0   0         +8.1     0         0           3,822
 release-1.3            gondomar           --release PASS, 366f5bc     +41.3    0         +8.9     0         0           4,279
 guard-1                ECO top            SIGNOFF OPEN, 7454f88 (9)   +41.3    0         +8.9     0         0           4,279
+grade-1                antenna_partition  routed at 813.8 ps (10)     +88.7    0         +8.3     0         0 router    n/m
+grade-1                gondomar           slack groups, 1228.8 MHz    -14.0    -19.0     +9.2     0         8 router    n/m
+grade-2                gondomar           routed (10)                 +32.3    0         +7.5     0         8 router    n/m
+grade-3                gondomar           routed (10)                 -22.5    -498.2    +8.4     0         8 router    n/m
+grade-6                gondomar           routed (10)                 +58.6    0         +7.7     0         8 router    n/m
+grade-7                gondomar           routed (10)                 +27.7    0         +8.3     0         8 router    n/m
+grade-8                gondomar           routed (10)                 +46.9    0         +9.2     0         0 router    n/m
+record-9               gondomar           sign-off, ir fail (11)      n/r      n/r       n/r      0         n/r         n/r
+grade-10               gondomar           routed, top ir (10)         +50.7    0         +9.1     0         0 router    n/m
+grade-11               antenna_partition  SIGNOFF PASS 1105.92 MHz    +155.7   0         +7.9     0         0           3,880
+                                          (12)
+grade-11               antenna_partition  SIGNOFF PASS 1228.8 MHz     +103.0   0         +7.9     0         0           3,880
+                                          (12)
+grade-11               gondomar           SIGNOFF PASS 1105.92 MHz    +142.0   0         +6.7     0         0           4,297
+                                          (13)
+grade-11               gondomar           SIGNOFF PASS 1228.8 MHz     +51.8    0         +6.7     0         0           4,297
+                                          (13)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -105,6 +122,23 @@ check is open on its M1 item, a pending 'tool:' row; every own check passed
 (16 of 16). Its frozen check gave no cell added, removed, moved or resized and
 33 nets rerouted (``eco_start_guard.rst``).
 
+(10) Closure at 813.8 ps on the way to release 1.5 (``speed_grade.rst``):
+slack from the flow's final report at SS, hold its worst, with the top's
+router markers from its own report; n/m: not measured.
+
+(11) ``--record`` runs of both top configurations on the layouts of run
+grade-9, stopped after the IR check failed at both grades (VSS 2.21% and
+2.44% against 2.0%); n/r: not recorded.
+
+(12) ``signoff run ... --record`` on the partition of commit d159a76, whose
+layout runs grade-8 to grade-11 share, at each grade. Run grade-10's top record
+runs found one deck marker at both grades (M3.S.6 beside ``u_antenna_2``),
+which run grade-11 takes out (``speed_grade.rst``).
+
+(13) ``signoff run ... --record`` of both top configurations on the build of
+commit b0d3fe5, with the partition records of (12); all 18 own checks passed on
+the same build.
+
 Records
 -------
 
@@ -124,3 +158,4 @@ Records
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
 * ``eco_start_guard.rst``: the START guard as a metal-only ECO on the routed top of release 1.3, run guard-1.
 * ``spin_1_3.rst``: release 1.3's spin with spare groups and decap fill, runs spin-1 to spin-5, and the table against release 1.2.
+* ``speed_grade.rst``: the 1228.8 MHz grade of release 1.5, its first estimate by path class, the fixes, runs grade-1 to grade-10 and the table against release 1.4 at both grades.

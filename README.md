@@ -5,17 +5,47 @@ estimator of a high-speed-train NR handset modem. It takes the FFT output of
 four receive antennas, estimates the leakage between neighbouring tones caused
 by two Doppler-shifted line-of-sight clusters, subtracts it in three passes per
 symbol and hands cleaned tones with their channel estimates to the MIMO
-equalizer. It is built on ASAP7 at 1105.92 MHz as a top level, `gondomar`, with
-four hardened copies of `antenna_partition`, one per antenna, and 39 SRAM
-macros.
+equalizer. It is built on ASAP7 in two speed grades, 1105.92 MHz and
+1228.8 MHz, as a top level, `gondomar`, with four hardened copies of
+`antenna_partition`, one per antenna, and 39 SRAM macros.
 
 ![floorplan of the routed top level](runs/gondomar_floorplan.png)
 
 The floorplan above is drawn by `make picture` from the routed top of run
-spin-5 (release 1.3), with the partitions' cells and macros in place and
+grade-10 (release 1.5), with the partitions' cells and macros in place and
 without the power grid. The pins are marked outside the die by group.
 
 ## Status
+
+Release 1.5 adds the 1228.8 MHz speed grade (clk 813.8 ps, cfg_clk
+1627.6 ps) beside the 1105.92 MHz grade. Both levels are built once, at
+813.8 ps, from release 1.4's function (the START guard is now in the RTL and
+in the locked bench), and the same layouts are signed off at both grades in
+four configurations: `antenna_partition` and `gondomar` at 1105.92 MHz,
+`antenna_partition_1228` and `gondomar_1228` at 1228.8 MHz (`doc/plan.rst`,
+Speed grades). No RTL changed for timing. The closure changed the reset pins'
+constraints (no input delay, a bound of the block's half period), ended the
+top's clk scan chains at pins beside their last flops, aimed the top's clock
+tree at the partitions' mean latency as the extraction gives it, raised the
+top's setup repair margin to 40 ps and its outputs' hold margin, took out
+every hold cell that hold can spare, kept the top's cells out of the strips
+under the partitions' pin rows, closed M2 to M4 over the partitions to the top's
+router, placed the spare groups along the logic and opened the partition's
+abstract around its pins (`runs/speed_grade.rst`, runs grade-1 to grade-11).
+The `--record` runs of grade-11 gave SIGNOFF PASS for
+`antenna_partition` and `antenna_partition_1228` (28 passed each) and for
+`gondomar` and `gondomar_1228` (30 passed each), and all 18 own checks passed
+on the same build. Release 1.5 is not declared yet: its release run from a
+clean checkout (`make signoff SIGNOFF_FLAGS=--release THREADS=8` with build/
+empty) and `make handoff` on that build have not been made. A clean clone of
+commit b0d3fe5 rebuilt the top's final DEF byte for byte. The figures of the release 1.5 columns are those of the `--record`
+runs of grade-11 (the partitions' on commit d159a76, whose partition layout
+grade-11 keeps, the tops' on commit b0d3fe5) and of the own checks on that
+build, 18 of 18 passed. Nothing of the specification or of the release's
+targets is open, and the pending list is empty. The four faults of release
+1.4 are `[[fault]]` entries of both top configurations and each fails the
+bench at both grades. `make` in a checkout of d73f6ee still rebuilds
+release 1.4.
 
 Release 1.4 is commit d73f6ee. It makes every START defined: START arms the
 input once, a START accepted while a symbol is being received answers SLVERR,
@@ -26,7 +56,7 @@ groups (one of them a spare flop on chain 37) and routes the 33 nets it
 touches on M2 to M5, and adds, removes, moves and resizes no cell, fill, decap
 or tap included. The masks that differ from release 1.3 are V1, M2, V2, M3,
 V3, M4, V4 and M5 (`runs/eco_start_guard.rst`). The RTL and bench changes are
-patches in `eco/start_guard`, which make applies to a copy of the sources. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+patches in `eco/start_guard` of that commit, which make applies to a copy of the sources. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` rebuilt
 release 1.3's two levels byte for byte, applied the ECO and gave SIGNOFF PASS
 with the release bars for `antenna_partition` (29 passed) and `gondomar` (30
 passed), and SIGNOFF FAIL for `gondomar_start_guard` (31 passed, every record
@@ -121,42 +151,42 @@ The figures of release 1.2 are those of run eco-1 and of the own checks on it,
 from the layouts of commit 1893fa7, and its partitions are those of release
 1.1.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 |
-|---|---|---|---|---|---|---|
-| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles | 19,656 cycles | 19,656 cycles |
-| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same | +107.0 ps (+60 ps target) | same |
-| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same | +8.1 ps (FF) | same |
-| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps | +41.3 ps (+30 ps target) | +41.3 ps (ECO top) |
-| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps | +30.2 ps (+30 ps target) | +30.3 ps |
-| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) | +8.9 ps (FF) | +8.9 ps (FF) |
-| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps | +8.2 ps | +8.2 ps |
-| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) | 401.2 ps (SS) | 401.2 ps (SS) |
-| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) |
-| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) | 24.0 ps worst pair (FF), the new sample 23.7 ps |
-| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS | same |
-| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS |
-| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed; a pending row until release 1.3) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) | 70.0 mW partition, 305.55 mW top (within 0.5% of 305.55 mW) |
-| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top | 12.0% partition, 12.7% top |
-| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same | same |
-| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same | same |
-| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same | 50.0%, 54.1% | same |
-| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells | 1,009 partition, 1,341 top (targets 1,200 and 1,500) | same |
-| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same | 23,976, 480 spares and 1,669 taps, from 21,504 | same |
-| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) | 26,257, 636 spares and 7,927 taps, from 16,382 | 26,257, 636 spares (12 used) and 7,927 taps |
-| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps | 122,161, 2,556 spares and 14,603 taps | 122,161, 2,556 spares and 14,603 taps |
-| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels |
-| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top |
-| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere |
-| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels | none at both levels, spares and decap included | none at both levels |
-| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) | 38 chains: 694 to 695 flops (partition), 659 (top clk), 392 (cfg_clk); spares on none | 38 chains: partition as before, 659 (top clk), 393 (cfg_clk, with the used spare flop) |
-| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before | 99.1% and 96.7% (top), 98.9% and 96.45% (partition) | 99.1% and 96.7% (top, patched bench), partition as before |
-| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top, patched bench); partition as before |
-| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 | | 0 (at most 0, release 1.4) |
-| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 | | 0, 0, 0 (none, release 1.4) |
-| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 | | 33 (at most 100, release 1.4) |
-| spare cells per level (release 1.3) | 1.5% to 2.5% of the placed cells, every cell within 30 um of a group | | | | 1.96% partition (worst reach 23.5 um), 2.36% top (28.3 um) | top: 12 used of 4 groups, 49 complete groups left, worst reach 54.0 um (reported, not held) |
-| ECO: masks changed (release 1.4) | wires and vias on V1 to M5 only; spare cells only | | | | | V1, M2, V2, M3, V3, M4, V4, M5 (GDS XOR); 12 spare cells |
-| decap share of the filled area (release 1.3) | at least 50% per level | | | | 53.3% partition, 97.1% top | same |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 1.4 | release 1.5, 1105.92 MHz | release 1.5, 1228.8 MHz |
+|---|---|---|---|---|---|---|---|---|
+| symbol period, back-to-back full symbols | at most 39,460 cycles | 19,656 cycles (LANES 3) | 19,656 cycles | 19,656 cycles | 19,656 cycles | 19,656 cycles | 19,656 cycles | 19,656 cycles (43,844 in a symbol period) |
+| setup at SS, partition | 0 ps or better | +40.1 ps | +86.6 ps | same | +107.0 ps (+60 ps target) | same | +155.7 ps | +103.0 ps |
+| hold at every corner, partition | 0 ps or better | +8.8 ps (FF) | +7.9 ps (FF) | same | +8.1 ps (FF) | same | +7.9 ps (FF) | +7.9 ps (FF) |
+| setup at SS, top | 0 ps or better; +30 ps (release 1.2) | +13.8 ps | +34.7 ps | +34.0 ps | +41.3 ps (+30 ps target) | +41.3 ps (ECO top) | +142.0 ps (+30 ps target) | +51.8 ps |
+| setup at SS, flat over both levels | 0 ps or better; +30 ps (release 1.2) | +12.1 ps | +37.6 ps | +34.0 ps | +30.2 ps (+30 ps target) | +30.3 ps | +128.0 ps (+30 ps target) | +37.8 ps |
+| hold at every corner, top | 0 ps or better | +12.7 ps (FF) | +8.9 ps (FF) | +5.6 ps (FF) | +8.9 ps (FF) | +8.9 ps (FF) | +6.7 ps (FF) | +6.7 ps (FF) |
+| hold at FF, flat, both modes | 0 ps or better | +9.0 ps | +8.1 ps | +5.6 ps | +8.2 ps | +8.2 ps | +6.6 ps | +6.6 ps |
+| clock insertion from the corner pin, flat | at most 595 ps | 424.3 ps (SS) | 411.0 ps (SS) | 413.5 ps (SS) | 401.2 ps (SS) | 401.2 ps (SS) | 411.9 ps (SS) | 411.9 ps (SS) |
+| skew over all clk registers and macros, flat | at most 100 ps | 90.6 ps (SS), 75.6 (TT), 70.2 (FF) | 83.0 ps (SS), 53.9 (TT), 44.2 (FF) | 85.1 ps (SS), 54.7 (TT), 44.1 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) | 86.2 ps (SS), 58.5 (TT), 48.2 (FF) | 60.8 ps (SS), 50.2 (TT), 43.4 (FF) | 60.8 ps (SS), 50.2 (TT), 43.4 (FF) |
+| cfg_clk against clk at the crossing registers | within 30 ps | 17.6 ps worst pair (FF) | 20.5 ps worst pair (FF) | 23.9 ps worst pair (FF) | 24.0 ps worst pair (FF) | 24.0 ps worst pair (FF), the new sample 23.7 ps | 27.3 ps worst pair (FF) | 27.3 ps worst pair (FF) |
+| static IR drop, partition | at most 1.0% | 0.68% VDD, 0.63% VSS | 0.54% VDD, 0.76% VSS | same | 0.53% VDD, 0.64% VSS | same | 0.64% VDD, 0.64% VSS | 0.71% VDD, 0.68% VSS |
+| static IR drop, top | at most 2.0% | 1.58% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.85% VSS | 1.59% VDD, 1.86% VSS | 1.69% VDD, 1.98% VSS |
+| power on the workload (TT) | below release 1.0 (release 1.1); within 0.5% of 305.9 mW at the top (release 1.2) | 69.8 mW partition, 304.8 mW top | 70.2 mW partition, 305.9 mW top (missed; a pending row until release 1.3) | 70.2 mW partition, 306.0 mW top (+0.02%, within 0.5% of release 1.1) | 70.0 mW partition, 305.6 mW top (targets 70.9 and 309.1 mW) | 70.0 mW partition, 305.55 mW top (within 0.5% of 305.55 mW) | 70.1 mW partition, 305.9 mW top (targets 71.4 and 311.6 mW) | 74.4 mW partition, 325.0 mW top (targets 77.8 and 339.5 mW) |
+| SLVT share | at most 25% | 7.4% partition, 10.1% top | 10.2% partition, 13.9% top | 10.2% partition, 13.8% top | 12.0% partition, 12.7% top | 12.0% partition, 12.7% top | 16.0% partition, 17.3% top | same layouts |
+| outline, partition | at most 19,800 um2 | 108.864 x 181.44 um, 19,752 um2 | same | same | same | same | same | same |
+| outline, top | at most 109,000 um2 | 547.776 x 198.72 um, 108,854 um2 | same | same | same | same | same | same |
+| utilization of the partition | 52% at the start | 50.0% at the floorplan, 56.0% routed with padding | 50.0%, 53.5% | same | 50.0%, 54.1% | same | 50.0% at the floorplan, 54.9% routed with padding | same layouts |
+| hold-repair buffers | 1,200 partition, 4,000 top (release 1.1) | 3,522 partition, 11,853 top | 1,039 partition, 1,287 top | 1,039 partition, 1,287 top and 2 ECO delay cells | 1,009 partition, 1,341 top (targets 1,200 and 1,500) | same | 790 partition, 1,157 top (targets 1,200 and 1,500) | same layouts |
+| placed instances, partition | about 27,000; 24,500 (release 1.1) | 26,441 and 1,669 taps, from 21,367 synthesized cells | 23,953 and 1,669 taps, from 21,504 | same | 23,976, 480 spares and 1,669 taps, from 21,504 | same | 24,695, 492 spares and 1,669 taps, from 22,062 | same layouts |
+| placed instances, top | about 17,000; 28,500 (release 1.1) | 36,006 and 7,927 taps, from 16,240 | 25,966 and 7,927 taps, from 16,240 | 26,091 and 7,927 taps (125 added by the ECO) | 26,257, 636 spares and 7,927 taps, from 16,382 | 26,257, 636 spares (12 used) and 7,927 taps | 26,301, 624 spares and 7,927 taps, from 16,325 | same layouts |
+| placed instances, whole design | about 125,000 | 141,770 and 14,603 taps | 121,778 and 14,603 taps | 121,903 and 14,603 taps | 122,161, 2,556 spares and 14,603 taps | 122,161, 2,556 spares and 14,603 taps | 125,081, 2,592 spares and 14,603 taps | same layouts |
+| router markers, DRC and LVS | none | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0, pass, pass at both levels | 0 (sign-off and the router's own report), pass, pass at both levels | 0, pass, pass at both levels |
+| gate-level runs, synthesized and final netlists | all pass | 22 of 22 at both levels | 22 of 22 at both levels | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top | 22 of 22 partition, 24 of 24 top |
+| clock layers above the leaves (rules check) | M5-M6, M6-M7 | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | no segment over 1 um elsewhere | same layouts |
+| padding and reserved tracks (rules check) | no violation | none at both levels | none at both levels | none at both levels | none at both levels, spares and decap included | none at both levels | none at both levels | same layouts |
+| scan chains | 700 flops or fewer | 38 chains: 694 to 695 flops (partition), 656 to 657 (top clk), 372 (cfg_clk) | the same lengths, stitched in clock tree order | 38 chains: partition as before, 656 to 677 (top clk), 392 (cfg_clk) | 38 chains: 694 to 695 flops (partition), 659 (top clk), 392 (cfg_clk); spares on none | 38 chains: partition as before, 659 (top clk), 393 (cfg_clk, with the used spare flop) | 38 chains: 694 to 697 flops (partition), 659 (top clk), 393 (cfg_clk) | same layouts |
+| line and branch coverage | 90% | 99.1% and 96.4% (top), 98.9% and 96.2% (partition) | 99.1% and 96.6% (top), 98.9% and 96.4% (partition) | 99.1% and 96.7% (top), partition as before | 99.1% and 96.7% (top), 98.9% and 96.45% (partition) | 99.1% and 96.7% (top, patched bench), partition as before | 99.1% and 96.7% (top), 98.9% and 96.4% (partition) | same |
+| mutants caught at a release | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); 28 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | 30 of 30, 17 of 20 (top, patched bench); partition as before | 30 of 30, 17 of 20 (top); 29 of 30, 18 of 20 (partition) | same |
+| ECO: cells added, fill and taps apart | at most 150 (release 1.2) | | | 125 | | 0 (at most 0, release 1.4) |  |  |
+| ECO: cells moved, removed apart from fill, resized | none, none, at most 20 (release 1.2) | | | 0, 0, 0 | | 0, 0, 0 (none, release 1.4) |  |  |
+| ECO: nets rerouted | at most 400 (release 1.2) | | | 225 | | 33 (at most 100, release 1.4) |  |  |
+| spare cells per level (release 1.3) | 1.5% to 2.5% of the placed cells, every cell within 30 um of a group; within 5 points of each 3 by 3 square's cell share (release 1.5) | | | | 1.96% partition (worst reach 23.5 um), 2.36% top (28.3 um) | top: 12 used of 4 groups, 49 complete groups left, worst reach 54.0 um (reported, not held) | 1.95% partition (reach 18.0 um), 2.32% top (27.2 um); groups within 1.9 and 4.8 points of each 3 by 3 square's cell share | same layouts |
+| ECO: masks changed (release 1.4) | wires and vias on V1 to M5 only; spare cells only | | | | | V1, M2, V2, M3, V3, M4, V4, M5 (GDS XOR); 12 spare cells |  |  |
+| decap share of the filled area (release 1.3) | at least 50% per level | | | | 53.3% partition, 97.1% top | same | 50.4% partition, 97.1% top | same layouts |
 
 The placed-instance counts leave out fill and decap cells and count tap
 cells, and since release 1.3 spare cells, apart (`make counts`). The top stays half again over its estimate, mostly in the
@@ -184,8 +214,7 @@ derate, so every figure that involves a macro is an estimate.
 | `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | the project's own checks (floorplan and scan targets, CI sequence) |
-| `tests/` | test inputs (`tests/cases/`) and the scan and four-state benches |
-| `eco/` | the metal-only ECO of release 1.4: its RTL and bench patches, faults, net query and layout script (`eco/start_guard`) |
+| `tests/` | test inputs (`tests/cases/`, the START guard faults in `tests/cases/faults/`) and the scan and four-state benches |
 | `runs/` | record of the runs, their figures, excerpts and pictures |
 
 ## Tools
@@ -202,32 +231,33 @@ All of them are expected on the PATH, with the ASAP7 platform under
     make test
 
 runs the CI sequence: the lock, design, bench, coverage and mutant checks of
-the sign-off command, the lock, design and bench checks of the ECO's
-configuration on the patched sources, the four-state reset simulation, the
-partition's flow to checked global placement with its floorplan and scan
-targets, equivalence of the placed netlist with the RTL, and the early
-sign-off runs of both levels. It prints one line per step and closes
-with a count of passed and failed steps.
+the sign-off command at 1228.8 MHz and its lock, design and bench checks at
+1105.92 MHz, the locked bench's random seed 11 at both periods (the sign-off
+bench holds twelve of its thirteen runs), the lock and design checks of the
+partition at both grades, the four-state reset simulation, the partition's
+flow to checked global placement with its floorplan and scan targets,
+equivalence of the placed netlist with the RTL, the top's synthesis and the
+early sign-off runs of both levels at both grades. It prints one line per step
+and closes with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, applies the
-ECO of release 1.4 to the routed top (`flow/eco.mk`), signs off the partition,
-the release 1.3 top and the ECO top (`antenna_partition`, `gondomar` and
-`gondomar_start_guard`) and runs the project's own checks on the ECO top with
-the partitions
-(flat timing and clocks, rules, spare groups and decap share, utilization and Vt mix, scan shift through
-every chain, four-state reset run on the patched RTL, floorplan and scan
-targets of both levels, equivalence of the partition, the changed masks of the
-ECO and the locked bench's third random run on the patched sources). Every step runs whatever failed before it,
-and the run ends with one verdict line for each level and own check and exits
-non-zero if any failed. `make signoff SIGNOFF_FLAGS=--release` applies the
-release bars.
+`make signoff` rebuilds both levels from a clean checkout to GDS at 813.8 ps,
+signs off each level at both grades (`antenna_partition` and
+`antenna_partition_1228`, then `gondomar` and `gondomar_1228`, the two grades
+of a level side by side) and runs the project's own checks on the routed
+layouts: flat timing and flat clocks at each grade, rules, spare groups and
+decap share, utilization and Vt mix, scan shift through every chain, the
+four-state reset run, floorplan and scan targets of both levels, equivalence of
+the partition and the bench's random seed 11 at both periods. Every step runs
+whatever failed before it, and the run ends with one verdict line for each
+level and own check and exits non-zero if any failed. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make handoff` adds the views for chip integration in `build/handoff/`: GDS,
-abstract LEF with the reserved tracks open, one Liberty file per corner, the
-routed netlists, SPEF and a stand-alone SDC for each mode and corner, for
-both levels (the top's from the ECO top), and loads each view back into a fresh session
-(`doc/integration.rst`, Hand-off views). `make rules` runs the rules check on
-both routed levels and puts its reports beside the views.
+abstract LEF with the reserved tracks open, the routed netlists and SPEF of
+both levels and, for each speed grade, one Liberty file per corner and a
+stand-alone SDC for each mode and corner. It loads each view back into a fresh
+session (`doc/integration.rst`, Hand-off views). `make rules` runs the rules
+check on both routed levels and puts its reports beside the views.
 
 `make -f scripts/hold.mk DESIGN=antenna_partition` (or `gondomar`) sorts
 the hold-repair buffers of a routed level by the class of the end they serve
