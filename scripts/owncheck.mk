@@ -61,9 +61,14 @@ owncheck:
 	$(MAKE) --no-print-directory -f $(ROOT)/scripts/owncheck.mk flat-clocks || status=1; \
 	exit $$status
 
+# each own check on a damaged copy, the partition's and the flat ones, then the top's
 owncheck-selftest:
-	@$(MAKE) --no-print-directory -k -f $(ROOT)/scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(BUILD)/antenna_partition \
-	  rules-selftest cell-mix-selftest spares-selftest spares-spread-selftest flat-timing-selftest flat-clocks-selftest
+	@status=0; \
+	$(MAKE) --no-print-directory -k -f $(ROOT)/scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(BUILD)/antenna_partition \
+	  rules-selftest cell-mix-selftest spares-selftest spares-spread-selftest flat-timing-selftest flat-clocks-selftest || status=1; \
+	$(MAKE) --no-print-directory -k -f $(ROOT)/scripts/owncheck.mk DESIGN=gondomar RESULTS=$(BUILD)/gondomar SCRATCH=$(SCRATCH)/top \
+	  rules-selftest cell-mix-selftest spares-selftest spares-spread-selftest || status=1; \
+	exit $$status
 
 # padding, clock layers and reserved tracks on one database
 rules:

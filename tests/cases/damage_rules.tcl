@@ -58,13 +58,20 @@ set y [expr {[$box yMin] + $dbu}]
 add_segment $net [$tech findLayer M3] $x $y $x [expr {$y + 5 * $dbu}]
 puts "damage: 5 um of M3 on [$net getName]"
 
-# a signal wire along a reserved M6 track
-set grid [[$block findTrackGrid [$tech findLayer M6]] getGridY]
-set track [lindex $grid 400]
+# a signal wire along a reserved track of the level's reserved layer (M6 across the partition, M7
+# up the top): the 401st track, one of every four from the first
+set reserved [$tech findLayer $::env(RESERVED_LAYER)]
+set horizontal [expr {[$reserved getDirection] eq "HORIZONTAL"}]
+set grid [$block findTrackGrid $reserved]
+set track [lindex [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}] 400]
 foreach candidate [$block getNets] {
   if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} { set signal $candidate; break }
 }
-add_segment $signal [$tech findLayer M6] [expr {20 * $dbu}] $track [expr {30 * $dbu}] $track
-puts "damage: [$signal getName] on the M6 track at $track"
+if {$horizontal} {
+  add_segment $signal $reserved [expr {20 * $dbu}] $track [expr {30 * $dbu}] $track
+} else {
+  add_segment $signal $reserved $track [expr {20 * $dbu}] $track [expr {30 * $dbu}]
+}
+puts "damage: [$signal getName] on the $::env(RESERVED_LAYER) track at $track"
 
 write_db $::env(DAMAGED_DB)
