@@ -48,7 +48,9 @@ SDC        ``LEVEL_GRADE_MODE_CORNER.sdc``   constraints of each grade, mode and
 The Liberty files of the two grades differ only in the clock pins' minimum
 period, which the model writer takes from the period of the constraints (the
 partition's slow ``clk`` pin reads 813.797 ps in the 1228.8 MHz model and
-856.835 ps in the 1105.92 MHz model). A timing run must load the files of one
+897.840 ps in the 1105.92 MHz model), and by rounding: one table entry of
+the top's slow model reads 0.01 ps apart (run handoff-4, a line by line
+comparison of the two grades' files). A timing run must load the files of one
 grade only. The models of the 1105.92 MHz grade fail the minimum period check
 at 813.8 ps, and each SDC carries its own grade's clocks, port budgets and
 reset bounds.
@@ -201,32 +203,35 @@ written in as numbers. Every delay counts from the rising edge of ``clk`` or
 register latency below. Input maximum and output minimum delays take the late
 mean and input minimum and output maximum delays the early mean, as the
 sign-off times a port against a register of the block. For example, with the
-latency of release 1.4 below, the budget of 360 ps on ``fft_data`` becomes
-``set_input_delay -max 743.8`` at the slow corner (360 + 383.8), and the one on
-``fft_ready`` becomes ``set_output_delay -max 27.0`` (360 - 333.0).
+latency below, the budget of 360 ps on ``fft_data`` becomes
+``set_input_delay -max 744.4`` at the slow corner (360 + 384.4), and the one on
+``fft_ready`` becomes ``set_output_delay -max 26.3`` (360 - 333.7), at both
+grades, since that budget is the modem's and does not follow the period.
 
 The latency is the mean over the registers that the clock reaches on its
 rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). It is the same in both modes and at both
 grades, which share the layout and its parasitics.
 
-The latency table gives release 1.5's figures from run handoff-4 (``make
-handoff`` on the release build). Until that run is recorded here, the rows
-below are still those of release 1.4 (run handoff-3, equal to release 1.3's
-to 0.1 ps), and they do not describe the new trees of release 1.5.
+The latency below is that of release 1.5, from run handoff-4 (``make
+handoff`` on the build of the release run; ``runs/handoff.rst``). Against
+release 1.4 (run handoff-3) the top's ``clk`` registers are 0.6 ps later at
+the slow corner and the partition's 7.6 ps later: both levels were built anew
+for the 1228.8 MHz grade, and the top's tree is aimed at the partition's mean
+latency less 20 ps (``runs/speed_grade.rst``).
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
 =====================  =========  =======  ==============  ===============  ===========
-``gondomar``           clk        slow     383.8           333.0            5,995
-``gondomar``           clk        typical  302.7           264.0            5,995
-``gondomar``           clk        fast     260.3           227.6            5,995
-``gondomar``           cfg_clk    slow     370.5           324.5            394
-``gondomar``           cfg_clk    typical  307.7           270.5            394
-``gondomar``           cfg_clk    fast     274.1           241.6            394
-``antenna_partition``  clk        slow     147.1           123.3            4,869
-``antenna_partition``  clk        typical  112.5           95.3             4,869
-``antenna_partition``  clk        fast     94.5            80.7             4,869
+``gondomar``           clk        slow     384.4           333.7            5,995
+``gondomar``           clk        typical  303.6           264.8            5,995
+``gondomar``           clk        fast     260.8           228.3            5,995
+``gondomar``           cfg_clk    slow     371.8           326.2            394
+``gondomar``           cfg_clk    typical  310.7           273.3            394
+``gondomar``           cfg_clk    fast     278.2           245.4            394
+``antenna_partition``  clk        slow     154.7           130.1            4,869
+``antenna_partition``  clk        typical  117.3           99.5             4,869
+``antenna_partition``  clk        fast     97.5            83.3             4,869
 =====================  =========  =======  ==============  ===============  ===========
 
 The modem's registers that drive ``fft_*`` and ``axi_*`` and that receive

@@ -58,6 +58,10 @@ spin-5                 gondomar           SIGNOFF PASS, d483bce (8)   +41.3    0
 release-1.3            antenna_partition  --release PASS, 366f5bc     +107.0   0         +8.1     0         0           3,822
 release-1.3            gondomar           --release PASS, 366f5bc     +41.3    0         +8.9     0         0           4,279
 guard-1                ECO top            SIGNOFF OPEN, 7454f88 (9)   +41.3    0         +8.9     0         0           4,279
+release-1.4            antenna_partition  --release PASS, d73f6ee     +107.0   0         +8.1     0         0           3,822
+release-1.4            gondomar           --release PASS, d73f6ee     +41.3    0         +8.9     0         0           4,279
+release-1.4            ECO top            --release FAIL, d73f6ee     +41.3    0         +8.9     0         0           4,279
+                                          (frozen, tool row)
 grade-1                antenna_partition  routed at 813.8 ps (10)     +88.7    0         +8.3     0         0 router    n/m
 grade-1                gondomar           slack groups, 1228.8 MHz    -14.0    -19.0     +9.2     0         8 router    n/m
 grade-2                gondomar           routed (10)                 +32.3    0         +7.5     0         8 router    n/m
@@ -75,6 +79,14 @@ grade-11               gondomar           SIGNOFF PASS 1105.92 MHz    +142.0   0
                                           (13)
 grade-11               gondomar           SIGNOFF PASS 1228.8 MHz     +51.8    0         +6.7     0         0           4,297
                                           (13)
+release-1.5            antenna_partition  --release PASS 1105.92 MHz  +155.7   0         +7.9     0         0           3,880
+                                          (14)
+release-1.5            antenna_partition  --release PASS 1228.8 MHz   +103.0   0         +7.9     0         0           3,880
+                                          (14)
+release-1.5            gondomar           --release PASS 1105.92 MHz  +142.0   0         +6.7     0         0           4,297
+                                          (14)
+release-1.5            gondomar           --release PASS 1228.8 MHz   +51.8    0         +6.7     0         0           4,297
+                                          (14)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -139,6 +151,12 @@ which run grade-11 takes out (``speed_grade.rst``).
 commit b0d3fe5, with the partition records of (12); all 18 own checks passed on
 the same build.
 
+(14) ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone
+of commit b13e85e with an empty ``build/``: every record item of grade-11
+matched and all 18 own checks passed (``release.rst``). Run handoff-4 wrote
+and loaded the hand-off views of both grades on that build
+(``handoff.rst``).
+
 Records
 -------
 
@@ -152,10 +170,10 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: releases 1.3, 1.2, 1.1 and 1.0 from clean checkouts, with their sign-off lines and own checks.
-* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1 and handoff-2 (release 1.3).
+* ``release.rst``: releases 1.5 to 1.0 from clean checkouts, with their sign-off lines and own checks.
+* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4) and handoff-4 (release 1.5, both grades).
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
 * ``eco_start_guard.rst``: the START guard as a metal-only ECO on the routed top of release 1.3, run guard-1.
 * ``spin_1_3.rst``: release 1.3's spin with spare groups and decap fill, runs spin-1 to spin-5, and the table against release 1.2.
-* ``speed_grade.rst``: the 1228.8 MHz grade of release 1.5, its first estimate by path class, the fixes, runs grade-1 to grade-10 and the table against release 1.4 at both grades.
+* ``speed_grade.rst``: the 1228.8 MHz grade of release 1.5, its first estimate by path class, the fixes, runs grade-1 to grade-11 and the table against release 1.4 at both grades.

@@ -163,3 +163,76 @@ the ECO top, printed::
 The figures equal handoff-2's but for the top's fast input and output minimum
 slacks (10.4 and 10.5 ps against 10.9, and 34.2 against 34.3 ps). The
 self-tests were not run again on this build.
+
+Run handoff-4, release 1.5
+--------------------------
+
+Run handoff-4 is ``make handoff THREADS=8`` in the clean clone of commit
+b13e85e (release 1.5), on the build of its release run: every layout stage
+reported unchanged. Both levels' views are written once for the layout and
+the timing views once for each speed grade, 44 views in all: GDS, LEF,
+netlist and SPEF of each level (8), a Liberty model of each level, grade and
+corner (12) and an SDC of each level, grade, mode and corner (24), named
+``LEVEL_GRADE_CORNER.lib`` and ``LEVEL_GRADE_MODE_CORNER.sdc`` with the grade
+``1228`` or ``1105`` (``doc/integration.rst``, Hand-off views). Each Liberty
+model was written in a session of its own with that corner's libraries alone
+and from constraints without driving cells. The hand-off passed its 40 load
+checks (24 SDC, 12 Liberty, 2 LEF, 2 GDS) in 6 min 45 s, while other runs
+shared the machine. The Liberty checks also hold each model's minimum period
+of a clock pin to that grade's period::
+
+    PASS liberty antenna_partition_1228_slow.lib: ... 210 signal pins, minimum period clk 813.797 of 813.8 ps
+    PASS liberty antenna_partition_1105_slow.lib: ... 210 signal pins, minimum period clk 897.840 of 904 ps
+    PASS liberty gondomar_1228_slow.lib: ... 487 signal pins, minimum period clk 755.310 of 813.8 ps, cfg_clk 898.394 of 1627.6 ps
+    PASS liberty gondomar_1105_slow.lib: ... 487 signal pins, minimum period clk 755.310 of 904 ps, cfg_clk 898.394 of 1808 ps
+    PASS lef gondomar.lef: macro gondomar 547.776 x 198.72 um, 2140 reserved M7 tracks open, 6419 other tracks obstructed
+    PASS lef antenna_partition.lef: macro antenna_partition 108.864 x 181.44 um, 709 reserved M6 tracks open, 2126 other tracks obstructed
+    PASS gds gondomar.gds: top gondomar 547.776 x 198.789 um, 203 cells under it, antenna_partition 4 times, memories empty: ...
+    handoff: 44 views in /tmp/release/build/handoff, 40 checks passed
+
+A line by line comparison of each model with its other grade's (``diff``)
+found only the minimum period lines apart, and in the top's slow model one
+table entry, 122.54 against 122.53 ps; the typical and fast minimum periods
+differ in the fifth decimal.
+
+The mean register latencies (``doc/integration.rst``, Clocks and port timing)
+are the same at both grades, which share the layout and its parasitics: at
+the slow corner 384.4 and 333.7 ps late and early for the top's ``clk``,
+371.8 and 326.2 ps for ``cfg_clk`` and 154.7 and 130.1 ps for the
+partition's ``clk``. ``make -f flow/handoff.mk TOP_BUILD=$PWD/build/gondomar
+TOP_FINISH=16_finish handoff-compare`` on the same views printed the worst
+port slack in the functional mode at each grade::
+
+    antenna_partition slow clk 813.8 ps antenna_partition.sdc: input max 109.7, input min 23.7, output max 130.0, output min 72.6, sign-off mean clk 142.4
+    antenna_partition slow clk 813.8 ps antenna_partition_1228_func_slow.sdc: input max 110.4, input min 24.3, output max 124.0, output min 66.5
+    antenna_partition fast clk 813.8 ps antenna_partition.sdc: input max 210.8, input min 12.2, output max 212.3, output min 33.9, sign-off mean clk 90.4
+    antenna_partition fast clk 813.8 ps antenna_partition_1228_func_fast.sdc: input max 210.9, input min 12.2, output max 208.8, output min 30.5
+    gondomar slow clk 813.8 ps gondomar.sdc: input max 365.9, input min 45.8, output max 498.3, output min 69.0, sign-off mean clk 359.1, sign-off mean cfg_clk 349.0
+    gondomar slow clk 813.8 ps gondomar_1228_func_slow.sdc: input max 365.9, input min 45.7, output max 461.4, output min 32.1
+    gondomar fast clk 813.8 ps gondomar.sdc: input max 386.5, input min 10.4, output max 601.3, output min 34.5, sign-off mean clk 244.6, sign-off mean cfg_clk 261.8
+    gondomar fast clk 813.8 ps gondomar_1228_func_fast.sdc: input max 386.5, input min 10.3, output max 571.5, output min 4.8
+    antenna_partition slow clk 904 ps antenna_partition.sdc: input max 154.9, input min 23.7, output max 175.2, output min 72.6, sign-off mean clk 142.4
+    antenna_partition slow clk 904 ps antenna_partition_1105_func_slow.sdc: input max 155.6, input min 24.3, output max 169.2, output min 66.5
+    antenna_partition fast clk 904 ps antenna_partition.sdc: input max 256.0, input min 12.2, output max 257.5, output min 33.9, sign-off mean clk 90.4
+    antenna_partition fast clk 904 ps antenna_partition_1105_func_fast.sdc: input max 256.1, input min 12.2, output max 254.0, output min 30.5
+    gondomar slow clk 904 ps gondomar.sdc: input max 411.1, input min 45.8, output max 678.7, output min 69.0, sign-off mean clk 359.1, sign-off mean cfg_clk 349.0
+    gondomar slow clk 904 ps gondomar_1105_func_slow.sdc: input max 411.1, input min 45.7, output max 641.8, output min 32.1
+    gondomar fast clk 904 ps gondomar.sdc: input max 431.7, input min 10.4, output max 781.7, output min 34.5, sign-off mean clk 244.6, sign-off mean cfg_clk 261.8
+    gondomar fast clk 904 ps gondomar_1105_func_fast.sdc: input max 431.7, input min 10.3, output max 751.9, output min 4.8
+
+The midpoint of each late and early mean is within 0.05 ps of the
+sign-off's mean, the inputs agree within 0.7 ps, and the outputs are up to 37
+ps tighter in the hand-off SDC for the reason given above; the top's fast
+output minimum, 4.8 ps, is the smallest port slack of the hand-off SDC, at
+both grades. Every port slack is positive. The typical corner and the shift
+mode were not compared.
+
+``make handoff-selftest`` on the same build then saw each of its six damaged
+copies fail as it should::
+
+    misspelt port fails as it should: FAIL sdc misspelt_port.sdc: Warning 366: misspelt_port.sdc line 20, port 'fft_raedy' not found. ...
+    unknown command fails as it should: FAIL sdc unknown_command.sdc: Error: unknown_command.sdc, 31 invalid command name "set_input_dealy"
+    truncated Liberty fails as it should: FAIL liberty gondomar_1228_slow.lib: Error: 1866 .../gondomar_1228_slow.lib line 5721, unterminated string constant
+    minimum period above the clock fails as it should: FAIL liberty antenna_partition_1228_slow.lib: minimum period of clk 900.000 ps above its clock's 813.8 ps in antenna_partition_1228_func_slow.sdc
+    obstructed M7 track fails as it should: FAIL lef gondomar.lef: 4 misses on M7, first reserved track at 100.112 um obstructed, ...
+    emptied cell fails as it should: FAIL gds antenna_partition.gds: 1 empty cells: BUFx2_ASAP7_75t_L

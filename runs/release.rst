@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit b13e85e. The run was made from a clean clone of that
+commit with an empty ``build/`` (linked to an empty folder)::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt both levels from the RTL at 813.8 ps, the layouts of run grade-11,
+and ran the sign-off command with the release bars on the four
+configurations, the two grades of each level side by side, each against its
+record (run grade-11): 65 minutes from the first synthesis step to the last
+own check. All four gave SIGNOFF PASS, every record item matching, with no
+pending row::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS antenna_partition_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS gondomar_1228: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The own checks all passed in the same run, and it ended with exit 0::
+
+    PASS rules antenna_partition
+    PASS rules gondomar
+    PASS spares antenna_partition
+    PASS spares gondomar
+    PASS utilization and Vt antenna_partition
+    PASS utilization and Vt gondomar
+    PASS flat timing 1105.92 MHz
+    PASS flat timing 1228.8 MHz
+    PASS flat clocks 1105.92 MHz
+    PASS flat clocks 1228.8 MHz
+    PASS scan shift antenna_partition
+    PASS scan shift gondomar
+    PASS four-state reset
+    PASS targets antenna_partition
+    PASS targets gondomar
+    PASS equivalence antenna_partition
+    PASS bench run random 11 at 1105.92 MHz
+    PASS bench run random 11 at 1228.8 MHz
+    22 passed, 0 failed
+
+Their figures equal those of run grade-11: flat setup at SS +128.0 and +37.8
+ps at 1105.92 and 1228.8 MHz and hold at FF +6.6 ps in both modes; insertion
+411.9 ps, skew 60.8, 50.2 and 43.4 ps at SS, TT and FF, and ``cfg_clk``
+within 27.3 ps of ``clk`` at the crossing registers; spare groups 1.95% with
+18.0 um of worst reach in the partition and 2.32% with 27.2 um at the top;
+decap 50.4% and 97.1%. The final DEF of both levels and the top's final
+netlist equal those of the grade-11 build byte for byte. The GDS files
+differ in 1,392 and 1,212 bytes; a record by record comparison that left out
+the dates of the library and structure headers found them equal (a one-off
+script, not part of the project, which found a copy with one byte changed
+different).
+
+The excerpts ``excerpts/*_release-1.5.txt`` hold each sign-off check's line
+and the selected items of the four runs. ``make -f scripts/owncheck.mk
+owncheck-selftest`` on the same build then saw each of the own checks' ten
+self-tests fail its damaged copy as it should (rules, Vt, spares and spread
+at both levels; flat timing and flat clocks). CI (``.ci/run``) passed on
+another clean clone of the same commit with an empty ``HOME``, 15 steps of 15.
+``make handoff`` on the release build wrote the 44 views of both grades and
+passed its 40 load checks, and ``make handoff-selftest`` saw its six damaged
+copies fail (run handoff-4, ``handoff.rst``). ``make picture`` on the release
+build drew ``gondomar_floorplan.png`` byte for byte as committed.
+
+The sign-off command is still version 1.6d, the version of runs guard-1 and
+release-1.4 that gave release 1.4's 'tool:' row (the frozen check's M1 item
+of the ECO top), so that row was not tried again; it lives in release 1.4's
+commit alone.
+
 Release 1.4
 -----------
 

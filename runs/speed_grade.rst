@@ -227,7 +227,8 @@ Against release 1.4
 
 Release 1.4's figures are those of its README column (runs spin-5 and guard-1
 at 904 ps); release 1.5's are those of the ``--record`` runs of grade-11 and
-the own checks on that build.
+the own checks on that build, which the release run of commit b13e85e
+matched item for item and figure for figure (``release.rst``).
 
 ==================================  ======================  ======================  ======================
 figure                              release 1.4, 904 ps     grade-11, 904 ps        grade-11, 813.8 ps
@@ -252,8 +253,7 @@ spares, share and worst reach       1.96%, 23.5 um /        1.95%, 18.0 um /    
 Not run
 -------
 
-The release run of release 1.5 from a clean checkout and ``make handoff`` on
-its build were not made. No RTL change was made, so synthesis's timing report is the only look at the
+No RTL change was made, so synthesis's timing report is the only look at the
 logic depth at 813.8 ps before placement. The typical corner's timing was read
 only by the sign-off command. The equalizer output registers were moved beside
 their pins once (run grade-3) and not again with the later tree and margins.

@@ -11,41 +11,48 @@ equalizer. It is built on ASAP7 in two speed grades, 1105.92 MHz and
 
 ![floorplan of the routed top level](runs/gondomar_floorplan.png)
 
-The floorplan above is drawn by `make picture` from the routed top of run
-grade-10 (release 1.5), with the partitions' cells and macros in place and
-without the power grid. The pins are marked outside the die by group.
+The floorplan above is drawn by `make picture` from the routed top of the
+release 1.5 run, with the partitions' cells and macros in place and without
+the power grid. The pins are marked outside the die by group.
 
 ## Status
 
-Release 1.5 adds the 1228.8 MHz speed grade (clk 813.8 ps, cfg_clk
-1627.6 ps) beside the 1105.92 MHz grade. Both levels are built once, at
-813.8 ps, from release 1.4's function (the START guard is now in the RTL and
-in the locked bench), and the same layouts are signed off at both grades in
-four configurations: `antenna_partition` and `gondomar` at 1105.92 MHz,
-`antenna_partition_1228` and `gondomar_1228` at 1228.8 MHz (`doc/plan.rst`,
-Speed grades). No RTL changed for timing. The closure changed the reset pins'
-constraints (no input delay, a bound of the block's half period), ended the
-top's clk scan chains at pins beside their last flops, aimed the top's clock
-tree at the partitions' mean latency as the extraction gives it, raised the
-top's setup repair margin to 40 ps and its outputs' hold margin, took out
-every hold cell that hold can spare, kept the top's cells out of the strips
-under the partitions' pin rows, closed M2 to M4 over the partitions to the top's
-router, placed the spare groups along the logic and opened the partition's
-abstract around its pins (`runs/speed_grade.rst`, runs grade-1 to grade-11).
-The `--record` runs of grade-11 gave SIGNOFF PASS for
-`antenna_partition` and `antenna_partition_1228` (28 passed each) and for
-`gondomar` and `gondomar_1228` (30 passed each), and all 18 own checks passed
-on the same build. Release 1.5 is not declared yet: its release run from a
-clean checkout (`make signoff SIGNOFF_FLAGS=--release THREADS=8` with build/
-empty) and `make handoff` on that build have not been made. A clean clone of
-commit b0d3fe5 rebuilt the top's final DEF byte for byte. The figures of the release 1.5 columns are those of the `--record`
-runs of grade-11 (the partitions' on commit d159a76, whose partition layout
-grade-11 keeps, the tops' on commit b0d3fe5) and of the own checks on that
-build, 18 of 18 passed. Nothing of the specification or of the release's
-targets is open, and the pending list is empty. The four faults of release
-1.4 are `[[fault]]` entries of both top configurations and each fails the
-bench at both grades. `make` in a checkout of d73f6ee still rebuilds
-release 1.4.
+Release 1.5 is commit b13e85e. It adds the 1228.8 MHz speed grade (clk
+813.8 ps, cfg_clk 1627.6 ps) beside the 1105.92 MHz grade. Both levels are
+built once, at 813.8 ps, from release 1.4's function (the START guard is now
+in the RTL and in the locked bench), and the same layouts are signed off at
+both grades in four configurations: `antenna_partition` and `gondomar` at
+1105.92 MHz, `antenna_partition_1228` and `gondomar_1228` at 1228.8 MHz
+(`doc/plan.rst`, Speed grades). No RTL changed for timing. The closure changed
+the reset pins' constraints (no input delay, a bound of the block's half
+period), ended the top's clk scan chains at pins beside their last flops,
+aimed the top's clock tree at the partitions' mean latency as the extraction
+gives it, raised the top's setup repair margin to 40 ps and its outputs' hold
+margin, took out every hold cell that hold can spare, kept the top's cells out
+of the strips under the partitions' pin rows, closed M2 to M4 over the
+partitions to the top's router, placed the spare groups along the logic and
+opened the partition's abstract around its pins (`runs/speed_grade.rst`, runs
+grade-1 to grade-11). From a clean clone of commit b13e85e with an empty
+build/, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt both levels
+and gave SIGNOFF PASS with the release bars for `antenna_partition` and
+`antenna_partition_1228` (29 passed each) and for `gondomar` and
+`gondomar_1228` (31 passed each), every record item of run grade-11 matching,
+and all 18 own checks passed (`runs/release.rst`, excerpts in
+`runs/excerpts/`). The own checks' ten self-tests failed their damaged copies
+on that build as they should. CI passed 15 of 15 steps on another clean clone with
+an empty HOME, and `make handoff` built and loaded the views of both grades
+from the release build, 44 views and 40 load checks (run handoff-4,
+`runs/handoff.rst`). The figures of the release 1.5 columns are those of the
+`--record` runs of grade-11 (the partitions' on commit d159a76, whose
+partition layout grade-11 keeps, the tops' on commit b0d3fe5), which the
+release run matched, and of the own checks of the release run, which equal
+those of grade-11. Nothing of the specification or of the release's targets
+is open, and the pending list is empty. Two figures lie close to their
+limits: the top's VSS drop at 1228.8 MHz, 1.98% of 2.0%, under the west
+column's DMRS memory, and `cfg_clk` against `clk` at the crossing registers,
+27.3 of 30 ps. The four faults of release 1.4 are
+`[[fault]]` entries of both top configurations and each fails the bench at
+both grades. `make` in a checkout of d73f6ee still rebuilds release 1.4.
 
 Release 1.4 is commit d73f6ee. It makes every START defined: START arms the
 input once, a START accepted while a symbol is being received answers SLVERR,
@@ -258,6 +265,12 @@ both levels and, for each speed grade, one Liberty file per corner and a
 stand-alone SDC for each mode and corner. It loads each view back into a fresh
 session (`doc/integration.rst`, Hand-off views). `make rules` runs the rules
 check on both routed levels and puts its reports beside the views.
+
+`make -f scripts/owncheck.mk owncheck-selftest` runs the own checks on
+damaged copies of the routed layouts (rules, Vt mix, spare reach and spread
+at both levels, flat timing and flat clocks) and passes only when each check
+fails its copy as it should; `make handoff-selftest` does the same for the
+hand-off's load checks.
 
 `make -f scripts/hold.mk DESIGN=antenna_partition` (or `gondomar`) sorts
 the hold-repair buffers of a routed level by the class of the end they serve
