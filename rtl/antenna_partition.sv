@@ -395,19 +395,36 @@ module antenna_partition #(
     .tap           (tap)
   );
 
+  // Each memory's clock runs only in the cycles in which it is read or written: its gate opens on
+  // the chip enable of that cycle, a register output, and scan shift opens every gate. Read data
+  // is still taken only in the cycle after a read, so every capture register stays.
+  logic [5:0] grid_clk;
+  logic [1:0] ring_clk;
+  logic       estimate_clk;
+
+  clock_gate u_grid_0_0_gate (.clk(clk), .enable(grid_ce[0]), .test_enable(scan_en), .gated_clk(grid_clk[0]));
+  clock_gate u_grid_0_1_gate (.clk(clk), .enable(grid_ce[1]), .test_enable(scan_en), .gated_clk(grid_clk[1]));
+  clock_gate u_grid_0_2_gate (.clk(clk), .enable(grid_ce[2]), .test_enable(scan_en), .gated_clk(grid_clk[2]));
+  clock_gate u_grid_1_0_gate (.clk(clk), .enable(grid_ce[3]), .test_enable(scan_en), .gated_clk(grid_clk[3]));
+  clock_gate u_grid_1_1_gate (.clk(clk), .enable(grid_ce[4]), .test_enable(scan_en), .gated_clk(grid_clk[4]));
+  clock_gate u_grid_1_2_gate (.clk(clk), .enable(grid_ce[5]), .test_enable(scan_en), .gated_clk(grid_clk[5]));
+  clock_gate u_band_0_gate   (.clk(clk), .enable(ring_ce[0]), .test_enable(scan_en), .gated_clk(ring_clk[0]));
+  clock_gate u_band_1_gate   (.clk(clk), .enable(ring_ce[1]), .test_enable(scan_en), .gated_clk(ring_clk[1]));
+  clock_gate u_estimate_gate (.clk(clk), .enable(estimate_ce), .test_enable(scan_en), .gated_clk(estimate_clk));
+
   // grid buffers
-  sram_256x128 u_grid_0_0 (.clk(clk), .ce(grid_ce[0]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[0]));
-  sram_256x128 u_grid_0_1 (.clk(clk), .ce(grid_ce[1]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[1]));
-  sram_256x128 u_grid_0_2 (.clk(clk), .ce(grid_ce[2]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[2]));
-  sram_256x128 u_grid_1_0 (.clk(clk), .ce(grid_ce[3]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[3]));
-  sram_256x128 u_grid_1_1 (.clk(clk), .ce(grid_ce[4]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[4]));
-  sram_256x128 u_grid_1_2 (.clk(clk), .ce(grid_ce[5]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[5]));
+  sram_256x128 u_grid_0_0 (.clk(grid_clk[0]), .ce(grid_ce[0]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[0]));
+  sram_256x128 u_grid_0_1 (.clk(grid_clk[1]), .ce(grid_ce[1]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[1]));
+  sram_256x128 u_grid_0_2 (.clk(grid_clk[2]), .ce(grid_ce[2]), .we(grid_we[0]), .addr(grid_addr0), .wdata(grid_wdata), .rdata(grid_rdata[2]));
+  sram_256x128 u_grid_1_0 (.clk(grid_clk[3]), .ce(grid_ce[3]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[3]));
+  sram_256x128 u_grid_1_1 (.clk(grid_clk[4]), .ce(grid_ce[4]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[4]));
+  sram_256x128 u_grid_1_2 (.clk(grid_clk[5]), .ce(grid_ce[5]), .we(grid_we[1]), .addr(grid_addr1), .wdata(grid_wdata), .rdata(grid_rdata[5]));
 
   // band ring
-  sram_256x128 u_band_0 (.clk(clk), .ce(ring_ce[0]), .we(ring_we[0]), .addr(ring_addr0), .wdata(ring_wdata), .rdata(ring_rdata[0]));
-  sram_256x128 u_band_1 (.clk(clk), .ce(ring_ce[1]), .we(ring_we[1]), .addr(ring_addr1), .wdata(ring_wdata), .rdata(ring_rdata[1]));
+  sram_256x128 u_band_0 (.clk(ring_clk[0]), .ce(ring_ce[0]), .we(ring_we[0]), .addr(ring_addr0), .wdata(ring_wdata), .rdata(ring_rdata[0]));
+  sram_256x128 u_band_1 (.clk(ring_clk[1]), .ce(ring_ce[1]), .we(ring_we[1]), .addr(ring_addr1), .wdata(ring_wdata), .rdata(ring_rdata[1]));
 
   // estimates
-  sram_256x64 u_estimate (.clk(clk), .ce(estimate_ce), .we(estimate_we), .addr(estimate_addr), .wdata(write_data), .rdata(estimate_rdata));
+  sram_256x64 u_estimate (.clk(estimate_clk), .ce(estimate_ce), .we(estimate_we), .addr(estimate_addr), .wdata(write_data), .rdata(estimate_rdata));
 
 endmodule

@@ -225,8 +225,15 @@ module gondomar (
     .updated        (doppler_updated)
   );
 
+  // each memory's clock runs only in the cycles in which it is read or written (scan shift opens it)
+  logic corr_clk;
+  logic table_clk;
+  logic wiener_clk;
+
+  clock_gate u_dmrs_corr_gate (.clk(clk), .enable(corr_ce), .test_enable(scan_en), .gated_clk(corr_clk));
+
   sram_128x64 u_dmrs_corr (
-    .clk   (clk),
+    .clk   (corr_clk),
     .ce    (corr_ce),
     .we    (corr_we),
     .addr  (corr_addr),
@@ -253,8 +260,10 @@ module gondomar (
     .leakage       (leakage)
   );
 
+  clock_gate u_leakage_table_gate (.clk(clk), .enable(table_ce), .test_enable(scan_en), .gated_clk(table_clk));
+
   sram_256x128 u_leakage_table (
-    .clk   (clk),
+    .clk   (table_clk),
     .ce    (table_ce),
     .we    (table_we),
     .addr  (table_addr),
@@ -279,8 +288,10 @@ module gondomar (
     .taps          (taps)
   );
 
+  clock_gate u_wiener_sets_gate (.clk(clk), .enable(wiener_ce), .test_enable(scan_en), .gated_clk(wiener_clk));
+
   sram_256x64 u_wiener_sets (
-    .clk   (clk),
+    .clk   (wiener_clk),
     .ce    (wiener_ce),
     .we    (wiener_we),
     .addr  (wiener_addr),
