@@ -2,19 +2,42 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
 apply_padding
+
+proc row_spot {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set py [$box yMin]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  lrange $best 1 2
+}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 
-# The builder would give the memories a tree of their own, clocked far ahead of the registers,
-# so their clock pins are taken off here and hung on the finished tree below.
+# The builder would give the memories a tree of their own, clocked far ahead of the registers, so
+# each memory's clock gate is taken off the port net here and hung on the finished tree below. The
+# gate drives the memory's clock pin alone, from beside it, in a size that keeps the pin's slew in
+# the memory's table (MACRO_CLOCK_GATE).
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set macro_pins {}
+set gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} continue
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set gate [memory_gate $pin $clock_net]
+  set box [$pin getBBox]
+  lassign [row_spot [$box xMin] [$box yMin]] x y
+  $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gate_pin [$gate findITerm CLK]
+  $gate_pin disconnect
   lappend macro_pins $pin
-  $pin disconnect
+  lappend gate_pins $gate_pin
 }
 
 # The tree's nets carry no non-default rule. The router took those with the builder's double-spacing
@@ -34,28 +57,42 @@ proc pin_arrival {iterm} {
 }
 
 # Each memory is aimed MACRO_CLOCK_LEAD ahead of the mean clock of the registers that write it, which
-# its 50 ps hold time asks for. It is fed through a chain of repeaters on the row spots along the
-# straight way to its clock pin, and the repeater count that brings the pin closest to the aim is
-# kept. A single buffer fed from a tree net near the root left the long wire to the northern
+# its 50 ps hold time asks for. Its gate is fed through a chain of repeaters on the row spots along
+# the straight way to the memory's clock pin, and the repeater count that brings the memory's pin,
+# behind the gate, closest to the aim is kept: the gate's clock pin is aimed at the memory's target
+# less the gate's own delay. A single buffer fed from a tree net near the root left the long wire to the northern
 # memories unbuffered, and those came 15 to 45 ps after the registers instead of ahead of them.
 
-# The chains start at a buffer of their own beside the tree's root, fed from the clock port, so that
-# their long wires load neither the port's net nor the registers' tree.
+# The chains start at buffers of their own beside the tree's root, fed from the clock port, so that
+# their long wires load neither the port's net nor the registers' tree. The west and east memories
+# have a root each: one root for all nine chains came 15 to 30 ps late on every memory once all the
+# chains were on it (run power-1).
 set tree_root ""
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} { set tree_root [$iterm getInst] }
 }
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_root]
-lassign [$tree_root getLocation] x y
-$macro_root setLocation $x [expr {$y + [[$tree_root getMaster] getHeight]}]
-$macro_root setPlacementStatus PLACED
-[$macro_root findITerm A] connect $clock_net
-set macro_root_net [odb::dbNet_create $block clknet_macro_root]
-$macro_root_net setSigType CLOCK
-[$macro_root findITerm Y] connect $macro_root_net
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set root_nets {}
+foreach side {west east} offset {1 2} {
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_root_$side]
+  lassign [$tree_root getLocation] x y
+  $root setLocation $x [expr {$y + $offset * [[$tree_root getMaster] getHeight]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $clock_net
+  set net [odb::dbNet_create $block clknet_macro_root_$side]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  dict set root_nets $side [list $net [$root getLocation] [$root findITerm Y]]
+}
 estimate_parasitics -placement
-set inner_nets [list [list $macro_root_net [$macro_root getLocation] [pin_arrival [$macro_root findITerm Y]]]]
-puts "macro clocks: register mean [format %.1f $register_mean] ps, memory root at [format %.1f [lindex $inner_nets 0 2]] ps"
+proc memory_side {pin} {
+  expr {[[$pin getBBox] xMin] < $::die_middle ? "west" : "east"}
+}
+foreach side {west east} {
+  lassign [dict get $root_nets $side] net from output
+  dict set root_nets $side [list $net $from [pin_arrival $output]]
+  puts "macro clocks: register mean [format %.1f $register_mean] ps, $side memory root at [format %.1f [pin_arrival $output]] ps"
+}
 
 proc writer_mean {pin} {
   set inst [[$pin getInst] getName]
@@ -70,17 +107,6 @@ proc writer_mean {pin} {
   expr {$total / $count}
 }
 
-proc row_spot {x y} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
-    set py [$box yMin]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
-  }
-  lrange $best 1 2
-}
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 proc repeaters {name source from to count} {
@@ -110,38 +136,48 @@ proc remove_repeaters {name count} {
 }
 
 set step_length [expr {$::env(MACRO_CLOCK_STEP) * $dbu}]
-foreach pin $macro_pins {
-  set box [$pin getBBox]
-  set target [row_spot [$box xMin] [$box yMin]]
-  set aim [expr {[writer_mean $pin] - $::env(MACRO_CLOCK_LEAD)}]
-  set name [[$pin getInst] getName]
-  regsub -all {[^A-Za-z0-9]+} $name _ name
-  set name clkbuf_macro_$name
-  set ranked {}
-  foreach candidate $inner_nets {
-    lassign $candidate net from arrival
-    if {$arrival > $aim - 15} continue
-    lassign $from x y
-    lappend ranked [list [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}] $net $from]
-  }
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
-    lassign $candidate distance net from
-    set fewest [expr {max(1, int(ceil($distance / (2.0 * $step_length))))}]
-    for {set count $fewest} {$count <= $fewest + 3} {incr count} {
-      $pin connect [repeaters $name $net $from $target $count]
-      estimate_parasitics -placement
-      set miss [expr {abs([pin_arrival $pin] - $aim)}]
-      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $from $count] }
-      $pin disconnect
-      remove_repeaters $name $count
+# Each memory is judged with the chains of those before it in place, which load the memory root,
+# and a second round judges every memory again with all the others in place.
+set chain_counts {}
+foreach round {1 2} {
+  foreach pin $macro_pins gate_pin $gate_pins {
+    set box [$pin getBBox]
+    set target [row_spot [$box xMin] [$box yMin]]
+    set aim [expr {[writer_mean $pin] - $::env(MACRO_CLOCK_LEAD)}]
+    set name [[$pin getInst] getName]
+    regsub -all {[^A-Za-z0-9]+} $name _ name
+    set name clkbuf_macro_$name
+    if {[dict exists $chain_counts $name]} {
+      $gate_pin disconnect
+      remove_repeaters $name [dict get $chain_counts $name]
     }
+    set ranked {}
+    foreach candidate [list [dict get $root_nets [memory_side $pin]]] {
+      lassign $candidate net from arrival
+      if {$arrival > $aim - 15} continue
+      lassign $from x y
+      lappend ranked [list [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}] $net $from]
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+      lassign $candidate distance net from
+      set fewest [expr {max(1, int(ceil($distance / (2.0 * $step_length))))}]
+      for {set count $fewest} {$count <= $fewest + 3} {incr count} {
+        $gate_pin connect [repeaters $name $net $from $target $count]
+        estimate_parasitics -placement
+        set miss [expr {abs([pin_arrival $pin] - $aim)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $from $count] }
+        $gate_pin disconnect
+        remove_repeaters $name $count
+      }
+    }
+    if {$best eq ""} { error "macro clocks: the memory root is not ahead of [format %.1f $aim] ps for [[$pin getInst] getName]" }
+    lassign $best miss net from count
+    $gate_pin connect [repeaters $name $net $from $target $count]
+    dict set chain_counts $name $count
+    puts "macro clocks: round $round, [[$pin getInst] getName] aimed at [format %.1f $aim] ps from [$net getName] through $count repeaters,\
+      [format %.1f $miss] ps off"
   }
-  if {$best eq ""} { error "macro clocks: the memory root is not ahead of [format %.1f $aim] ps for [[$pin getInst] getName]" }
-  lassign $best miss net from count
-  $pin connect [repeaters $name $net $from $target $count]
-  puts "macro clocks: [[$pin getInst] getName] aimed at [format %.1f $aim] ps from [$net getName] through $count repeaters,\
-    [format %.1f $miss] ps off"
 }
 global_connect
 detailed_placement

@@ -106,6 +106,20 @@ proc macros_matching {pattern} {
   return $found
 }
 
+# the clock gate that drives a memory's clock pin alone, its own clock pin on the port's net
+proc memory_gate {pin clock_net} {
+  set name [[$pin getInst] getName]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} { error "memory clocks: $name is not driven by a clock gate" }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { error "memory clocks: the gate of $name drives more than its clock pin" }
+  if {[[$gate findITerm CLK] getNet] ne $clock_net} { error "memory clocks: the gate of $name is not on the clock port's net" }
+  return $gate
+}
+
 # clock nets above the leaves: from the ports through buffers, inverters and clock gates, every net
 # that reaches no register, clock gate or memory
 proc upper_clock_nets {ports} {

@@ -22,16 +22,28 @@ set ::clock_tree_built 1
 set clock_net [[$block findBTerm clk] getNet]
 set partition_pins {}
 set memory_pins {}
+set gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} continue
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
   if {[[$inst getMaster] getName] eq "antenna_partition"} {
+    if {[$pin getNet] ne $clock_net} continue
     lappend partition_pins $pin
+    $pin disconnect
   } else {
+    # a memory's clock gate drives its clock pin alone, from beside it, in a size that keeps the
+    # pin's slew in the memory's table
+    set gate [memory_gate $pin $clock_net]
+    set box [$pin getBBox]
+    $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+    $gate setLocation [expr {[$box xMax] + round(4.0 * $dbu)}] [$box yMin]
+    $gate setPlacementStatus PLACED
+    set gate_pin [$gate findITerm CLK]
+    $gate_pin disconnect
     lappend memory_pins $pin
+    lappend gate_pins $gate_pin
   }
-  $pin disconnect
 }
 set partition_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partition_pins]
 
@@ -106,10 +118,16 @@ if {[partition_registers slow] > [top_registers slow]} {
 set config_net [[$block findBTerm cfg_clk] getNet]
 set config_box [[$block findBTerm cfg_clk] getBBox]
 set die [$block getDieArea]
+# Each stage spans half the column's height. With full-height stages the line's wires gave it a
+# smaller change from SS to FF than the tree's (22% against 30%), and cfg_clk came 28 ps after clk
+# at FF with 11 ps at SS (run power-1).
+set south [expr {round(4.0 * $dbu)}]
+set north [expr {[$die yMax] - round(8.0 * $dbu)}]
+set middle [expr {($south + $north) / 2}]
 set places {}
-for {set stage 0} {$stage < 24} {incr stage} {
+for {set stage 0} {$stage < 32} {incr stage} {
   set x [expr {[$config_box xMax] + round((20.0 + 2.0 * $stage) * $dbu)}]
-  set y [expr {$stage % 2 ? [$die yMax] - round(8.0 * $dbu) : round(4.0 * $dbu)}]
+  set y [lindex [list $south $middle $north $middle] [expr {$stage % 4}]]
   lappend places [list $x $y]
 }
 set loads [input_pins $config_net]
@@ -119,9 +137,10 @@ lassign [[[lindex $loads 0] getInst] getLocation] x y
 balance $line $loads crossing_clk crossing_config $::env(CLOCK_DELAY_BUFFER) [lrepeat 8 [list $x $y]] cfg_clk_delay_fine
 
 # memories
-# Each memory gets a buffer at its clock pin, fed from the nearby tree net of clk that brings the
-# pin closest to a little ahead of the registers, which leaves hold margin into it. The memories are
-# all on clk, so a buffer of cfg_clk's tree, however near, is no candidate.
+# Each memory's gate, beside its clock pin, is fed from the nearby tree net of clk that brings the
+# memory's pin, behind the gate, closest to a little ahead of the registers, which leaves hold
+# margin into it: the gate's clock pin is aimed at the memory's target less the gate's own delay.
+# The memories are all on clk, so a buffer of cfg_clk's tree, however near, is no candidate.
 
 # the port that a tree buffer is fed from through buffers and inverters; a clock gate on the way
 # makes it no candidate, since the memory would stop with the gated registers
@@ -144,7 +163,7 @@ proc tree_port {inst} {
 set register_mean [mean_clock_arrival clk slow]
 set macro_aim [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
 set reach [expr {round(100.0 * $dbu)}]
-foreach pin $memory_pins {
+foreach pin $memory_pins gate_pin $gate_pins {
   set box [$pin getBBox]
   set candidates {}
   for {set limit $reach} {![llength $candidates] && $limit < 4 * $reach} {incr limit $reach} {
@@ -155,29 +174,25 @@ foreach pin $memory_pins {
       if {abs($x - [$box xMax]) + abs($y - [$box yMin]) > $limit} continue
       set arrival [arrival [get_pins [$inst getName]/Y] slow]
       if {$arrival > $macro_aim - 10} continue
-      lappend candidates [list $arrival [[$inst findITerm Y] getNet]]
+      lappend candidates [list $arrival $inst]
     }
   }
-  set candidates [lmap candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 7] { lindex $candidate 1 }]
+  set candidates [lrange [lsort -real -decreasing -index 0 $candidates] 0 7]
   set name [[$pin getInst] getName]
-  regsub -all {[^A-Za-z0-9]+} $name _ name
-  if {![llength $candidates]} { error "memory clocks: no tree net near [[$pin getInst] getName]" }
-  set net [place_buffer clkbuf_macro_$name $::env(MACRO_CLOCK_BUFFER) [expr {[$box xMax] + round(4.0 * $dbu)}] [$box yMin] \
-    [lindex $candidates 0]]
-  $pin connect $net
-  set input [[$block findInst clkbuf_macro_$name] findITerm A]
+  if {![llength $candidates]} { error "memory clocks: no tree net near $name" }
   set best ""
   foreach candidate $candidates {
-    $input disconnect
-    $input connect $candidate
+    set net [[[lindex $candidate 1] findITerm Y] getNet]
+    $gate_pin connect $net
     estimate_parasitics -placement
-    set miss [expr {abs([arrival [get_pins [[$pin getInst] getName]/clk] slow] - $macro_aim)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $candidate] }
+    set miss [expr {abs([arrival [get_pins $name/clk] slow] - $macro_aim)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net [lindex $candidate 1]] }
+    $gate_pin disconnect
   }
-  $input disconnect
-  $input connect [lindex $best 1]
-  if {[tree_port [$block findInst clkbuf_macro_$name]] ne "clk"} { error "memory clocks: $name is not on clk's tree" }
-  puts "memory clocks: [[$pin getInst] getName] from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps off the aim"
+  lassign $best miss net driver
+  $gate_pin connect $net
+  if {[tree_port $driver] ne "clk"} { error "memory clocks: $name is not on clk's tree" }
+  puts "memory clocks: $name through [[$gate_pin getInst] getName] from [$net getName], [format %.1f $miss] ps off the aim"
 }
 
 global_connect

@@ -32,16 +32,18 @@ endef
 
 # The kit models its RVT cells only, so each model is copied for LVT and for SLVT. Flop outputs
 # get 100 ps, so that a clock tree of zero-delay buffers cannot race the data, and the ICG model of
-# the bench replaces the kit's.
+# the bench replaces the kit's clock gates: the RTL's ICGx1 and, under its own name, the memories'
+# gate that the flow sizes up (MACRO_CLOCK_GATE).
 # $(call scan_cells,FOLDER)
 define scan_cells
 @for vt in L SL; do \
   for source in $(CELL_SOURCES); do \
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #0.1 (\2,/' $$source \
-      | awk '/^module ICGx1_ASAP7_75t_L /{skip = 1} !skip {print} /^endmodule/ {skip = 0}' \
+      | awk '/^module ICG/{skip = 1} !skip {print} /^endmodule/ {skip = 0}' \
       > $(1)/cells/$$vt.$$(basename $$source); \
   done; \
 done
+@sed 's/ICGx1_ASAP7_75t_L/$(MACRO_CLOCK_GATE)/' $(ROOT)/tb/macros/ICGx1_ASAP7_75t_L.v > $(1)/cells/memory_gate.v
 endef
 
 # $(call scan_run,FOLDER,NETLIST OR EMPTY)
