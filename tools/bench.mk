@@ -6,10 +6,19 @@ BENCH_DESIGN ?= designs/gondomar.json
 BENCH_PLUSARGS ?= +test=random +seed=11
 BENCH_PERIOD_NS ?= 0.904
 BENCH_DIR ?= $(BUILD)/bench/period_$(BENCH_PERIOD_NS)
-BENCH_FILES := $(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-  print(" ".join(d["files"] + d["bench"]["files"]))' $(ROOT)/$(BENCH_DESIGN))) $(wildcard $(ROOT)/tb/macros/*.v)
+BENCH_RTL ?= $(ROOT)/rtl
+BENCH_MEMORIES ?= $(filter-out %/ICGx1_ASAP7_75t_L.v,$(wildcard $(ROOT)/tb/macros/*.v))
+BENCH_FILES := $(patsubst $(ROOT)/rtl/%,$(BENCH_RTL)/%,$(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; \
+  d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(ROOT)/$(BENCH_DESIGN)))) \
+  $(ROOT)/tb/macros/ICGx1_ASAP7_75t_L.v $(BENCH_MEMORIES)
 
-.PHONY: bench-run
+SUITE_DIR ?= $(BUILD)/bench/runs_$(BENCH_PERIOD_NS)
+STRICT_DIR ?= $(BUILD)/bench/strict_$(BENCH_PERIOD_NS)
+STRICT_MEMORIES := $(wildcard $(ROOT)/tests/cases/strict_memories/*.sv)
+STRICT_FAULT ?= $(ROOT)/tests/cases/held_read_data.patch
+STRICT_SELFTEST_DIR ?= $(BUILD)/bench/strict_selftest
+
+.PHONY: bench-run bench-runs bench-strict bench-strict-selftest
 
 # one run of a design's bench in the simulator, by its plusargs, at a grade's clk period
 bench-run:
@@ -20,3 +29,45 @@ bench-run:
 	grep -m1 '^test ' $(BENCH_DIR)/simulation.log; tail -n 1 $(BENCH_DIR)/simulation.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/simulation.log)" = "BENCH PASS" ] \
 	  && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/simulation.log
+
+# every run of a design's bench, its plusargs and the run above, one line each
+bench-runs:
+	@rm -rf $(SUITE_DIR) && mkdir -p $(SUITE_DIR)
+	@python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	  print("\n".join(runs + [sys.argv[2]] * (sys.argv[2] not in runs)))' $(ROOT)/$(BENCH_DESIGN) '$(BENCH_PLUSARGS)' \
+	  > $(SUITE_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/+test=//; s/ +seed=/_/'); \
+	  start=$$(date +%s.%N); \
+	  $(MAKE) --no-print-directory -f $(ROOT)/tools/bench.mk bench-run BENCH_PLUSARGS="$$plusargs" \
+	    BENCH_DIR=$(SUITE_DIR)/$$name > $(SUITE_DIR)/$$name.txt 2>&1 < /dev/null; status=$$?; \
+	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
+	  if [ $$status -eq 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    first=$$(grep -m1 -h '^ERROR' $(SUITE_DIR)/$$name/simulation.log 2>/dev/null || tail -n 1 $(SUITE_DIR)/$$name.txt); \
+	    echo "FAIL $$name ($$seconds s) $$first" | cut -c 1-160; \
+	  fi; \
+	done < $(SUITE_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# every run with memory models whose read data also goes unknown when a gated clock stays closed
+bench-strict:
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/bench.mk bench-runs BENCH_MEMORIES="$(STRICT_MEMORIES)" SUITE_DIR=$(STRICT_DIR)
+
+# a copy whose capture takes held read data a cycle late must fail the strict models
+bench-strict-selftest:
+	@rm -rf $(STRICT_SELFTEST_DIR) && mkdir -p $(STRICT_SELFTEST_DIR)
+	@cp -r $(BENCH_RTL) $(STRICT_SELFTEST_DIR)/rtl
+	@cd $(STRICT_SELFTEST_DIR) && patch -p1 -F0 --batch --forward --no-backup-if-mismatch --quiet -i $(STRICT_FAULT) \
+	  || { echo "bench-strict-selftest: $(notdir $(STRICT_FAULT)) does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/bench.mk bench-strict BENCH_RTL=$(STRICT_SELFTEST_DIR)/rtl \
+	  STRICT_DIR=$(STRICT_SELFTEST_DIR)/strict; \
+	if [ $$? -eq 0 ]; then echo "bench-strict-selftest: the late capture passed"; exit 1; fi; \
+	for log in $(STRICT_SELFTEST_DIR)/strict/*/simulation.log; do \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS\|BENCH FAIL' || { echo "bench-strict-selftest: no verdict in $$log"; exit 1; }; \
+	done; \
+	echo "bench-strict-selftest: late capture fails as it should"
