@@ -40,6 +40,15 @@ step random_11_1228 make --no-print-directory -f tools/bench.mk bench-run BENCH_
 step random_11_1105 make --no-print-directory -f tools/bench.mk bench-run BENCH_DESIGN=designs/gondomar.json \
   BENCH_PERIOD_NS=0.904 BENCH_PLUSARGS="+test=random +seed=11"
 
+# every bench run again with memory models whose read data goes unknown after a closed gate, and the
+# same on a copy that takes held read data, which must fail
+step strict_memories_1228 make --no-print-directory -f tools/bench.mk bench-strict BENCH_DESIGN=designs/gondomar_1228.json \
+  BENCH_PERIOD_NS=0.8138
+step strict_memories_1105 make --no-print-directory -f tools/bench.mk bench-strict BENCH_DESIGN=designs/gondomar.json \
+  BENCH_PERIOD_NS=0.904
+step strict_memories_selftest make --no-print-directory -f tools/bench.mk bench-strict-selftest \
+  BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+
 step partition_lock_design_1228 signoff_step signoff/antenna_partition_1228.toml --only lock,design --out build/ci/partition_design_1228
 step partition_lock_design_1105 signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design_1105
 step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
