@@ -86,9 +86,19 @@ puts "hold recovery: $dangling buffers driving nothing taken out"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 pad_output_hold
 repair_hold $::env(ECO_HOLD_MARGIN)
+# In the shift mode the scan flops take their scan inputs, so the shift repair is kept to the scan
+# paths: the paths into D pins have the functional mode's clocks and hold budgets, and are repaired
+# there. On this stage's extraction the new nets of the setup repair carry no wires, and the shift
+# repair put a hold cell on eq_ready that took 21.8 ps of setup at SS and left 38.7 ps of hold at FF
+# once routed (run power-2).
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 pad_output_hold
+set data_pins {}
+foreach pin [get_pins -quiet [all_registers -edge_triggered -data_pins]] {
+  if {[get_property $pin lib_pin_name] eq "D"} { lappend data_pins $pin }
+}
+set_false_path -hold -to $data_pins
 repair_hold $::env(ECO_HOLD_MARGIN)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
