@@ -338,3 +338,78 @@ H4    minor     Aim of the top's tree. With the stated errors (top's tree   Aim 
                 partition's (90.7/146.4), not 70 ps. The 95.9 ps skew,
                 4.1 ps from the limit, was measured with the old aim.
 ====  ========  ==========================================================  ====================================================  ====================================================
+
+Review of the power recovery plan
+---------------------------------
+
+The plan's Power recovery section was reviewed twice. The first reading, of
+the draft, found P1 to P5, and the plan was fixed before the RTL changed. A
+second reader had only the requirements and the fixed plan and worked eight
+cases through it: a grid read after a cycle with the gate closed, a write and
+a read of one band memory on consecutive edges, the estimate memory's first
+read after reset, the gate's enable at SS against its early clock, hold into a
+gated memory at FF, the four-state reset run through a gate, scan shift and
+capture with gated memories, and the top's VSS drop under the west column's
+DMRS memory. Six cases held as written. The findings of both readings follow.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+P1    serious   The draft let a gated memory's outputs hold between reads.  Read data is defined only in the cycle after a read,  sign-off bench on the RTL and gate-level runs on
+                The bench's memory models make read data unknown on every   as in release 1.5, and every capture register         both netlists at both grades (DMRS symbols in every
+                enabled edge that is not a read, so a write between a read  stays. No read path changes in release 1.6.           workload), and the strict-memory runs (Q1)
+                and its late use (the estimate word kept for the odd RB of
+                a pair, the DMRS memory written two edges after its read)
+                gives X.
+P2    serious   A bank with a synchronous reset, gated on its load          A gated bank with a reset ORs the reset into its      four-state reset run and the sign-off gate-level
+                condition, never sees the reset: ``wiener_bank`` taps and   gate's enable, as the parameter store does, or stays  runs from random and all-ones starts. Release 1.6
+                the leakage entry come up random and reach a parameter      on its multiplexer.                                   gates no register bank, so the rule applies to the
+                set after a symbol without DMRS.                                                                                  parameter store's two gates alone.
+P3    serious   An ICGx1 beside a memory drives about 27 fF: 314 ps of      The flow sizes each memory's gate to ICGx8DC          sign-off electrical and clocks at both levels, and
+                slew at SS against the memory's 227 ps table, and 154 ps    (``MACRO_CLOCK_GATE``), about 45 ps of slew at SS,    the own flat clocks check with the memories' clock
+                of delay that alone breaks the 100 ps skew limit if the     and the chain that feeds the gate is chosen by the    pins among its sinks
+                gate is balanced with the registers.                        arrival at the memory's pin, behind the gate.
+P4    serious   The memories are clocked early for hold into them.          The gate's clock pin is aimed at the memory's target  hold-repair buffer count of each level and sign-off
+                Balanced at the gate's clock pin, a memory would be         less the gate's delay: the memory root's chain feeds  hold at FF
+                clocked a gate delay after the registers, and hold at FF    the gate, and its length is chosen by the memory
+                would move 75 to 115 ps on the partition's 1,178 memory     pin's arrival at SS. Latency and skew are measured at
+                inputs.                                                     the memories' clock pins.
+P5    minor     Gating the 137 ``clk``-side capture flops of the            The registers on either side of the ``clk`` and       own flat clocks check (worst crossing pair within
+                configuration crossing would put a gate and a buffer        ``cfg_clk`` crossing are not gated.                   30 ps at every corner)
+                level on them, about 100 ps after ``cfg_clk`` at SS,
+                against the 30 ps match, for at most 0.13 mW.
+Q1    minor     A gated memory gets no edge in a closed cycle, so the       The design takes nothing from held data (P1). The     ``make -f tools/bench.mk bench-strict`` on the RTL
+                bench's model shows the last read word after it. A design   bench's models are kept; project models in            at both grades (CI), and its self-test, a copy with
+                that used read data older than the cycle after its read     ``tests/cases/strict_memories`` make read data        the DMRS correlation capture one edge late
+                would pass the bench.                                       unknown 1.25 periods after each read edge unless      (``tests/cases/held_read_data.patch``), which the
+                                                                            another edge came, and every bench run is repeated    locked bench passes and the strict models fail in
+                                                                            with them.                                            all 13 runs
+Q2    minor     "The gate's own delay" named no corner, and the stated      The chain is chosen on the memory pin's arrival at    sign-off gating and setup checks at SS, hold at FF,
+                lead of about 60 ps is the TT figure. The enable's budget   SS, where the gate's delay is about 36 ps into the    and the tree report of each level (memory pins
+                and the hold margin at FF depend on it.                     memory's pin. The plan gives the measured lead at SS  against the registers' mean at SS and FF)
+                                                                            and FF and the enable's budget.
+Q3    minor     Before and during reset the gates' enables are unknown,     Every chip enable that drives a gate is a register    own four-state reset run (X on ``eq_data`` while
+                so every gated memory clock is unknown, and the plan did    with a synchronous reset to 0, so each gate closes    ``eq_valid`` fails it); the bench holds ``scan_en``
+                not say what the model does with it or whether the          one cycle after reset reaches its unit; ``scan_en``   at 0 from time 0
+                four-state run looks at it.                                 is held at 0. The bench's models write nothing on an
+                                                                            unknown enable, so the four-state run shows an
+                                                                            escape only where it reaches ``eq_data``. The
+                                                                            design reads no memory word before writing it after
+                                                                            reset (R4).
+Q4    serious   If the IR run charged each memory the fixed allowance       The sign-off power, and with it the IR run, charges   sign-off ir of ``gondomar`` and ``gondomar_1228``
+                alone, the gates would leave the west column's currents     each memory its Liberty power on the workload plus    (worst VSS point)
+                as they are and the top's VSS would stay near 1.98%         the allowance (First estimate), so the gated clocks
+                against 1.70%. The plan gave no estimate.                   lower the west column's currents too. The top's drop
+                                                                            is measured on the record runs; a grid change over
+                                                                            the west column is the answer if it stays above
+                                                                            1.70%.
+Q5    minor     The section gave 9 mW as the allowance of the top's own     Corrected to 7.5 mW (3.5 + 2 + 2).                    First estimate, by group
+                three memories.
+Q6    minor     The access rates (grid memories 9%, band memories 50%)      The plan states the measured gain by unit instead of  sign-off power on the workload at both grades,
+                are rates within a busy buffer, not over the symbol         a gain from rates.                                    split by ``scripts/power_split.py``
+                period; over both buffers and the symbol period the
+                schedule gives about 4% and 22%, and a larger gain.
+Q7    minor     The gain of the gates counts only if the sign-off power     The plan states how the command's macro figure is     First estimate, by group
+                charges each memory's Liberty energy on top of the          made up (memories' own power plus allowance).
+                allowance; the plan did not say so.
+====  ========  ==========================================================  ====================================================  ====================================================

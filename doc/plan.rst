@@ -1043,3 +1043,201 @@ Static IR drop is at most 3% per rail in total, shared 2.0% to the top and
 1.0% to each partition, because the top carries all four partitions' current
 to their pins. Macro power is 3.5 mW for each 256x128 and 2 mW for each
 smaller macro.
+
+Power recovery
+--------------
+
+Release 1.6 lowers the block's power on the workload at both grades, with the
+function, cycle counts, interface, the 39 memories and their sizes, LANES 3,
+the outlines and the floorplan of release 1.5. The targets are at least 25%
+below release 1.5's figures of runs grade-11, at TT on the sign-off command's
+workload:
+
+===========  ==================  ==================
+level        1228.8 MHz grade    1105.92 MHz grade
+===========  ==================  ==================
+partition    55.7 mW (74.4)      52.5 mW (70.1)
+top          243.7 mW (325.0)    229.4 mW (305.9)
+===========  ==================  ==================
+
+The sign-off power adds the specification's allowance (Power: 3.5 mW for each
+256x128 memory and 2 mW for each smaller one) to each memory instance,
+whatever the design does: 30 mW of each partition and 7.5 mW of the top's own
+three memories. The gains must come from the rest. The top's IR drop must also
+come down, to at most 1.70% at the top and 1.0% in the partition.
+
+First estimate
+~~~~~~~~~~~~~~
+
+Release 1.5's power at TT on the workload splits as follows. The columns are
+the four ``--record`` runs of grade-11 (sign-off command 1.6d), 813.8 ps being
+the 1228.8 MHz grade and 904 ps the 1105.92 MHz grade. The three tables are the
+output of ``python3 scripts/power_split.py`` on those runs' ``report.json``
+and ``instances.tsv``, and the same script on release 1.6's runs gives its
+figures.
+
+By group, as the sign-off command reports them:
+
+==========================  =================  =================  ========  ========
+mW, by group                antenna_partition  antenna_partition  gondomar  gondomar
+                            813.8 ps           904 ps             813.8 ps  904 ps
+==========================  =================  =================  ========  ========
+total                       74.36              70.07              325.02    305.90
+internal                    38.75              34.89              16.81     15.14
+switching                   4.37               3.94               2.75      2.48
+leakage                     1.24               1.24               0.50      0.50
+clock                       3.10               2.79               3.18      2.87
+sequential                  7.20               6.48               5.27      4.75
+combinational               2.90               2.61               1.31      1.19
+macro                       61.17              58.18              315.26    297.10
+macro: memories' own power  31.17              28.18              10.30     9.31
+macro: memory allowance     30.00              30.00              7.50      7.50
+macro: partitions                                                 297.46    280.28
+==========================  =================  =================  ========  ========
+
+The command's macro figure is the memories' own power from the instance table
+plus the allowance (30 mW in each partition and 7.5 mW for the top's own
+256x128, 256x64 and 128x64 memories) and, at the top, the four partitions at
+the power of their own runs, which the instance table lists at zero. Internal,
+switching and leakage power leave out the allowance and the partitions.
+
+By unit, the first level of the instance name:
+
+=============================  =================  =================  ========  ========
+mW, by unit                    antenna_partition  antenna_partition  gondomar  gondomar
+                               813.8 ps           904 ps             813.8 ps  904 ps
+=============================  =================  =================  ========  ========
+memories (own power)           31.17              28.18              10.30     9.31
+memory allowance               30.00              30.00              7.50      7.50
+u_antenna_*                                                          297.46    280.28
+clock tree buffers             3.10               2.79               3.17      2.86
+u_mac_lanes                    2.55               2.30
+logic without hierarchy        2.09               1.88               0.21      0.20
+u_band_builder                 1.64               1.47
+u_wiener_smoother              1.40               1.26
+u_doppler_estimator                                                  1.29      1.16
+u_bus_pipeline_*                                                     1.20      1.08
+repair and port buffers        0.81               0.73               1.10      0.99
+u_output_packer                                                      0.74      0.67
+u_leakage_lookup                                                     0.71      0.64
+u_grid_writer                  0.54               0.48
+u_tone_window                  0.51               0.46
+u_config_registers                                                   0.43      0.39
+u_input_slice                                                        0.41      0.37
+u_ls_estimator                 0.28               0.26
+u_wiener_bank                                                        0.21      0.19
+registers of the level itself  0.16               0.15
+u_pass_scheduler               0.12               0.11
+u_parameter_broadcast                                                0.11      0.10
+units under 0.1 mW             0.00               0.00               0.17      0.16
+fill, tap and decap            0.00               0.00               0.00      0.00
+total                          74.36              70.07              325.02    305.90
+=============================  =================  =================  ========  ========
+
+Cells named by the synthesis or the flow without a hierarchy (logic without
+hierarchy, repair and port buffers) cannot be put to a unit by name. The units
+under 0.1 mW are ``u_parameter_store`` and the spare cells in the partition,
+and ``u_axi_lite_slave``, ``u_scan_pipeline_*``, the two reset synchronizers
+and the spare cells in the top.
+
+By cell class:
+
+=====================  =================  =================  ========  ========
+mW, by cell class      antenna_partition  antenna_partition  gondomar  gondomar
+                       813.8 ps           904 ps             813.8 ps  904 ps
+=====================  =================  =================  ========  ========
+memories (own power)   31.17              28.18              10.30     9.31
+memory allowance       30.00              30.00              7.50      7.50
+partitions                                                   297.46    280.28
+clock tree buffers     3.10               2.79               3.17      2.86
+clock gates (ICG)      0.00               0.00               0.01      0.01
+registers, clock pins  6.54               5.89               5.14      4.63
+registers, rest        0.66               0.60               0.13      0.12
+datapath               2.90               2.61               1.31      1.19
+fill, tap and decap    0.00               0.00               0.00      0.00
+total                  74.36              70.07              325.02    305.90
+=====================  =================  =================  ========  ========
+
+The clock tree buffers are the ``clkbuf_*``, ``clk_*`` and ``cfg_clk_*``
+instances. With the clock gates they give exactly the command's clock figure,
+as the registers give its sequential figure. The instance table gives each
+flop's power as a whole, so the registers' clock pins are estimated from the
+kit's TT Liberty (LVT and SLVT sequential libraries). Each flop counts with its
+master's CLK pin internal energy over both edges with the data still, at the
+run's clock slew, divided by the clk period and capped at the flop's own
+internal power, so that gated flops and the top's half-rate ``cfg_clk`` flops
+count with what they draw. Flops whose output never toggles in the run draw
+0.4% to 7% less than this figure (about 1% for LVT flops), so the estimate is
+slightly high.
+
+The memories take most of the power. Each memory draws 3.31 mW to 3.33 mW of
+internal power at 813.8 ps (2.98 mW to 2.99 mW at 904 ps), nearly all of it
+on its clock and whatever its accesses, and 0.13 mW of leakage. With the
+allowance they are 61.2 mW of the partition's 74.4 mW at 1228.8 MHz. The
+allowance and the memories' leakage (31.2 mW of each partition, and 132.5 mW
+of the top's 325.0 mW with the partitions) are fixed, and no design change
+moves them. The memories' clock power (29.8 mW in each partition and 9.9 mW in
+the top's own memories at 1228.8 MHz) follows their clocks alone. The rest of
+the partition is 13.2 mW, of which the clock tree and the registers' clock
+pins are 9.6 mW and the datapath 2.9 mW. The top's own cells draw 9.8 mW, 8.3
+mW of it in the clock tree and the registers' clock pins.
+
+Fixes, by size of gain
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. **Memory clocks gated by their chip enables.** The kit's memory models
+   charge 1.345 pJ on each edge of the memory's clock, whatever its chip
+   enable is: about 3.3 mW of internal power for each memory clocked at
+   813.8 ps with the chip enable low. In release 1.5 every memory's clock runs
+   on every cycle. From release 1.6 each memory's clock comes from its own
+   ``clock_gate`` wrapper, whose enable is the memory's chip enable of that
+   cycle. Every chip enable is a register output (``grid_writer``,
+   ``band_builder``, ``doppler_estimator``, ``leakage_lookup``,
+   ``wiener_bank``), so the gate's enable path starts at a flop. Its test
+   enable is ``scan_en``, so that scan shift clocks every memory as before.
+   The memories' own power is nearly all clock (First estimate), so the gain
+   follows each memory's access rate on the workload. The grid memories are
+   read or written in about 4% of the cycles over a symbol period and both
+   buffers, the band memories in about 22% and the estimate memory in at most
+   4%, which leaves about a sixth of the partition's 29.8 mW of memory clock
+   power.
+
+   - Read data is defined only in the cycle after a read, as in release 1.5.
+     A gated memory keeps its last output while its clock is stopped, but the
+     design takes nothing from that: every capture register after a memory
+     stays, and no read is moved.
+   - Each gate drives its memory's clock pin alone, from a row spot beside
+     the pin. The flow sizes it to ``ICGx8DC`` (``MACRO_CLOCK_GATE``), which
+     gives about 28 ps of slew into the pin's 25 fF at TT and 45 ps at SS,
+     against the memory's 227 ps table and the kit's 60 ps clock-pin bound at
+     TT; the RTL's ``ICGx1`` would give about 314 ps at SS.
+   - The memories keep their early clock for hold into them. The chain of
+     repeaters that fed a memory's clock pin now feeds its gate's clock pin,
+     and the repeater count is chosen by the arrival at the memory's pin at
+     SS, behind the gate: the gate's clock pin is aimed at the memory's target
+     (``MACRO_CLOCK_LEAD``, 35 ps, ahead of the registers that write it) less
+     the gate's own delay, about 36 ps at SS and 19 ps at FF into the pin.
+     The chains start at two roots beside the tree's root, one for the west
+     memories and one for the east, and each chain is chosen again once all
+     the others load its root. Latency and skew are measured at the memories'
+     clock pins, where the registers' and the memories' data are captured.
+   - The gate's enable is timed by the gate's own setup and hold checks,
+     which are not excepted. The memory pins land up to about 25 ps ahead of
+     the registers at SS, so the gate's clock pin is up to about 60 ps ahead.
+     That leaves about 550 ps at SS for the wire from the chip enable flop to
+     the gate, after 30 ps of uncertainty, the 60 ps lead, about 85 ps of the
+     gate's setup and 90 ps from the flop's clock to its output.
+
+2. **Clock gates on enabled register banks, still operands, the clock
+   tree's own power, Vt and size recovery.** Each of these is smaller than
+   the first fix by an order of magnitude (First estimate). They are not
+   taken in release 1.6 while the first fix alone meets the targets with
+   margin, because each moves the registers' clock or the paths that release
+   1.5 closed. A bank gated in a later release follows two rules: a bank with
+   a synchronous reset ORs the reset into its gate's enable, as the parameter
+   store does, or stays on its multiplexer; and the registers on either side
+   of the ``clk`` and ``cfg_clk`` crossing are never gated, because a gate
+   and its buffers would move them off the 30 ps latency match.
+
+The two clock gates of the parameter store, which release 1.5 already had,
+stay as they are.

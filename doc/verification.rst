@@ -509,6 +509,41 @@ logic, as in release 1.4. These figures are those of that CI run. The sign-off
 runs of release 1.5, with the gate-level runs and the partition's coverage and
 mutants, are not recorded in this document.
 
+Release 1.6: gated memory clocks
+--------------------------------
+
+Release 1.6 changes no function (specification, Power recovery). Each of the
+39 memories takes its clock from its own gate, opened by the memory's chip
+enable of that cycle, and the bench and model of release 1.5 are the locked
+ones. The runs are shared out as in release 1.5.
+
+The bench's memory models make read data unknown on every edge of their clock
+that is not a read. A gated memory gets no edge in a closed cycle, so the
+models keep showing the last read word there, and a design that took read data
+later than the cycle after its read would pass them. The strict models in
+``tests/cases/strict_memories`` also make read data unknown 1.25 periods after
+each read edge unless another edge came first, and ``make -f tools/bench.mk
+bench-strict`` repeats all 13 runs of the locked bench with them in place of
+the bench's. On the RTL of release 1.6 all 13 pass at 0.8138 ns and at
+0.904 ns. The self-test applies ``tests/cases/held_read_data.patch``, which
+makes the capture after the DMRS correlation memory (``zp_im`` in
+``doppler_estimator``) take its data one edge late. That copy passes all 13
+runs with the bench's models at both grades and fails all 13 with the strict
+ones, the first report being ``DOPPLER`` unknown after two or three released
+symbols. Two other late captures that were tried first (the Wiener taps'
+upper half, and ``odd_estimate`` in ``band_builder``) already failed the
+bench's models, because their memories are written in the cycle after the
+read. CI runs the strict runs at both grades and the self-test.
+
+A gate whose enable is stuck open clocks its memory on every cycle, as release
+1.5 did, and changes only what the memory does in cycles with its chip enable
+low. ``tests/cases/gates_stuck_open.patch`` ties the enable of all twelve
+memory gates (nine in each partition, three at the top) to 1. With it, all 13
+runs of the locked bench pass at both grades, with the bench's models and
+with the strict ones. A stuck-open memory gate is therefore invisible at every
+port, and only the power check sees it: these twelve gates are listed here as
+such, with that probe run.
+
 Open points
 -----------
 

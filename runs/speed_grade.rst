@@ -83,7 +83,8 @@ At the tree stage each top clk chain now ends at its flop nearest the south
 edge and its two pins move along the edge to it (``flow/scan_order.tcl``).
 The scan outputs left the worst paths. A pin beside its last flop then missed
 output hold flat by 4.0 ps at FF in run grade-8, so the top's ECO gives the clk
-outputs 15 ps more hold (``TOP_PORT_HOLD_MARGIN``, run grade-9).
+outputs 40 ps more hold (``TOP_PORT_HOLD_MARGIN``, run grade-9; this line said 15 ps until release
+1.6, while the flow and the closure table have held 40 ps since run grade-9).
 
 Equalizer outputs (runs grade-3 to grade-6). With the scan outputs fixed, the
 worst flat path was an ``eq_data`` output, -9.9 ps, whose register the placer
