@@ -372,8 +372,8 @@ P3    serious   An ICGx1 beside a memory drives about 27 fF: 314 ps of      The 
 P4    serious   The memories are clocked early for hold into them.          The gate's clock pin is aimed at the memory's target  hold-repair buffer count of each level and sign-off
                 Balanced at the gate's clock pin, a memory would be         less the gate's delay: the memory root's chain feeds  hold at FF
                 clocked a gate delay after the registers, and hold at FF    the gate, and its length is chosen by the memory
-                would move 75 to 115 ps on the partition's 1,178 memory     pin's arrival at SS. Latency and skew are measured at
-                inputs.                                                     the memories' clock pins.
+                would move 75 to 115 ps on the partition's 1,178 memory     pin's arrival at SS. Latency and skew are measured
+                inputs.                                                     at the memories' clock pins.
 P5    minor     Gating the 137 ``clk``-side capture flops of the            The registers on either side of the ``clk`` and       own flat clocks check (worst crossing pair within
                 configuration crossing would put a gate and a buffer        ``cfg_clk`` crossing are not gated.                   30 ps at every corner)
                 level on them, about 100 ps after ``cfg_clk`` at SS,

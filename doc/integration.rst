@@ -86,6 +86,48 @@ extraction of the partition, which gives about 9% more wire capacitance than
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 lowers the block's power. Each of the 39 memories now takes its
+clock from its own clock gate beside it, opened by the memory's chip enable,
+so a memory's clock runs only in the cycles in which it is read or written.
+Both levels are laid out again from synthesis at 813.8 ps, and every view is
+new. Nothing changes for software, and every register, bit and port behaves
+as in release 1.5.
+
+For the chip, the following changed:
+
+* Power on the workload at TT and the current of each rail, which carries the
+  whole current, VDD in and VSS out, at the TT supply of 0.7 V:
+
+  =====================  ====================  ====================
+  level                  1228.8 MHz grade      1105.92 MHz grade
+  =====================  ====================  ====================
+  ``antenna_partition``  49.0 mW, 70.0 mA      47.2 mW, 67.5 mA
+  ``gondomar``           213.5 mW, 304.9 mA    205.5 mW, 293.5 mA
+  =====================  ====================  ====================
+
+  Release 1.5 drew 74.4 and 325.0 mW at 1228.8 MHz, 70.1 and 305.9 mW at
+  1105.92 MHz. The memories' allowance of the specification (30 mW in each
+  partition, 7.5 mW in the top's own memories) is inside these figures. The
+  figures are those of the ``--record`` runs power-3. The top's static IR drop
+  at 1228.8 MHz is 1.11% on VDD and 1.20% on VSS (Power feed and IR drop).
+* The netlists hold the memory gates: nine ``ICGx8DC_ASAP7_75t_L`` cells in
+  each partition (``u_grid_*_gate``, ``u_band_*_gate``, ``u_estimate_gate``)
+  and three in the top (``u_dmrs_corr_gate``, ``u_leakage_table_gate``,
+  ``u_wiener_sets_gate``). The timing views and the chip's timer see them as
+  clock gating cells with their own setup and hold checks on the enable,
+  which no constraint excepts. ``scan_en`` is every gate's test enable, so
+  scan shift clocks every memory on every edge as before, and the ATPG model
+  sees a memory's clock follow its chip enable in capture.
+* The latencies of the hand-off SDC move (Clocks and port timing). The
+  memories' clock pins stay ahead of the registers that write them, as in
+  release 1.5.
+
+The outlines, power pins, reserved tracks and every pin are those of release
+1.5. The spare groups of both levels are placed anew along the logic.
+
 Changes in release 1.5
 ----------------------
 
@@ -412,9 +454,8 @@ top grid                     M9 straps 1.6 um wide and 1.0 um apart, M8 straps 0
                              bundles down to the partitions
 partition supply pins        the M6 straps, bundles of three minimum-width wires on tracks 1 to 3 mod 4
 IR drop budget per rail      3% in all, 2.0% in the top and 1.0% in each partition
-IR drop, partition           0.54% VDD, 0.76% VSS (hold-8, release 1.1)
-IR drop, top                 1.59% VDD, 1.85% VSS (hold-8, release 1.1)
-power on the workload at TT  70.2 mW a partition, 305.9 mW the whole block (hold-8, release 1.1)
-power at 1228.8 MHz          74.6 mW a partition on the workload at TT (grade-1) and about 325.8 mW the whole
-                             block, estimated from it. The top's IR drop at this grade is not yet measured.
+IR drop, partition           0.59% worst rail at 1105.92 MHz, 0.66% at 1228.8 MHz (power-3, release 1.6)
+IR drop, top                 1.16% worst rail at 1105.92 MHz; 1.11% VDD, 1.20% VSS at 1228.8 MHz (power-3)
+power on the workload at TT  47.2 mW a partition, 205.5 mW the whole block at 1105.92 MHz; 49.0 and 213.5 mW
+                             at 1228.8 MHz (power-3, release 1.6)
 ===========================  ====================================================================================

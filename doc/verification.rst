@@ -544,6 +544,19 @@ with the strict ones. A stuck-open memory gate is therefore invisible at every
 port, and only the power check sees it: these twelve gates are listed here as
 such, with that probe run.
 
+The sign-off command's mutant draw on the top changed in two places. Mutant 23,
+an output packer gate's enable stuck at 0 in release 1.5 and caught there, is
+now ``ring_ce[0]`` stuck at 1 at the enable of ``u_antenna_1.u_band_0_gate``,
+a memory gate stuck open. Mutant 20, ``grid_ce[0]`` stuck at 1 at the chip
+enable pin of ``u_antenna_2.u_grid_0_0``, was caught in release 1.5 because
+the memory then saw every clock edge, and now changes that pin only in cycles
+in which the gate is closed. The command set both aside as changes of a
+memory's idle pins, without a proof, and drew others in their place. The probe
+runs above show the first kind invisible at the ports. In CI on commit
+d0793d1 the top's configuration caught 30 of 30 mutants over all modules and
+17 of 20 in control logic, the three survivors being those of release 1.5
+(97, 106 and 107), and reached 99.1% of lines and 96.7% of branches.
+
 Open points
 -----------
 
