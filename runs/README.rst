@@ -87,6 +87,19 @@ release-1.5            gondomar           --release PASS 1105.92 MHz  +142.0   0
                                           (14)
 release-1.5            gondomar           --release PASS 1228.8 MHz   +51.8    0         +6.7     0         0           4,297
                                           (14)
+power-1                antenna_partition  sign-off 1228.8 MHz (15)    +82.1    0         +8.5     0         0           3,910
+power-1                gondomar           slack, clocks 1228.8 MHz    +52.0    0         +8.7     0         0           n/m
+                                          (15)
+power-2                antenna_partition  sign-off, both grades (16)  +89.7    0         +7.3     0         0           3,882
+power-2                gondomar           sign-off, both grades (16)  +25.2    0         +7.9     0         0           4,305
+power-3                antenna_partition  SIGNOFF PASS 1105.92 MHz    +149.6   0         +7.3     0         0           3,882
+                                          (17)
+power-3                antenna_partition  SIGNOFF PASS 1228.8 MHz     +89.7    0         +7.3     0         0           3,882
+                                          (17)
+power-3                gondomar           SIGNOFF PASS 1105.92 MHz    +152.9   0         +7.0     0         0           4,296
+                                          (17)
+power-3                gondomar           SIGNOFF PASS 1228.8 MHz     +63.9    0         +7.0     0         0           4,296
+                                          (17)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -157,6 +170,19 @@ matched and all 18 own checks passed (``release.rst``). Run handoff-4 wrote
 and loaded the hand-off views of both grades on that build
 (``handoff.rst``).
 
+(15) Release 1.6's memory gates with one memory root and full-height
+``cfg_clk`` delay stages (``power_recovery.rst``): the partition's whole run at
+1228.8 MHz failed only its record (48.9 mW against release 1.5's 74.4 mW); the
+top's power and IR were not run, and the own checks failed the partition's
+decap share (49.8%) and the crossing at FF (34.0 ps).
+
+(16) ``make signoff`` without flags on commit 35763f0's layouts: every check
+passed but ``record`` (power) and, at the top, ``levels``, which reads the
+partitions' runs; flat setup at SS +10.0 ps at 1228.8 MHz.
+
+(17) ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 961279a (the
+partition of power-2, the top from its ECO stage): all 18 own checks passed.
+
 Records
 -------
 
@@ -172,6 +198,7 @@ Records
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
 * ``release.rst``: releases 1.5 to 1.0 from clean checkouts, with their sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4) and handoff-4 (release 1.5, both grades).
+* ``power_recovery.rst``: release 1.6's power recovery, its first estimate, the memory gates, runs power-1 to power-3 and the table against release 1.5 at both grades.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
 * ``eco_start_guard.rst``: the START guard as a metal-only ECO on the routed top of release 1.3, run guard-1.
