@@ -100,6 +100,14 @@ power-3                gondomar           SIGNOFF PASS 1105.92 MHz    +152.9   0
                                           (17)
 power-3                gondomar           SIGNOFF PASS 1228.8 MHz     +63.9    0         +7.0     0         0           4,296
                                           (17)
+release-1.6            antenna_partition  --release PASS 1105.92 MHz  +149.6   0         +7.3     0         0           3,882
+                                          (18)
+release-1.6            antenna_partition  --release PASS 1228.8 MHz   +89.7    0         +7.3     0         0           3,882
+                                          (18)
+release-1.6            gondomar           --release PASS 1105.92 MHz  +152.9   0         +7.0     0         0           4,296
+                                          (18)
+release-1.6            gondomar           --release PASS 1228.8 MHz   +63.9    0         +7.0     0         0           4,296
+                                          (18)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -183,6 +191,11 @@ partitions' runs; flat setup at SS +10.0 ps at 1228.8 MHz.
 (17) ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 961279a (the
 partition of power-2, the top from its ECO stage): all 18 own checks passed.
 
+(18) ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone of
+commit 49fc3e4 with an empty ``build/``: every record item of power-3 matched
+and all 18 own checks passed (``release.rst``). Run handoff-5 wrote and loaded
+the hand-off views of both grades on that build (``handoff.rst``).
+
 Records
 -------
 
@@ -196,8 +209,8 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: releases 1.5 to 1.0 from clean checkouts, with their sign-off lines and own checks.
-* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4) and handoff-4 (release 1.5, both grades).
+* ``release.rst``: releases 1.6 to 1.0 from clean checkouts, with their sign-off lines and own checks.
+* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4), handoff-4 (release 1.5, both grades) and handoff-5 (release 1.6).
 * ``power_recovery.rst``: release 1.6's power recovery, its first estimate, the memory gates, runs power-1 to power-3 and the table against release 1.5 at both grades.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.

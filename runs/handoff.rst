@@ -236,3 +236,38 @@ copies fail as it should::
     minimum period above the clock fails as it should: FAIL liberty antenna_partition_1228_slow.lib: minimum period of clk 900.000 ps above its clock's 813.8 ps in antenna_partition_1228_func_slow.sdc
     obstructed M7 track fails as it should: FAIL lef gondomar.lef: 4 misses on M7, first reserved track at 100.112 um obstructed, ...
     emptied cell fails as it should: FAIL gds antenna_partition.gds: 1 empty cells: BUFx2_ASAP7_75t_L
+
+Run handoff-5, release 1.6
+--------------------------
+
+Run handoff-5 is ``make handoff THREADS=8`` in the clean clone of commit
+49fc3e4 (release 1.6), on the build of its release run: every layout stage
+reported unchanged. It wrote the 44 views as in run handoff-4 and passed its
+40 load checks in 5 min 52 s. The netlists now hold the memories' clock gates
+(nine in each partition, three in the top). The Liberty checks::
+
+    PASS liberty antenna_partition_1228_slow.lib: ... 210 signal pins, minimum period clk 813.797 of 813.8 ps
+    PASS liberty antenna_partition_1105_slow.lib: ... 210 signal pins, minimum period clk 903.996 of 904 ps
+    PASS liberty gondomar_1228_slow.lib: ... 487 signal pins, minimum period clk 751.466 of 813.8 ps, cfg_clk 812.680 of 1627.6 ps
+    PASS liberty gondomar_1105_slow.lib: ... 487 signal pins, minimum period clk 751.466 of 904 ps, cfg_clk 812.680 of 1808 ps
+    handoff: 44 views in /tmp/release16/build/handoff, 40 checks passed
+
+The mean register latencies at the slow corner are 354.5 and 306.7 ps late
+and early for the top's ``clk``, 337.7 and 294.6 ps for ``cfg_clk`` and 158.7
+and 133.3 ps for the partition's ``clk`` (``doc/integration.rst``, Clocks and
+port timing). ``make -f flow/handoff.mk TOP_BUILD=$PWD/build/gondomar
+TOP_FINISH=16_finish handoff-compare`` printed the worst port slack in the
+functional mode at 1228.8 MHz::
+
+    antenna_partition slow clk 813.8 ps antenna_partition_1228_func_slow.sdc: input max 104.0, input min 29.5, output max 125.0, output min 69.2
+    antenna_partition fast clk 813.8 ps antenna_partition_1228_func_fast.sdc: input max 210.5, input min 14.1, output max 226.5, output min 30.4
+    gondomar slow clk 813.8 ps gondomar_1228_func_slow.sdc: input max 370.2, input min 48.1, output max 469.4, output min 41.1
+    gondomar fast clk 813.8 ps gondomar_1228_func_fast.sdc: input max 388.7, input min 10.7, output max 570.9, output min 12.3
+
+At 1105.92 MHz the minimum delays are the same and the maximum delays 45 to
+180 ps larger. The smallest port slack of the hand-off SDC is the top's fast
+input minimum, 10.7 ps, at both grades, and every port slack is positive.
+``make handoff-selftest`` on the same build saw each of its six damaged copies
+fail as it should (misspelt port, unknown command, truncated Liberty, minimum
+period above the clock, obstructed M7 track, emptied cell). The typical corner
+and the shift mode were not compared.

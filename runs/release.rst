@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 49fc3e4. The run was made from a clean clone of that
+commit with an empty ``build/`` (linked to an empty folder)::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt both levels from the RTL at 813.8 ps, the layouts of run power-3,
+and ran the sign-off command with the release bars on the four
+configurations, each against its record (run power-3): 57 minutes from the
+first synthesis step to the last own check, while CI ran beside it. All four
+gave SIGNOFF PASS, every record item matching, with no pending row::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS antenna_partition_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS gondomar_1228: 31 passed; not applicable: frozen, antenna, rebuilt
+
+All 18 own checks passed in the same run (rules, spares and decap, utilization
+and Vt of both levels, flat timing and flat clocks at both grades, scan shift
+of both levels, the four-state reset run, targets of both levels, equivalence
+of the partition and the random seed 11 run at both periods), and it ended
+with exit 0 (``22 passed, 0 failed``). The own checks' ten self-tests
+(``make -f scripts/owncheck.mk owncheck-selftest``) failed their damaged
+copies on the build of run power-3 as they should. CI (``make test``) passed
+18 of 18 steps on another clean clone of commit 49fc3e4 with an empty HOME in
+16 min 47 s. Run handoff-5 built and loaded the hand-off views on the release
+build (``handoff.rst``). Excerpts of the four release runs are in
+``excerpts/*_release-1.6.txt`` and of the ``--record`` runs in
+``excerpts/*_power-3.txt``.
+
 Release 1.5
 -----------
 

@@ -17,6 +17,36 @@ the power grid. The pins are marked outside the die by group.
 
 ## Status
 
+Release 1.6 is commit 49fc3e4. It lowers the block's power on the workload by
+about a third at both grades, with release 1.5's function, cycle counts,
+interface, memories, outlines and floorplan. Each of the 39 memories takes its
+clock from its own clock gate, opened by the memory's chip enable of the cycle
+with `scan_en` as test enable, because the kit's memory models charge their
+clock energy on every edge whatever the chip enable is, about 3.3 mW for each
+memory at 1228.8 MHz (`doc/plan.rst`, Power recovery). The flow sizes each
+gate up and feeds it so that the memories keep their early clock, the top's
+`cfg_clk` delay line runs in half-height stages, and the top's ECO keeps its
+shift-mode hold repair to the scan paths (`runs/power_recovery.rst`, runs
+power-1 to power-3). On the sign-off workload at TT the partition draws 49.0
+mW at 1228.8 MHz and 47.2 mW at 1105.92 MHz (release 1.5: 74.4 and 70.1 mW),
+the whole block 213.5 and 205.5 mW (325.0 and 305.9 mW), 32.6% to 34.3% less,
+and the top's worst IR drop is 1.20% against 1.98%. From a clean clone of
+commit 49fc3e4 with an empty build/, `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` rebuilt both levels and gave SIGNOFF PASS with the release bars for
+`antenna_partition` and `antenna_partition_1228` (29 passed each) and for
+`gondomar` and `gondomar_1228` (31 passed each), every record item of the
+`--record` runs power-3 matching, and all 18 own checks passed
+(`runs/release.rst`, excerpts in `runs/excerpts/`). The own checks' ten
+self-tests failed their damaged copies on the power-3 build as they should.
+CI passed 18 of 18 steps on another clean clone of 49fc3e4 with an empty HOME,
+and `make handoff` built and loaded the views of both grades from the release
+build (run handoff-5, `runs/handoff.rst`). The figures of the release 1.6
+columns are those of the `--record` runs power-3 and of the own checks of the
+same run. Nothing of the specification or of the release's targets is open,
+and the pending list is empty. The partition's decap share, 50.6% of the
+filled area against 50%, is the figure closest to its limit. `make` in a
+checkout of b13e85e still rebuilds release 1.5.
+
 Release 1.5 is commit b13e85e. It adds the 1228.8 MHz speed grade (clk
 813.8 ps, cfg_clk 1627.6 ps) beside the 1105.92 MHz grade. Both levels are
 built once, at 813.8 ps, from release 1.4's function (the START guard is now
