@@ -413,3 +413,47 @@ Q7    minor     The gain of the gates counts only if the sign-off power     The 
                 charges each memory's Liberty energy on top of the          made up (memories' own power plus allowance).
                 allowance; the plan did not say so.
 ====  ========  ==========================================================  ====================================================  ====================================================
+
+Review of the coefficient change
+--------------------------------
+
+Release 1.7 takes the channel estimate out of the coefficients (Gondomar-CE
+specification, Coefficients), because the neighbour y[k+d] already carries the
+channel and the earlier formula subtracted L H^2 x[k+d] where the leakage is
+L H x[k+d]. The changed plan was reviewed with only the requirements and the
+plan as input, before the RTL changed. The review worked cases with a
+bit-exact model of the plan's arithmetic, on a six-tap leakage model and on a
+4,096-point FFT model with per-path delays, and found C1 to C4. These cases
+held: the scales and saturation of c, L and the band accumulator, one cluster
+at gains of 0.25 to 2 and every phase tried (13.9 dB of leakage below the
+signal at the input, 25.0 dB at the output in the six-tap model, against
+7.8 dB at a channel of -1 with the earlier formula), a frequency-selective
+channel of one cluster, the band edges, the first symbols after reset,
+symbols without DMRS, an increase of num_rb, the estimate memory's hazards,
+the noise added by the subtraction (at most 0.17 dB) and the schedule's cycle
+figures.
+
+====  ========  ==========================================================  ====================================================  ====================================================
+id    severity  failing case                                                fix                                                   covered by
+====  ========  ==========================================================  ====================================================  ====================================================
+C1    serious   Two clusters whose channels differ from tone to tone need   The plan limits the claim to a channel that both      directed bench run ``leakage`` (one flat channel at
+                the coefficient (lambda0 h0 + lambda1 h1) / (h0 + h1),      clusters share up to a factor, and states that two    eight gains and phases). Two clusters with different
+                which one real-weighted L cannot follow. Six-tap model at   different cluster channels are approximated by the    channels are not tested, and no per-cluster
+                an offset of 0.12 tone, shares 0.8 and 0.2, flat: the       one L, as with the earlier formula. No per-cluster    coefficient was found that gains more than 1 to 3
+                leakage goes from 23.3 to 25.7 dB at 0 degrees between the  coefficient is added in this release.                 dB.
+                clusters, 14.2 to 15.9 dB at 90 and 4.7 to 6.3 dB at 180.
+                The changed text called the cancellation exact for any
+                channel.
+C2    serious   With coefficients that depend on the parameter set alone,   The schedule, its three passes and the cycle figures  model comparison of every bench run, which forms all
+                the three passes give the same cleaned tones, LS values     stay. The plan states that passes 2 and 3 repeat      three passes, and the ``symbol_cycles`` figure
+                and estimates, so passes 1 and 2 serve only the estimates   pass 1, and that the estimates go only to the
+                and the builder writes one set of coefficients for every    equalizer.
+                RB away from the band edges.
+C3    minor     "The estimates reach the coefficients only through the      Corrected: the channel reaches the coefficients only  Coefficients
+                Doppler offset and the gains" is wrong, because the top     through the LS values, and the smoothed estimates go
+                reads the LS values, never the smoothed estimates.          only to the equalizer.
+C4    minor     The cell count, utilization, the builder's power and the    The change is release 1.7, laid out anew, and these   the release 1.7 record runs of both levels at both
+                path classes of the plan come from layouts with the         figures are measured again.                           grades
+                earlier builder, which formed six complex products of L
+                and E per RB.
+====  ========  ==========================================================  ====================================================  ====================================================

@@ -33,15 +33,16 @@ the band builder forms six complex coefficients c[k,d], d = -3, -2, -1, 1, 2,
     y'[k] = y[k] - sum over d of c[k,d] * y[k+d]
 
 Neighbours outside 0..N-1 are zero. The grid is never written during the
-passes, so every pass starts from the same received tones and differs only in
-its coefficients. On DMRS symbols the estimator forms a least-squares (LS)
-value for every resource block (RB) from the cleaned tones of the pass,
-smooths the RB values with an 8-tap Wiener filter and writes the smoothed
-estimates back, so that the next pass builds its coefficients from better
-estimates. Pass 1 of a symbol starts from the estimates left by the last DMRS
-pass before it. Only pass 3 sends tones to the equalizer, each with the
-estimate of its RB. On symbols without DMRS the estimator is idle and the
-estimates are unchanged, and the three passes give the same result.
+passes, and the coefficients depend only on the symbol's parameter set, so the
+three passes give the same cleaned tones. On DMRS symbols the estimator forms a
+least-squares (LS) value for every resource block (RB) from the cleaned tones
+of the pass, smooths the RB values with an 8-tap Wiener filter and writes the
+smoothed estimates back, and the next pass reads them. Pass 1 of a symbol
+starts from the estimates left by the last DMRS pass before it, and passes 2
+and 3 see those of the pass before, which on a DMRS symbol equal the ones that
+pass 1 wrote. Only pass 3 sends tones to the equalizer, each with the estimate
+of its RB. On symbols without DMRS the estimator is idle and the estimates are
+unchanged.
 
 The top estimates the two clusters' Doppler offset and gains from the LS values
 of all four antennas, looks up the two clusters' leakage profiles, combines
@@ -76,22 +77,20 @@ Coefficients
 
 rb(k) = floor(k / 12). The coefficient for neighbour d of tone k is::
 
-    c[k,d] = sat(rnd(L[d] * E(rb(k+d)), 15), 8)      for 0 <= k+d < N
-    c[k,d] = 0                                        otherwise
+    c[k,d] = sat(rnd(L[d], 2), 8)      for 0 <= k+d < N
+    c[k,d] = 0                         otherwise
 
-where L[d] comes from the parameter set of the symbol and E(r) is the estimate
-of RB r as this pass sees it. E(r) is the stored estimate when RB r is valid
-for the pass and 0 otherwise. The shift of 15 follows from the scales. An
-estimate of a unit channel at full-scale pilots is about 2^13 (six tones, LS
-gain of the square root of 2), and the profile scale is 2^9, so 2^(13 + 9 - 7)
-maps a product of 1.0 to 128.
-
-Validity. A count V of valid RBs is kept per partition. V is 0 after reset.
-A DMRS pass of num_rb = n leaves V = n. A pass without DMRS leaves
-V = min(V, n). A pass reads E(r) = e[r] if r < V as it stood at the end of
-the previous pass, else 0. So the estimates start at zero after reset, and
-every RB added by an increase of num_rb starts at zero, including RBs that an
-earlier, larger symbol once wrote.
+where L[d] comes from the parameter set of the symbol. The shift of 2 takes the
+profile scale of 2^9 to the coefficient scale of 2^7. The neighbour y[k+d]
+already carries the channel of its own tone, so the coefficient carries no
+channel estimate. Where both clusters see the same channel H up to a constant
+factor (one cluster, or proportional responses), c[k,d] y[k+d] is the leakage
+L[d] H x[k+d] / 512 for any gain and phase of H, tone by tone. Two clusters
+with channels h0 and h1 that differ from tone to tone need the coefficient
+(lambda0[d] h0 + lambda1[d] h1) / (h0 + h1), which the one real-weighted L
+approximates. The channel reaches the coefficients only through the LS values,
+from which the top forms the Doppler offset and the gains (Doppler estimator
+and parameters). The smoothed estimates e go only to the equalizer.
 
 Lanes
 ~~~~~
@@ -148,6 +147,15 @@ always lands after the builder of the same pass has read its old value,
 because the builder is at least one tone ahead of the lanes and a pair is
 smoothed only once the lanes have passed RB 2p + 4.
 
+Validity. The estimate that a pass sees for RB r, E(r), is the stored
+estimate when RB r is valid for the pass and 0 otherwise. A count V of valid
+RBs is kept per partition. V is 0 after reset. A DMRS pass of num_rb = n
+leaves V = n. A pass without DMRS leaves V = min(V, n). A pass reads
+E(r) = e[r] if r < V as it stood at the end of the previous pass, else 0. So
+the estimates start at zero after reset, and every RB added by an increase of
+num_rb starts at zero, including RBs that an earlier, larger symbol once
+wrote.
+
 Doppler estimator and parameters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,7 +209,7 @@ Equalizer output
 ~~~~~~~~~~~~~~~~
 
 For every tone of pass 3 the top sends the four antennas' y'[k] and the
-estimate E(rb(k)) that pass 3 used, as rnd(E, 4) saturated to 12 bits. Tones
+estimate E(rb(k)) that pass 3 sees, as rnd(E, 4) saturated to 12 bits. Tones
 leave in order, symbol after symbol.
 
 Schedule
