@@ -217,17 +217,13 @@ package gondomar_model_pkg;
       for (int pass = 1; pass <= 3; pass++) begin
         for (int a = 0; a < ANTENNAS; a++) begin
 
-          // estimates as this pass sees them
+          // estimates as this pass sees them, and the coefficients
           for (int r = 0; r < num_rb; r++) begin
             view_re[a][r] = (r < valid_rbs) ? estimate_re[a][r] : 0;
             view_im[a][r] = (r < valid_rbs) ? estimate_im[a][r] : 0;
             for (int j = 0; j < 6; j++) begin
-              longint product_re;
-              longint product_im;
-              product_re = leak_set_re[j] * view_re[a][r] - leak_set_im[j] * view_im[a][r];
-              product_im = leak_set_re[j] * view_im[a][r] + leak_set_im[j] * view_re[a][r];
-              coef_re[r][j] = sat(rnd(product_re, 15), 8);
-              coef_im[r][j] = sat(rnd(product_im, 15), 8);
+              coef_re[r][j] = sat(rnd(leak_set_re[j], 2), 8);
+              coef_im[r][j] = sat(rnd(leak_set_im[j], 2), 8);
             end
           end
 
