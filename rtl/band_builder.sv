@@ -32,7 +32,7 @@ module band_builder (
   localparam logic [2:0] PRODUCE_IDLE = 3'd0;
   localparam logic [2:0] PRODUCE_FETCH = 3'd1;
   localparam logic [2:0] PRODUCE_WAIT = 3'd2;
-  localparam logic [2:0] PRODUCE_MULTIPLY = 3'd3;
+  localparam logic [2:0] PRODUCE_SCALE = 3'd3;
   localparam logic [2:0] PRODUCE_DRAIN = 3'd4;
 
   // symbol and pass
@@ -63,7 +63,8 @@ module band_builder (
   logic [3:0]       produce_step;
   logic [8:0]       entry;
   logic [31:0]      odd_estimate;
-  logic             entry_zero;
+  logic             entry_outside;
+  logic             entry_invalid;
   logic             entry_take;
   logic             symbol_start;
   logic             readable;
@@ -74,32 +75,14 @@ module band_builder (
   logic [2:0]       operand_index;
   logic             operand_phase;
   logic             operand_last;
-  logic [15:0]      operand_leak_re;
-  logic [15:0]      operand_leak_im;
-  logic [15:0]      operand_x;
-  logic [15:0]      operand_y;
-
-  logic             half_valid;
-  logic [2:0]       half_index;
-  logic             half_phase;
-  logic             half_last;
-  logic [3:0][19:0] rows_x;
-  logic [3:0][19:0] rows_y;
-
-  logic             product_valid;
-  logic [2:0]       product_index;
-  logic             product_phase;
-  logic             product_last;
-  logic [31:0]      product_x;
-  logic [31:0]      product_y;
+  logic [15:0]      operand_leak;
 
   logic             sum_valid;
   logic [2:0]       sum_index;
   logic             sum_phase;
   logic             sum_last;
-  logic [17:0]      sum;
-  logic [32:0]      combined;
-  logic [32:0]      rounded;
+  logic [14:0]      sum;
+  logic [16:0]      rounded;
   logic [7:0]       coefficient;
 
   // tone writer
@@ -113,18 +96,6 @@ module band_builder (
   logic [127:0]     band_word;
   logic [1:0]       read_hit;
   logic [1:0]       write_hit;
-
-  // 16x16 products in two stages: nibble rows, then their sum
-  function automatic logic [3:0][19:0] nibble_products(input logic [15:0] a, input logic [15:0] b);
-    for (int n = 0; n < 3; n++) begin
-      nibble_products[n] = 20'($signed(a) * $signed({1'b0, b[4*n +: 4]}));
-    end
-    nibble_products[3] = 20'($signed(a) * $signed(b[15:12]));
-  endfunction
-
-  function automatic logic [31:0] nibble_sum(input logic [3:0][19:0] p);
-    nibble_sum = {{12{p[0][19]}}, p[0]} + {{8{p[1][19]}}, p[1], 4'd0} + {{4{p[2][19]}}, p[2], 8'd0} + {p[3], 12'd0};
-  endfunction
 
   always_comb begin
     pass_rbs = build_buffer ? num_rb1 : num_rb0;
@@ -142,7 +113,8 @@ module band_builder (
                || (done_count == dmrs_count)
                || (done_count == 4'(dmrs_count - 4'd1) && pair_count > entry[8:1]);
     entry_take = (produce_state == PRODUCE_IDLE) && building && !fill_valid && (entry <= pass_rbs) && !pass_done;
-    entry_zero = (entry >= pass_rbs) || (entry >= valid_rbs);
+    entry_outside = (entry >= pass_rbs);
+    entry_invalid = (entry >= valid_rbs);
     fetch = (produce_state == PRODUCE_FETCH) && readable && !write_valid;
   end
 
@@ -161,7 +133,7 @@ module band_builder (
       estimate_addr <= entry[8:1];
   end
 
-  // producer: six products per RB on two real multipliers
+  // producer: the six coefficients of an RB, real part then imaginary part of each
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       produce_state <= PRODUCE_IDLE;
@@ -171,10 +143,10 @@ module band_builder (
       case (produce_state)
         PRODUCE_IDLE: begin
           if (entry_take) begin
-            if (entry_zero) begin
+            if (entry_outside) begin
               entry <= entry + 9'd1;
-            end else if (entry[0]) begin
-              produce_state <= PRODUCE_MULTIPLY;
+            end else if (entry[0] || entry_invalid) begin
+              produce_state <= PRODUCE_SCALE;
               produce_step <= 4'd0;
             end else begin
               produce_state <= PRODUCE_FETCH;
@@ -190,11 +162,11 @@ module band_builder (
         PRODUCE_WAIT: begin
           produce_step <= produce_step + 4'd1;
           if (produce_step == 4'd1) begin
-            produce_state <= PRODUCE_MULTIPLY;
+            produce_state <= PRODUCE_SCALE;
             produce_step <= 4'd0;
           end
         end
-        PRODUCE_MULTIPLY: begin
+        PRODUCE_SCALE: begin
           produce_step <= produce_step + 4'd1;
           if (produce_step == 4'd11)
             produce_state <= PRODUCE_DRAIN;
@@ -220,80 +192,49 @@ module band_builder (
       odd_estimate <= estimate_rdata[63:32];
       fill_estimate <= estimate_rdata[31:0];
     end
-    if (entry_take && !entry_zero && entry[0])
+    if (entry_take && !entry_outside && entry[0])
       fill_estimate <= odd_estimate;
-    if (entry_take && entry_zero)
+    if (entry_take && (entry_outside || entry_invalid))
       fill_estimate <= 32'd0;
   end
 
   assign leakage_set = build_buffer;
   assign leakage_index = produce_step[3:1];
 
-  // operands, real part then imaginary part of each neighbour
+  // operands, real part then imaginary part of each neighbour's L
   always_ff @(posedge clk) begin
     if (!rst_n)
       operand_valid <= 1'b0;
     else
-      operand_valid <= (produce_state == PRODUCE_MULTIPLY);
+      operand_valid <= (produce_state == PRODUCE_SCALE);
     operand_index <= produce_step[3:1];
     operand_phase <= produce_step[0];
     operand_last <= (produce_step == 4'd11);
-    operand_leak_re <= leakage_word[31:16];
-    operand_leak_im <= leakage_word[15:0];
-    operand_x <= produce_step[0] ? fill_estimate[15:0] : fill_estimate[31:16];
-    operand_y <= produce_step[0] ? fill_estimate[31:16] : fill_estimate[15:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      half_valid <= 1'b0;
-    else
-      half_valid <= operand_valid;
-    half_index <= operand_index;
-    half_phase <= operand_phase;
-    half_last <= operand_last;
-    rows_x <= nibble_products(operand_leak_re, operand_x);
-    rows_y <= nibble_products(operand_leak_im, operand_y);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      product_valid <= 1'b0;
-    else
-      product_valid <= half_valid;
-    product_index <= half_index;
-    product_phase <= half_phase;
-    product_last <= half_last;
-    product_x <= nibble_sum(rows_x);
-    product_y <= nibble_sum(rows_y);
+    operand_leak <= produce_step[0] ? leakage_word[15:0] : leakage_word[31:16];
   end
 
   always_comb begin
-    if (product_phase)
-      combined = {product_x[31], product_x} + {product_y[31], product_y};
-    else
-      combined = {product_x[31], product_x} - {product_y[31], product_y};
-    rounded = combined + 33'd16384;
+    rounded = {operand_leak[15], operand_leak} + 17'd2;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum_valid <= 1'b0;
     else
-      sum_valid <= product_valid;
-    sum_index <= product_index;
-    sum_phase <= product_phase;
-    sum_last <= product_last;
-    sum <= rounded[32:15];
+      sum_valid <= operand_valid;
+    sum_index <= operand_index;
+    sum_phase <= operand_phase;
+    sum_last <= operand_last;
+    sum <= rounded[16:2];
   end
 
-  // round by 15, saturate to 8 bits
+  // round by 2, saturate to 8 bits
   always_comb begin
-    if (sum[17:7] != {11{sum[7]}})
-      coefficient = sum[17] ? 8'h80 : 8'h7f;
+    if (sum[14:7] != {8{sum[7]}})
+      coefficient = sum[14] ? 8'h80 : 8'h7f;
     else
       coefficient = sum[7:0];
-    fill_done = (sum_valid && sum_last) || (entry_take && entry_zero);
+    fill_done = (sum_valid && sum_last) || (entry_take && entry_outside);
   end
 
   always_ff @(posedge clk) begin
@@ -303,7 +244,7 @@ module band_builder (
       else
         fill_coef[sum_index][15:8] <= coefficient;
     end
-    if (entry_take && entry_zero)
+    if (entry_take && entry_outside)
       fill_coef <= '0;
   end
 
