@@ -292,8 +292,9 @@ Both reset pins are asynchronous and low active, and each passes a two-stage
 synchronizer in its own domain. Every other flop has a synchronous reset or
 none, so both clocks must run while a reset is asserted. A domain's registers
 take their reset values at the third rising edge of its clock after the pin
-falls and run from the third rising edge after it rises. The partitions follow
-the core reset two ``clk`` cycles later.
+falls and run from the third rising edge after it rises. Each reset pin must
+stay low across at least two rising edges of its own clock. The partitions
+follow the core reset two ``clk`` cycles later.
 
 Start-up takes these steps:
 

@@ -4,8 +4,8 @@ Gondomar-CE interface specification
 ``gondomar`` takes one FFT tone of four antennas per beat on ``clk``, hands the
 cleaned tones with their channel estimates to the equalizer, and is configured
 over an AXI4-Lite slave on ``cfg_clk``. Its four partitions,
-``antenna_partition``, each process one antenna. The ports and registers of both
-levels are given here fully enough to verify the block from them, and the
+``antenna_partition``, each process one antenna. The ports and registers of
+both levels are given here fully enough to verify the block from them, and the
 arithmetic behind the data is given in the Gondomar-CE specification.
 
 Top-level ports
@@ -67,22 +67,24 @@ bits       field
 The top's scan chains 28 to 36 are on ``clk`` and chain 37 on ``cfg_clk``.
 Chains 7a to 7a+6 belong to partition a. Each of them passes one register on
 ``clk`` between ``scan_in`` and the partition and one between the partition and
-``scan_out``, so it shifts two cycles more than the partition's chain has flops.
+``scan_out``, so it shifts two cycles more than the partition's chain has
+flops.
 
 FFT input
 ~~~~~~~~~
 
 A beat is accepted in a cycle where ``fft_valid`` and ``fft_ready`` are both
-high. The source must hold a beat until it is accepted. The ``CTRL.START`` that arms
-the input takes effect at most four ``clk`` cycles after its write response,
-and the source must offer no beat from the write until then; since release
-1.4 this rule binds only for that START (Configuration registers, START and
-RECEIVING). The first beat accepted after
-that is tone 0 of a symbol, and every further beat is the next tone, symbol
-after symbol, with N = 12 x num_rb tones per symbol. The settings of a symbol
-(``SYMBOL`` and ``DMRS_SEED``) are taken in the cycle its first beat is
-accepted, and a change of the registers applies from the next symbol whose
-first beat is accepted at least four ``clk`` cycles after the write's response.
+high. The source must hold a beat until it is accepted. The ``CTRL.START`` that
+arms the input takes effect at most four ``clk`` cycles after its write
+response (the ``clk`` edge at which ``axi_bvalid`` rises), and the source must
+offer no beat from the write until then; since release 1.4 this rule binds only
+for that START (Configuration registers, START and RECEIVING). The first beat
+accepted after that is tone 0 of a symbol, and every further beat is the next
+tone, symbol after symbol, with N = 12 x num_rb tones per symbol. The settings
+of a symbol (``SYMBOL`` and ``DMRS_SEED``) are taken in the cycle its first
+beat is accepted, and a change of the registers applies from the next symbol
+whose first beat is accepted at least four ``clk`` cycles after the write's
+response.
 
 ``fft_ready`` is low while the core is in reset. Out of reset and before
 ``CTRL.START``, it is high and every beat is accepted and discarded. Once
@@ -156,19 +158,21 @@ restarted the tone count (START and RECEIVING, below).
 Memory writes. ``TABLE_WRITE`` and ``WIENER_WRITE`` copy the staging word into
 a request in the ``clk`` domain, so the staging registers can be rewritten as
 soon as the response is given. The memory is written within eight ``clk``
-cycles. A second memory write waits, with its response, until the first has
-been written. A Doppler update reads its two table words and its two Wiener
-words without any memory write between them, so an update sees both memories
-as they stood at one instant. A write whose response is given before a symbol
-is released is seen by that symbol's update. ``STATUS`` bit 2 is high while a
-request is waiting.
+cycles of the write response (the edge at which ``axi_bvalid`` rises). A second
+memory write waits, with its response, until the first has been written. A
+Doppler update reads its two table words and its two Wiener words without any
+memory write between them, so an update sees both memories as they stood at one
+instant. A write whose response is given before a symbol is released is seen by
+that symbol's update. ``STATUS`` bit 2 is high while a request is waiting.
 
 ``STATUS`` bits 31:16 count the symbols released by the partitions, which is
 after their last pass-3 tone has left the lanes. The count wraps and restarts
 from 0 at a core reset. It is read across from the ``clk`` domain, and so are
 bits 0, 1 and 3. A copy of each is sampled at every ``cfg_clk`` edge, so a read
 returns the values that the ``clk`` domain held just before the ``cfg_clk``
-edge that accepts its address.
+edge that accepts its address. A read accepted at ``cfg_clk`` edge t has bit 0
+set exactly when t is an edge at which the ``clk`` domain's registers take
+their reset values.
 
 START and RECEIVING (release 1.4). Driver software cannot see when a symbol
 is being received, so release 1.4 defines every START:
@@ -205,14 +209,14 @@ is being received, so release 1.4 defines every START:
   follows, so ``axi_bvalid`` rises and a START is launched at the next
   ``cfg_clk`` edge, and its response is decided by the copy sampled at t. A
   read is issued in the same way: its address is accepted at t, and its data,
-  taken from the copies sampled at t, is registered at the next edge. A ``CTRL`` write with ``axi_wstrb[0]`` set and
-  START = 1 answers SLVERR and does nothing while the core is in reset, as
-  before. Otherwise it answers SLVERR and does nothing when the copy sampled
-  at its edge is 1, that is, when F + 2 <= t <= L + 1 for its edge t and some
-  symbol; and it answers OKAY in every other case, arming the input if the
-  input is not started and doing nothing if it is. Outside a core reset a
-  ``CTRL`` write with START = 0 or without ``axi_wstrb[0]`` answers OKAY and
-  does nothing, as before.
+  taken from the copies sampled at t, is registered at the next edge. A
+  ``CTRL`` write with ``axi_wstrb[0]`` set and START = 1 answers SLVERR and
+  does nothing while the core is in reset, as before. Otherwise it answers
+  SLVERR and does nothing when the copy sampled at its edge is 1, that is, when
+  F + 2 <= t <= L + 1 for its edge t and some symbol; and it answers OKAY in
+  every other case, arming the input if the input is not started and doing
+  nothing if it is. Outside a core reset a ``CTRL`` write with START = 0 or
+  without ``axi_wstrb[0]`` answers OKAY and does nothing, as before.
 * Because the answer and bit 3 use the one copy, a ``STATUS`` read and a START
   accepted at the same ``cfg_clk`` edge outside a core reset always agree: the
   read shows bit 3 set exactly when the START answers SLVERR. During a core
@@ -226,14 +230,14 @@ is being received, so release 1.4 defines every START:
   from the condition of the FFT input section under which ``fft_ready`` is
   high, which holds from the first beat's acceptance at the pin.
 * The arming START takes effect at a ``clk`` edge A at most four ``clk`` cycles
-  after its response, when ``STATUS`` bit 1's source rises. A beat accepted at
-  edge A or later is tone 0 of the first symbol, and a beat accepted before A
-  is discarded, so a source that offers a beat between the write and A may
-  misframe its first symbol and every later one; the rule of no beat from the
-  write until then binds for this START only. A START after the input is
-  started needs no such gap, and the source may keep offering beats. Once
-  the input is started, only a core reset followed by a new arming START
-  frames the input again.
+  after its write response (the ``clk`` edge at which ``axi_bvalid`` rises),
+  when ``STATUS`` bit 1's source rises. A beat accepted at edge A or later is
+  tone 0 of the first symbol, and a beat accepted before A is discarded, so a
+  source that offers a beat between the write and A may misframe its first
+  symbol and every later one; the rule of no beat from the write until then
+  binds for this START only. A START after the input is started needs no such
+  gap, and the source may keep offering beats. Once the input is started, only
+  a core reset followed by a new arming START frames the input again.
 * A START answered OKAY before a core reset takes effect at edge A. If the
   core's registers take their reset values at A or later, the reset undoes
   it; a core reset that has ended before A leaves the input armed.
@@ -244,21 +248,26 @@ those of release 1.3.
 
 ``DOPPLER`` was added in release 1.2. It shows the last update of the Doppler
 state (Gondomar-CE specification, Doppler estimator and parameters): u[7:1] in
-bits 6:0 and g0 in bits 27:16. Bit 31 is set by the first update after a core
-reset, and the register reads 0 from the core reset until then. A DMRS symbol
-that ends with Pw = 0 makes no update and leaves the register unchanged, and so
-does the first DMRS symbol after a core reset, which only stores its values.
+bits 6:0 and g0 in bits 27:16. For two clusters with power shares s0 and
+1 - s0 that turn by +theta and -theta between DMRS symbols, g0 / 4096 is
+1/2 + (s0 - 1/2) sin theta, where cos theta = 1 - u / 128. Bit 31 is set by
+the first update after a core reset, and the register reads 0 from the core reset until
+then. A DMRS symbol that ends with Pw = 0 makes no update and leaves the
+register unchanged, and so does the first DMRS symbol after a core reset, which
+only stores its values.
 
 The estimator finds u and g0 in different cycles, so the register takes u[7:1],
 g0 and bit 31 together at one ``clk`` rising edge, the edge E that ends the
 update, when the new L and w are complete. E is the 44th ``clk`` rising edge
 after the edge at which ``STATUS`` bits 31:16 count the symbol. When the
-division saturates at its first step, E comes earlier: at the 36th edge for
-u = 255, the 32nd for g0 = 4095 and the 24th for both. Symbols are released at
-least 72 ``clk`` cycles apart (three passes of at least 12 tones at two cycles
-a tone), so an update never waits for the parameter write of the symbol before
-it, and the symbol's parameter set is written and its grid buffer given back
-13 cycles after E.
+division saturates at its first step (a quotient of 256 or more for u, 4096 or
+more for g0), E comes earlier: at the 36th edge for u = 255, the 32nd for
+g0 = 4095 and the 24th for both. A DMRS symbol is released once its last estimate
+pair is written, so a short symbol without DMRS that follows it can be released
+sooner than 72 ``clk`` cycles later. The top serves releases in order, and such
+a symbol's parameter set is written after the update before it. A DMRS symbol's
+update never waits, and its set is written and its grid buffer given back 13
+cycles after E.
 
 ``DOPPLER`` is read across from the ``clk`` domain as the ``STATUS`` bits are.
 A read whose address is accepted at edge E or earlier returns the fields of
@@ -271,7 +280,8 @@ Resets
 Each reset pin is asynchronous and passes a two-stage synchronizer in its own
 domain. The domain's registers take their reset values at the third rising
 edge of its clock after the pin falls, and run normally from the third rising
-edge after the pin rises. The partitions follow the core reset two cycles
+edge after the pin rises. Each reset pin must stay low across at least two
+rising edges of its own clock. The partitions follow the core reset two cycles
 later. Both resets must be asserted together after power-up, and ``STATUS``
 and ``DOPPLER`` are undefined until the first core reset.
 
@@ -293,7 +303,9 @@ returns to 0 at the edge at which the ``clk`` domain's registers take their
 reset values, and a read accepted at a later ``cfg_clk`` edge returns 0 until
 the first update after the reset.
 ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` answer SLVERR while the core is
-in reset. A memory write that was waiting is lost.
+in reset. A memory write that was waiting is lost. A memory write answered at
+least eight ``clk`` cycles before the core's registers take their reset values
+is written, and a later one may be lost.
 
 After the reset the input is not started. The FFT source, which is not reset,
 may hold a beat from the middle of a symbol, and every beat is accepted and
@@ -309,7 +321,10 @@ The AXI4-Lite slave and the read-write registers return to their reset values.
 ``ID``, ``STATUS`` and ``DOPPLER`` show the core's state and are not reset.
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low during the reset, and a transaction in progress is
-dropped, so the master must be reset with it. The core keeps running. Symbols
+dropped, so the master must be reset with it. A write that commits (at the
+``cfg_clk`` edge after its acceptance) before the registers take their reset
+values is carried out, so a START arms and a memory write completes, and only
+its response may be lost. The core keeps running. Symbols
 whose first beat is accepted from four ``clk`` cycles after the registers take
 their reset values take the reset values of ``SYMBOL`` and ``DMRS_SEED``
 (num_rb = 273, no DMRS).
@@ -387,14 +402,16 @@ port               dir   width  meaning
 ``prm_valid``      in    1      parameter write
 ``prm_addr``       in    6      bit 5 selects the set, bits 4:0 the word
 ``prm_data``       in    32     parameter word
-``ctl_hold``       in    1      no pass-3 tone is issued while high
+``ctl_hold``       in    1      no pass-3 tone is issued in the cycle after one in which it is high
 ``out_valid``      out   1      a pass-3 tone
 ``out_data``       out   48     as one antenna of ``eq_data``
 ``dmrs_valid``     out   1      one RB's LS value of pass 3 of a DMRS symbol
 ``dmrs_data``      out   32     ls I in bits 31:16, Q in bits 15:0
 ``sts_release``    out   1      one-cycle pulse, a grid buffer is released
 ``sts_buffer``     out   1      the released buffer, with the pulse
-``sts_busy``       out   1      a grid buffer holds a symbol
+``sts_busy``       out   1      a grid buffer holds a symbol or is being filled: high from the fourth
+                                  cycle after a symbol's first tone at the pins, and low from the
+                                  cycle after the ``sts_release`` that frees the last buffer held
 ``scan_en``        in    1      scan shift enable
 ``scan_in``        in    7      chain inputs
 ``scan_out``       out   7      chain outputs
@@ -405,11 +422,14 @@ I in bits 31:16 and Q in bits 15:0. Words 8 to 11 hold the Wiener taps, tap
 2h in bits 15:0 and tap 2h+1 in bits 31:16 of word 8+h. Other words are
 ignored. Both sets are zero after reset.
 
-The top sends a tone only when the partition has a free buffer, which it
-knows from ``sts_release``. A buffer is released once the last pass-3 tone of
-its symbol has left the lanes, its last LS value has been sent and its last
-estimate pair has been written. The DMRS reports come at most one every
-twelve cycles, RB by RB, during pass 3. ``out_valid`` follows a pass-3 issue by
-at most ten cycles plus the output register. All four partitions receive the
-same tones, settings and controls in the same cycle, so they run the same
-schedule and their outputs are valid in the same cycles.
+The top sends a tone only when the partition has a free buffer, which it knows
+from ``sts_release``. A buffer is released once the last pass-3 tone of its
+symbol has left the lanes, its last LS value has been sent and its last
+estimate pair has been written. ``sts_release`` comes no earlier than the cycle
+of the symbol's last ``dmrs_valid`` and at most one cycle before its last
+``out_valid``. A set may be written while its buffer is free, from its release
+(or the reset) to the first tone of its next symbol. The DMRS reports come at
+most one every twelve cycles, RB by RB, during pass 3. ``out_valid`` follows a
+pass-3 issue by at most ten cycles plus the output register. All four
+partitions receive the same tones, settings and controls in the same cycle, so
+they run the same schedule and their outputs are valid in the same cycles.

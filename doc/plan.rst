@@ -183,9 +183,19 @@ symbol ends with Pw > 0, the estimator updates its state::
     w[0..3] = Wiener word {u[7:1], 0},  w[4..7] = word {u[7:1], 1}
 
 u is the Doppler offset index (0 for no rotation between DMRS symbols, 128
-for a quarter turn), g0 and g1 are the two clusters' shares, and the table's
-lower half holds the positive-Doppler profiles and its upper half the negative
-ones. A table word holds the six entries d = -3, -2, -1, 1, 2, 3 at bits
+for a quarter turn), and g0 and g1 weigh the two halves of the table. For two
+clusters with power shares s0 and 1 - s0 that turn by +theta and -theta
+between DMRS symbols, R / Pw = cos theta + j (2 s0 - 1) sin theta, so::
+
+    u = 128 (1 - cos theta)
+    g0 / 4096 = 1/2 + (s0 - 1/2) sin theta
+
+and g0 is the share s0 only at a quarter turn. The table is indexed by u, so
+software can make L weigh the profiles P0 and P1 of the two clusters by their
+shares, L = s0 P0 + (1 - s0) P1: words {0, i} and {1, i} hold (P0 + P1) / 2
+plus and minus (P0 - P1) / (2 sin theta_i), where cos theta_i = 1 - i / 64.
+
+A table word holds the six entries d = -3, -2, -1, 1, 2, 3 at bits
 20j+19 to 20j for j = 0 to 5, I in the upper ten bits of each entry. A Wiener
 word holds taps 4h to 4h+3 with tap 4h+i at bits 16i+15 to 16i. After reset
 the state is all zero (L = 0, w = 0), and it changes only at an update.
