@@ -150,8 +150,11 @@ answers OKAY and changes nothing.
 leaves the whole register unchanged.
 
 ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` act when ``axi_wstrb[0]`` is
-set, and otherwise answer OKAY and do nothing. While the core is in reset each
-of them answers SLVERR and does nothing, whatever the strobes. A START arms
+set, and otherwise answer OKAY and do nothing. Each of them answers SLVERR and
+does nothing, whatever the strobes, when it is accepted at a ``cfg_clk`` edge
+at which the ``clk`` domain's registers take their reset values, so a
+``STATUS`` read accepted at the same edge has bit 0 set exactly when such a
+command answers SLVERR. A START arms
 the input once; up to release 1.3 a START written while the input was started
 restarted the tone count (START and RECEIVING, below).
 
@@ -211,16 +214,18 @@ is being received, so release 1.4 defines every START:
   read is issued in the same way: its address is accepted at t, and its data,
   taken from the copies sampled at t, is registered at the next edge. A
   ``CTRL`` write with ``axi_wstrb[0]`` set and START = 1 answers SLVERR and
-  does nothing while the core is in reset, as before. Otherwise it answers
-  SLVERR and does nothing when the copy sampled at its edge is 1, that is, when
-  F + 2 <= t <= L + 1 for its edge t and some symbol; and it answers OKAY in
-  every other case, arming the input if the input is not started and doing
-  nothing if it is. Outside a core reset a ``CTRL`` write with START = 0 or
-  without ``axi_wstrb[0]`` answers OKAY and does nothing, as before.
+  does nothing when the copy of the core reset sampled at t, ``STATUS`` bit 0,
+  is 1. Otherwise it answers SLVERR and does nothing when the receiving copy
+  sampled at its edge is 1, that is, when F + 2 <= t <= L + 1 for its edge t
+  and some symbol; and it answers OKAY in every other case, arming the input if
+  the input is not started and doing nothing if it is. Outside a core reset a
+  ``CTRL`` write with START = 0 or without ``axi_wstrb[0]`` answers OKAY and
+  does nothing, as before.
 * Because the answer and bit 3 use the one copy, a ``STATUS`` read and a START
   accepted at the same ``cfg_clk`` edge outside a core reset always agree: the
   read shows bit 3 set exactly when the START answers SLVERR. During a core
-  reset a START answers SLVERR while bit 3 reads 0 and bit 0 reads 1.
+  reset a START answers SLVERR while the read shows bit 3 clear and bit 0
+  set.
 * The receiving state is low in only one ``clk`` cycle between back-to-back
   symbols, after edge L + 1, and a ``cfg_clk`` edge samples that cycle only
   when L + 2 is a ``cfg_clk`` edge. On a stream with no gaps whose symbols
@@ -302,8 +307,9 @@ reads 1 during the reset, and the count of released symbols restarts from 0.
 returns to 0 at the edge at which the ``clk`` domain's registers take their
 reset values, and a read accepted at a later ``cfg_clk`` edge returns 0 until
 the first update after the reset.
-``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` answer SLVERR while the core is
-in reset. A memory write that was waiting is lost. A memory write answered at
+``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` answer SLVERR when accepted at
+a ``cfg_clk`` edge at which the ``clk`` domain's registers take their reset
+values. A memory write that was waiting is lost. A memory write answered at
 least eight ``clk`` cycles before the core's registers take their reset values
 is written, and a later one may be lost.
 
@@ -371,9 +377,10 @@ START and FFT beats               The arming ``CTRL.START`` takes effect at most
                                   and the source offers no beat from the write until then. Since release 1.4 a later
                                   START changes nothing in the ``clk`` domain, and one accepted while the input is
                                   receiving answers SLVERR (START and RECEIVING).
-``STATUS`` read and START         A read and a START accepted at the same ``cfg_clk`` edge use the same sampled copy of
-                                  the receiving state (release 1.4), so bit 3 of the read is 1 exactly when the START
-                                  answers SLVERR.
+``STATUS`` read and a command     A read and a ``CTRL``, ``TABLE_WRITE`` or ``WIENER_WRITE`` accepted at the same
+                                  ``cfg_clk`` edge use the same sampled copies of the core reset and the receiving
+                                  state. The command answers SLVERR for the reset exactly when bit 0 of the read is 1,
+                                  and a START answers SLVERR for a symbol exactly when bit 3 is 1.
 read and write of one register    A read whose address is accepted no later than the last beat of the write returns
                                   the value before the write, and a later read the new value.
 ``DOPPLER`` read and update       A read whose address is accepted no later than the edge E that ends the update

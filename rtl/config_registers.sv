@@ -107,11 +107,13 @@ module config_registers (
   // a START while a symbol is being received, by the one copy that STATUS bit 3 reads, is refused
   assign start_refused = (write_word == WORD_CTRL) & write_strobe[0] & write_data[0] & status_receiving;
 
-  assign write_error = ~write_mapped | ((write_word == WORD_SYMBOL) & symbol_bad) | (write_command & core_in_reset) |
+  // a command is refused during a core reset by the copy that STATUS bit 0 reads, sampled at its
+  // acceptance, because the live reset has moved on by the time the write commits
+  assign write_error = ~write_mapped | ((write_word == WORD_SYMBOL) & symbol_bad) | (write_command & status_in_reset) |
                        start_refused;
 
   // a second memory write holds its response until the first is written
-  assign write_ready = ~(write_memory & ~core_in_reset & mem_pending);
+  assign write_ready = ~(write_memory & ~status_in_reset & mem_pending);
   assign write_done = write_valid & write_ready & ~write_error;
 
   // register file
