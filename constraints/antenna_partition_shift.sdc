@@ -2,15 +2,14 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift enable
-# scan_en is held high, so every scan flop takes its scan input and the clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ports
+# scan_en is not held in this mode, because the tester switches it between shift and capture at the
+# shift clock. Its paths to every scan enable and clock gate test enable are timed here, and so are
+# both inputs of each scan flop.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]

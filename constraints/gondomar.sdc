@@ -8,6 +8,14 @@ create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# cfg_clk may reach its pin up to 20 ps before or after the clk edge that it is aligned with, so the
+# crossings in both directions carry that offset on top of the clocks' own uncertainty
+set pin_offset 20
+foreach {launch capture} {clk cfg_clk cfg_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_offset}]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -36,8 +44,7 @@ set_input_delay {*}$config -min 0 $axi_inputs
 set_output_delay {*}$config -max 900 $axi_outputs
 set_output_delay {*}$config -min 0 $axi_outputs
 
-# scan_en is held low in mission mode, and its paths are timed in the shift mode, because it feeds
-# the partitions' own scan_en pins through the top with no register and a port budget on each side
+# scan_en is held low in mission mode and timed in the shift mode
 set_case_analysis 0 [get_ports scan_en]
 
 # scan enable and scan chains 0 to 36 on clk, chain 37 on cfg_clk; the resets have no clock and are

@@ -1,11 +1,16 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
-# shift enable
-# scan_en is held high, so every scan flop takes its scan input and the clock gates stay open
-set_case_analysis 1 [get_ports scan_en]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# cfg_clk may reach its pin up to 20 ps before or after the clk edge that it is aligned with, so the
+# crossings in both directions carry that offset on top of the clocks' own uncertainty
+set pin_offset 20
+foreach {launch capture} {clk cfg_clk cfg_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_offset}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_offset}]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -36,6 +41,9 @@ set_input_delay {*}$config -min 0 $axi_inputs
 set_output_delay {*}$config -max 2500 $axi_outputs
 set_output_delay {*}$config -min 0 $axi_outputs
 
+# scan_en is not held in this mode, because the tester switches it between shift and capture at the
+# shift clock. Its paths to every scan enable and clock gate test enable are timed here, and so are
+# both inputs of each scan flop.
 # scan enable and scan chains 0 to 36 on clk, chain 37 on cfg_clk; the resets have no clock and are
 # bounded below
 set_input_delay {*}$core -max 2500 [get_ports scan_en]

@@ -220,9 +220,11 @@ Clocks and port timing
 
 ``clk`` and ``cfg_clk`` enter on the south edge at the south-west corner, where
 the modem's clock spine ends. ``cfg_clk`` must be the synchronous half-rate
-clock of ``clk``, its rising edges aligned with every other rising edge of
-``clk`` at the pins, because the paths between the two domains are timed and
-have no synchronizer.
+clock of ``clk``, its rising edges within 20 ps of every other rising edge of
+``clk`` at the pins, either way, because the paths between the two domains
+are timed and have no synchronizer. The constraints carry that offset on
+every path between the two clocks, in both directions and modes, so the
+sign-off holds the block to it at every corner.
 
 The reset pins carry no input delay. Each is bounded from the pin to the first
 stage of its synchronizer by the block's half of the ``clk`` period, with

@@ -408,6 +408,7 @@ equalizer input and output delay                                 405 ps         
 AXI4-Lite input and output delay, cfg_clk                        900 ps                  900 ps
 other top ports (scan_en, scan chains), half the period          452 ps                  407 ps
 reset inputs into their synchronizers, the block's half period   set_max_delay 452 ps    set_max_delay 406.8 ps
+cfg_clk edge against its clk edge at the pins                    20 ps either way        20 ps either way
 partition ports, each way, half the period                       452 ps                  407 ps
 placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better        -45 ps or better
 Vt                                                               LVT, SLVT at most 25%   LVT, SLVT at most 25%
@@ -418,7 +419,10 @@ partition and the top crosses one corridor stage of the top and spends half
 the period on each side of the partition edge. No path between registers is
 false or multicycle. The only exceptions are at the ports. The two reset pins
 carry the maximum delay above, no input delay and no hold check, and
-``scan_en`` is held at 0 in mission mode and timed in the shift mode.
+``scan_en`` is held at 0 in mission mode and timed in the shift mode. Every
+path between ``clk`` and ``cfg_clk`` carries the pin offset as inter-clock
+uncertainty in both directions, 50 ps for setup and 28 ps for hold, in both
+modes.
 
 The sign-off finds a setup slack at SS of +86.6 ps in the partition and +34.7
 ps at the top (run hold-8), where the worst path is ``rst_n`` into its
@@ -664,7 +668,8 @@ guard adds one ``cfg_clk`` register, the receiving copy, which was a spare flop
 on chain 37 in release 1.4 and is a register of the RTL since release 1.5.
 Spare flops are on no chain. Clock gates are the kit's ICG behind
 ``clock_gate``, with the test enable from ``scan_en``. The ``shift`` mode runs
-both clocks at 10 ns with scan_en at 1. The scan ports are declared in the RTL
+both clocks at 10 ns and leaves scan_en free, so that its switch between
+shift and capture is timed to every scan enable and test enable. The scan ports are declared in the RTL
 with outputs tied low. The flow stitches the chains by location after the first
 placement, and again in clock tree order once the tree is built: depth first,
 the flops of one leaf net in a row, so that the scan path from one flop to the
