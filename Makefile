@@ -70,6 +70,9 @@ TOP_OWN = TOP_FINAL=$(CURDIR)/build/gondomar/final/gondomar TOP_FINAL_SPEF=$(CUR
 GRADE_1105 = CLK_PERIOD_PS=904 FLAT_DIR=$(CURDIR)/build/gondomar/flat_1105
 GRADE_1228 = CLK_PERIOD_PS=813.8 FLAT_DIR=$(CURDIR)/build/gondomar/flat_1228
 RANDOM_11 = -f tools/bench.mk bench-run BENCH_PLUSARGS="+test=random +seed=11"
+# the directed bench's two tests (leakage removed at every channel gain and phase, command answers at
+# a core reset) at both periods
+DIRECTED = -f tools/bench.mk bench-directed
 own-checks:
 	@$(if $(KEEP_SUMMARY),,rm -f $(SUMMARY))
 	-@$(STEP) "rules antenna_partition" $(OWN) -f scripts/owncheck.mk DESIGN=antenna_partition RESULTS=$(CURDIR)/build/antenna_partition rules
@@ -93,6 +96,14 @@ own-checks:
 	  EQUIVALENCE_DB=build/antenna_partition/final/antenna_partition.odb equivalence
 	-@$(STEP) "bench run random 11 at 1105.92 MHz" $(OWN) $(RANDOM_11) BENCH_DESIGN=designs/gondomar.json BENCH_PERIOD_NS=0.904
 	-@$(STEP) "bench run random 11 at 1228.8 MHz" $(OWN) $(RANDOM_11) BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+	-@$(STEP) "directed leakage at 1105.92 MHz" $(OWN) $(DIRECTED) DIRECTED_TEST=leakage BENCH_DESIGN=designs/gondomar.json \
+	  BENCH_PERIOD_NS=0.904
+	-@$(STEP) "directed leakage at 1228.8 MHz" $(OWN) $(DIRECTED) DIRECTED_TEST=leakage BENCH_DESIGN=designs/gondomar_1228.json \
+	  BENCH_PERIOD_NS=0.8138
+	-@$(STEP) "directed core_reset at 1105.92 MHz" $(OWN) $(DIRECTED) DIRECTED_TEST=core_reset BENCH_DESIGN=designs/gondomar.json \
+	  BENCH_PERIOD_NS=0.904
+	-@$(STEP) "directed core_reset at 1228.8 MHz" $(OWN) $(DIRECTED) DIRECTED_TEST=core_reset BENCH_DESIGN=designs/gondomar_1228.json \
+	  BENCH_PERIOD_NS=0.8138
 	@$(if $(KEEP_SUMMARY),,bash scripts/run_step.sh --close $(SUMMARY))
 
 # views for chip integration

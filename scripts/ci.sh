@@ -49,6 +49,18 @@ step strict_memories_1105 make --no-print-directory -f tools/bench.mk bench-stri
 step strict_memories_selftest make --no-print-directory -f tools/bench.mk bench-strict-selftest \
   BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
 
+# the directed bench at both periods, and each test on a copy with its planted fault, which must fail
+for test in leakage core_reset; do
+  step directed_${test}_1228 make --no-print-directory -f tools/bench.mk bench-directed DIRECTED_TEST=$test \
+    BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+  step directed_${test}_1105 make --no-print-directory -f tools/bench.mk bench-directed DIRECTED_TEST=$test \
+    BENCH_DESIGN=designs/gondomar.json BENCH_PERIOD_NS=0.904
+done
+step directed_selftest_leakage make --no-print-directory -f tools/bench.mk bench-directed-selftest DIRECTED_TEST=leakage \
+  DIRECTED_FAULT=tests/cases/coefficient_doubled.patch BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+step directed_selftest_core_reset make --no-print-directory -f tools/bench.mk bench-directed-selftest DIRECTED_TEST=core_reset \
+  DIRECTED_FAULT=tests/cases/live_core_reset.patch BENCH_DESIGN=designs/gondomar_1228.json BENCH_PERIOD_NS=0.8138
+
 step partition_lock_design_1228 signoff_step signoff/antenna_partition_1228.toml --only lock,design --out build/ci/partition_design_1228
 step partition_lock_design_1105 signoff_step signoff/antenna_partition.toml --only lock,design --out build/ci/partition_design_1105
 step xcheck make --no-print-directory -f tools/xcheck.mk xcheck
