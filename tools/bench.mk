@@ -71,3 +71,37 @@ bench-strict-selftest:
 	  tail -n 1 $$log | grep -qx 'BENCH PASS\|BENCH FAIL' || { echo "bench-strict-selftest: no verdict in $$log"; exit 1; }; \
 	done; \
 	echo "bench-strict-selftest: late capture fails as it should"
+
+# the directed bench, one test at a grade's clk period, on the design's RTL without the sign-off bench
+DIRECTED_BENCH ?= $(ROOT)/tests/directed/directed_tb.sv
+DIRECTED_TEST ?= leakage
+DIRECTED_DIR ?= $(BUILD)/directed/$(DIRECTED_TEST)_$(BENCH_PERIOD_NS)
+DIRECTED_FILES := $(patsubst $(ROOT)/rtl/%,$(BENCH_RTL)/%,$(addprefix $(ROOT)/,$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/$(BENCH_DESIGN)))) \
+  $(ROOT)/tb/macros/ICGx1_ASAP7_75t_L.v $(BENCH_MEMORIES) $(DIRECTED_BENCH)
+DIRECTED_FAULT ?= $(ROOT)/tests/cases/live_core_reset.patch
+DIRECTED_SELFTEST_DIR ?= $(BUILD)/directed/selftest_$(basename $(notdir $(DIRECTED_FAULT)))
+
+.PHONY: bench-directed bench-directed-selftest
+
+bench-directed:
+	@rm -rf $(DIRECTED_DIR) && mkdir -p $(DIRECTED_DIR)
+	@printf '%s\n' $(DIRECTED_FILES) > $(DIRECTED_DIR)/files.f
+	@cd $(ROOT) && poppy sim -f $(DIRECTED_DIR)/files.f --top directed_tb --timescale 1ns/1ps --threads 1 \
+	  +test=$(DIRECTED_TEST) +period_ns=$(BENCH_PERIOD_NS) > $(DIRECTED_DIR)/simulation.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|test) ' $(DIRECTED_DIR)/simulation.log; tail -n 1 $(DIRECTED_DIR)/simulation.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(DIRECTED_DIR)/simulation.log)" = "BENCH PASS" ] \
+	  && ! grep -q 'BENCH FAIL' $(DIRECTED_DIR)/simulation.log
+
+# a copy with a planted fault must fail the test, with a verdict line
+bench-directed-selftest:
+	@rm -rf $(DIRECTED_SELFTEST_DIR) && mkdir -p $(DIRECTED_SELFTEST_DIR)
+	@cp -r $(BENCH_RTL) $(DIRECTED_SELFTEST_DIR)/rtl
+	@cd $(DIRECTED_SELFTEST_DIR) && patch -p1 -F0 --batch --forward --no-backup-if-mismatch --quiet -i $(abspath $(DIRECTED_FAULT)) \
+	  || { echo "bench-directed-selftest: $(notdir $(DIRECTED_FAULT)) does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(ROOT)/tools/bench.mk bench-directed BENCH_RTL=$(DIRECTED_SELFTEST_DIR)/rtl \
+	  DIRECTED_DIR=$(DIRECTED_SELFTEST_DIR)/run; \
+	if [ $$? -eq 0 ]; then echo "bench-directed-selftest: $(notdir $(DIRECTED_FAULT)) passed $(DIRECTED_TEST)"; exit 1; fi; \
+	tail -n 1 $(DIRECTED_SELFTEST_DIR)/run/simulation.log | grep -qx 'BENCH FAIL' \
+	  || { echo "bench-directed-selftest: no verdict"; exit 1; }; \
+	echo "bench-directed-selftest: $(notdir $(DIRECTED_FAULT)) fails $(DIRECTED_TEST) as it should"
