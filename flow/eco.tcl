@@ -23,6 +23,8 @@ set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_HOLD_MARGIN) $inputs
 
 global_route -start_incremental
 repair_hold $::env(ECO_HOLD_MARGIN)
+# a hold cell can land at the far end of a long wire, so slew and load are repaired after it
+repair_design
 global_connect
 apply_padding
 detailed_placement

@@ -35,8 +35,16 @@ dict for {span heights} $pieces {
   if {$first - $half_strap - $low > $strap_pitch / 4} { lappend ends [expr {$low + $inset + $half_strap}] }
   if {$high - ($last - $half_strap + $pair) > $strap_pitch / 4} { lappend ends [expr {$high - $inset - $pair + $half_strap}] }
   foreach x $ends {
+    # A regular pair that straddles the row end feeds only one rail there, so the end pair goes
+    # beside it, on the row's side.
     set regular [expr {$strap_offset + round(double($x - $strap_offset) / $strap_pitch) * $strap_pitch}]
-    if {abs($regular - $x) < $pair + $spacing} { error "pdn: the pair at [expr {double($x) / $dbu}] um would touch a regular one" }
+    if {abs($regular - $x) < $pair + $spacing} {
+      set inward [expr {$x < ($low + $high) / 2 ? 1 : -1}]
+      set x [expr {$regular + $inward * ($pair + $spacing)}]
+      if {$x - $half_strap < $low || $x - $half_strap + $pair > $high} {
+        error "pdn: no room for an end pair at [expr {double($x) / $dbu}] um beside a regular one"
+      }
+    }
     foreach height $heights { dict lappend end_straps $x $height }
   }
 }

@@ -33,6 +33,8 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
+# a hold cell can land at the far end of a long wire, so slew and load are repaired after it
+repair_design
 global_connect
 apply_padding
 detailed_placement
