@@ -8,9 +8,9 @@ create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# cfg_clk may reach its pin up to 20 ps before or after the clk edge that it is aligned with, so the
+# cfg_clk may reach its pin up to 10 ps before or after the clk edge that it is aligned with, so the
 # crossings in both directions carry that offset on top of the clocks' own uncertainty
-set pin_offset 20
+set pin_offset 10
 foreach {launch capture} {clk cfg_clk cfg_clk clk} {
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $pin_offset}]
   set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $pin_offset}]
