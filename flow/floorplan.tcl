@@ -41,6 +41,10 @@ set least_width [expr {4 * $macro_width + 2 * $::env(COLUMN_CHANNEL) + $::env(CE
 set width [expr {max($core_area / $height, $least_width)}]
 set width [expr {ceil($width / $grid_x) * $grid_x}]
 
+# The outline of the RTL freeze stays when later logic is smaller, so that the chip keeps the
+# block's footprint, and grows only when the logic needs more at 52%.
+set width [expr {max($width, $::env(FROZEN_WIDTH))}]
+
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
