@@ -220,7 +220,7 @@ Clocks and port timing
 
 ``clk`` and ``cfg_clk`` enter on the south edge at the south-west corner, where
 the modem's clock spine ends. ``cfg_clk`` must be the synchronous half-rate
-clock of ``clk``, its rising edges within 20 ps of every other rising edge of
+clock of ``clk``, its rising edges within 10 ps of every other rising edge of
 ``clk`` at the pins, either way, because the paths between the two domains
 are timed and have no synchronizer. The constraints carry that offset on
 every path between the two clocks, in both directions and modes, so the
@@ -360,9 +360,9 @@ Pin map
 
 Every signal pin is on the die edge. The south pins stand 0.288 um apart, the
 west pins 0.384 um and the east pins 1.008 um, and the south and partition
-rows skip the M5 power straps. Positions are from the routed top of
-top-route-6 and count from the die's south-west corner, apart from the scan
-pins of chains 28 to 36, which the layout of release 1.5 places.
+rows skip the M5 power straps. Positions are from the routed top of run
+leak-7 and count from the die's south-west corner. The scan pins of chains 28
+to 36 stand beside their chains' last flops, where the layout places them.
 
 =====  =====  ================================================================  ==================
 edge   layer  pins, in order                                                    position (um)
@@ -396,7 +396,7 @@ north         none
 
 Each partition has all 210 of its signal pins on its south edge on M5, two
 tracks (0.096 um) apart, over the corridor. The positions below are from the
-routed partition of route-4 and count from its own origin, which lies at
+routed partition of run leak-7 and count from its own origin, which lies at
 x = 65.664 + 119.232a, y = 17.28 um in the top for ``u_antenna_a``. Its supply
 pins are its M6 straps.
 

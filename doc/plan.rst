@@ -408,7 +408,7 @@ equalizer input and output delay                                 405 ps         
 AXI4-Lite input and output delay, cfg_clk                        900 ps                  900 ps
 other top ports (scan_en, scan chains), half the period          452 ps                  407 ps
 reset inputs into their synchronizers, the block's half period   set_max_delay 452 ps    set_max_delay 406.8 ps
-cfg_clk edge against its clk edge at the pins                    20 ps either way        20 ps either way
+cfg_clk edge against its clk edge at the pins                    10 ps either way        10 ps either way
 partition ports, each way, half the period                       452 ps                  407 ps
 placed slack at SS with scan, clock gates, OCV and uncertainty   -45 ps or better        -45 ps or better
 Vt                                                               LVT, SLVT at most 25%   LVT, SLVT at most 25%
@@ -421,7 +421,7 @@ false or multicycle. The only exceptions are at the ports. The two reset pins
 carry the maximum delay above, no input delay and no hold check, and
 ``scan_en`` is held at 0 in mission mode and timed in the shift mode. Every
 path between ``clk`` and ``cfg_clk`` carries the pin offset as inter-clock
-uncertainty in both directions, 50 ps for setup and 28 ps for hold, in both
+uncertainty in both directions, 40 ps for setup and 18 ps for hold, in both
 modes.
 
 The sign-off finds a setup slack at SS of +86.6 ps in the partition and +34.7
@@ -742,23 +742,24 @@ east column   x 532.224 to 547.776, full height     output packer and its FIFO, 
 ============  ====================================  ==============================================================
 
 The partition's outline follows from its synthesized size at the starting
-utilization of 52%, and the top's outline from the partition's. The floorplan
-of route-4 reports these figures, and the rounding of the width to the site
-grid leaves the partition at 50.0%. The clock tree and timing repair bring the
-routed partition to 56.0% with padding in route-4 and to 53.5% in hold-8 (own
-cell mix check).
+utilization of 52% at the RTL freeze (108.864 um wide, 50.0% at the floorplan
+of route-4), and the top's outline from the partition's. A later release keeps
+that outline while its logic fits it at 52%, so that the chip keeps the
+block's footprint, and a wider one would be sized by the same rule. The
+floorplan of run leak-7 reports the figures below.
 
 =================  ============  ======================================================================
 figure             value         derivation
 =================  ============  ======================================================================
-padded cell area   3,906.8 um2   the 21,367 synthesized cells of route-4, each flop counted as its scan
+padded cell area   3,609.0 um2   the 19,934 synthesized cells of leak-7, each flop counted as its scan
                                  twin and each padded cell with its padding sites
 macro area         11,938.1 um2  eight 256x128 macros and one 256x64 macro
-core area at 52%   19,451.2 um2  macro area plus the padded cell area over 0.52
+core area at 52%   18,878.5 um2  macro area plus the padded cell area over 0.52
 height             181.44 um     a south strip of 12.96 um and two 84 um macros on the 2.16 um macro
                                  grid, rounded up to 8.64 um
-width              108.864 um    19,451.2 um2 over the height is 107.20 um, rounded up to 1.728 um
-partition outline  19,752 um2    utilization 50.0% at the floorplan, within the goal of 19,800 um2
+width              108.864 um    18,878.5 um2 over the height is 104.05 um, rounded up to 1.728 um
+                                 (105.408 um), below the outline of the RTL freeze, which stays
+partition outline  19,752 um2    utilization 46.2% at the floorplan, within the goal of 19,800 um2
 die height         198.72 um     the partition and a 17.28 um corridor (17 um rounded up to 8.64 um)
 die width          547.776 um    west column 65.664 um, four partitions, three channels of 10.368 um
                                  and an east column of 15.552 um, each setting rounded to 1.728 um

@@ -22,8 +22,8 @@ symbol level. It keeps the state the plan defines:
 
 For each symbol it runs the three passes of all four antennas with the plan's
 fixed-point steps and queues the expected ``eq_data`` beats. These steps are
-the coefficient product with its shift of 15, the 28-bit band accumulator, the
-cleaned tone with its shift of 7, the Gold sequence from x1(0) = 1 stepped to
+the coefficients (L rounded by 2 and saturated to 8 bits), the 28-bit band
+accumulator, the cleaned tone with its shift of 7, the Gold sequence from x1(0) = 1 stepped to
 n = 1600, the LS values, the Wiener taps with their shift of 14 and zeros
 outside 0..num_rb-1, write-back by pairs, and ``rnd(E, 4)`` on the output. A
 DMRS symbol then updates the Doppler state with the clamps and shifts of the
@@ -556,6 +556,117 @@ runs above show the first kind invisible at the ports. In CI on commit
 d0793d1 the top's configuration caught 30 of 30 mutants over all modules and
 17 of 20 in control logic, the three survivors being those of release 1.5
 (97, 106 and 107), and reached 99.1% of lines and 96.7% of branches.
+
+Release 1.7: coefficients, command answers and the directed bench
+-----------------------------------------------------------------
+
+Release 1.7 changes two functions. The coefficients are L alone, rounded by 2
+and saturated to 8 bits, without the channel estimate (specification,
+Coefficients), and ``CTRL``, ``TABLE_WRITE`` and ``WIENER_WRITE`` are refused
+for a core reset by the copy that ``STATUS`` bit 0 reads (interface
+specification, Configuration registers). The reference model is the project's
+and follows the specification. With the changed model, the locked bench fails
+12 of its 13 runs on the RTL of release 1.6 at 0.8138 ns (``eq`` mismatch from
+the first symbol with a nonzero L, in ``workload`` at cycle 107,352), and
+passes all 13 on the RTL of release 1.7. The ``doppler`` run passes on both,
+since it checks the ``DOPPLER`` register and its symbols carry no leakage.
+
+The project's directed bench, ``tests/directed/directed_tb.sv`` (top
+``directed_tb``), was written from the specifications, apart from the RTL, and
+holds one run for each fault. ``make -f tools/bench.mk bench-directed
+DIRECTED_TEST=NAME`` runs one in the simulator. Both take ``+period_ns`` and
+give the same figures at both grades.
+
+``+test=leakage`` resets the block, writes all 256 leakage table words with the
+same six entries (lambda x 512 for d = -3 to 3: (10, -5), (26, 10), (61, -26),
+(-61, 20), (-26, -10), (-10, 5)), every Wiener word {i, 1} with tap 4 = 16384
+and every word {i, 0} with zeros, and sends seven symbols of 20 RBs with DMRS
+on comb 0 and seed 0x1234567 for each of eight flat channels, 56 symbols back
+to back with ``eq_ready`` high. Each tone is QPSK at 682.67 (8192 / 12), the
+seed's pilot on DMRS tones, and the FFT input is H x[k] plus the six-tap
+leakage of its neighbours, rounded. On symbols 4 to 6 of each channel and
+tones 3 to N - 4 the run compares the power of y - H x at the input with that
+of y' - H x at the output, and fails unless the output carries at most half
+the input's leakage on every channel, or on an unknown bit of ``eq_data`` or a
+missing beat. The run takes 85,312 ``clk`` cycles.
+
+=============  =====================  =====================  =====================
+channel H      input (dB below the    release 1.6 output     release 1.7 output
+               signal)
+=============  =====================  =====================  =====================
+1              14.15                  25.68                  25.93
+1 at 45 deg    13.98                  16.05                  25.62
+1 at 90 deg    14.07                  10.77                  25.61
+1 at 135 deg   13.96                  8.59                   25.65
+1 at 180 deg   13.97                  8.01                   25.60
+1 at 270 deg   14.04                  10.53                  25.62
+0.5            14.18                  19.89                  25.75
+1.4            14.22                  18.91                  25.87
+=============  =====================  =====================  =====================
+
+On release 1.6 three of the eight channels pass, and the run fails. On release
+1.7 every channel loses 11.5 to 11.8 dB of leakage. What is left comes from
+the leakage carried by the neighbours themselves and from the 8-bit
+coefficients. The input's figure varies by channel with its random data,
+against 14.01 dB from the sum of the six squared magnitudes of lambda.
+
+``+test=core_reset`` resets the block fully before each trial, then pulls
+``rst_n`` low alone, just after a ``clk`` edge of either phase, for 1 to 6
+cycles, and has a command and a ``STATUS`` read accepted at one ``cfg_clk``
+edge t, for every ``cfg_clk`` edge from four before the first edge at which
+the ``clk`` domain takes its reset values to four after the last. The commands
+are a START (``CTRL`` = 1, ``axi_wstrb`` = 0xF), a ``TABLE_WRITE`` and a
+``WIENER_WRITE``, 69 trials each. It fails unless the command answers SLVERR
+exactly when bit 0 of the read is 1, bit 0 is 1 exactly for the reset's edges,
+bit 3 reads 0, and a refused START leaves the input unarmed. On release 1.6 it
+fails 22 trials of each command (66): SLVERR came for the edges first - 2 to
+last - 2 while bit 0 read 1 for first to last. On release 1.7 every trial
+passes. A one-cycle pulse is below the two edges that the interface
+specification asks of a reset pin. It is kept in the sweep and passes, and a
+pulse that falls just after an even edge reaches no ``cfg_clk`` edge, so
+``STATUS`` never shows it and nothing is refused. Eleven STARTs answered OKAY
+one to three edges before the reset's last edge take effect at an edge A that
+the specification places only within four cycles of the response, so whether
+the reset undoes them is not decided. The run prints them and does not judge
+them, and each left bit 1 clear.
+
+Each run was seen to fail on a planted fault, and CI repeats both:
+``tests/cases/coefficient_doubled.patch`` (twice the coefficient, so the lanes
+take out twice the leakage) fails ``leakage`` on all eight channels, and
+``tests/cases/live_core_reset.patch`` (the live reset, as in release 1.6)
+fails ``core_reset`` in 66 trials. Checks on scratch copies of the bench also
+failed as they should on an unknown ``eq_data`` bit, a dropped beat, a shorter
+watchdog, beats offered two edges early, and an RTL copy that starts the input
+after a SLVERR answer.
+
+The mutant draw moved with the band builder. In the run leak-3 the
+partition's configuration caught 28 of 30 and 18 of 20 (27 of 30 by the
+top-level bench alone), and the top's 29 of 30 and 18 of 20. The survivors
+that release 1.6 also had are those of the table in Mutants: the
+``pass_scheduler`` comparison (15), the ``operand_valid`` reset (104) and the
+drain state's rule for ``entry`` (108). The last now holds because zero sets
+are only the entries at or above num_rb, and every other set carries the same
+coefficients. Two survivors are new:
+
+=====================  ====================================  ================================================================
+module                 mutant                                outcome
+=====================  ====================================  ================================================================
+``band_builder`` (14)  the builder's wait for the pair that  not visible. The estimates only go to the equalizer, and a pass
+                       the pass before is writing back       writes back the same values that the pass before it wrote, since
+                       (``pair_count > entry[8:1]`` stuck    the passes of a symbol give the same cleaned tones and LS
+                       at 1)                                 values. The mutant drops the wait only while the pass just
+                                                             before is writing back, and that pass writes the values of
+                                                             the pass before it. A scratch copy with the mutant passed all
+                                                             13 runs of the locked bench at 0.8138 ns
+``pass_scheduler``     the grid read for tone k + 3 made     caught in four states. The extra read brings a grid word that
+(top, 32)              past the symbol's end (``last_rb &&   the symbol never wrote, and the lanes multiply it by a zero
+                       tone >= 9`` stuck at 0)               coefficient. The sign-off's two-state simulation reads a
+                                                             number and gets zero, while the simulator's four-state runs
+                                                             get an unknown: a scratch copy failed 11 of 13 runs of the
+                                                             locked bench (``eq_data`` unknown while ``eq_valid``), and
+                                                             every four-state run of the locked bench in CI and in ``make
+                                                             signoff`` (the strict-memory and seed 11 runs) would fail
+=====================  ====================================  ================================================================
 
 Open points
 -----------
