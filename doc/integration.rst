@@ -86,6 +86,44 @@ extraction of the partition, which gives about 9% more wire capacitance than
 A model is therefore slightly pessimistic against the partition's netlist with
 its SPEF.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 changes two functions. The leakage coefficients carry no channel
+estimate (Gondomar-CE specification, Coefficients), so the cleaned tones on
+``eq_data`` differ from those of release 1.6 for the same input, and each
+pass now takes out the leakage for any channel gain and phase. ``CTRL``,
+``TABLE_WRITE`` and ``WIENER_WRITE`` answer SLVERR exactly when a ``STATUS``
+read accepted at the same ``cfg_clk`` edge shows bit 0 set (interface
+specification, Configuration registers). A driver that treats SLVERR during a
+core reset as a refusal sees no other change. Both levels are laid out again
+from synthesis at 813.8 ps, and every view is new.
+
+For the chip, the following changed:
+
+* ``cfg_clk`` may reach its pin up to 10 ps before or after the ``clk`` edge it
+  is aligned with (Clocks and port timing). The hand-off SDC of both modes
+  carries that offset on every path between the two clocks.
+* The shift mode's SDC no longer holds ``scan_en`` at 1. Its paths to every
+  scan enable and clock gate test enable are timed against the shift clock,
+  with the input delays of the other scan pins.
+* Power on the workload at TT and the current of each rail at 0.7 V, from the
+  ``--record`` runs leak-7:
+
+  =====================  ====================  ====================
+  level                  1228.8 MHz grade      1105.92 MHz grade
+  =====================  ====================  ====================
+  ``antenna_partition``  48.9 mW, 69.8 mA      47.1 mW, 67.3 mA
+  ``gondomar``           213.1 mW, 304.4 mA    205.1 mW, 293.0 mA
+  =====================  ====================  ====================
+
+  The top's static IR drop at 1228.8 MHz is 1.20% on its worst rail.
+* The latencies of the hand-off SDC move (Clocks and port timing).
+
+The outlines, power pins, reserved tracks and every pin of fixed position are
+those of release 1.6. The spare groups of both levels are placed anew, and so
+are the top's scan pins of chains 28 to 36 (Pin map).
+
 Changes in release 1.6
 ----------------------
 

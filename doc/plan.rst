@@ -424,15 +424,13 @@ path between ``clk`` and ``cfg_clk`` carries the pin offset as inter-clock
 uncertainty in both directions, 40 ps for setup and 18 ps for hold, in both
 modes.
 
-The sign-off finds a setup slack at SS of +86.6 ps in the partition and +34.7
-ps at the top (run hold-8), where the worst path is ``rst_n`` into its
-synchronizer. That path's slack was what the input's 452 ps and the 0.904 ns
-bound left after the mean clock latency, until release 1.5 took the input delay
-off the reset pins and bounded them by the block's half of the period (Speed
-grades). Hold slack at FF is +7.9 ps in the partition and +8.9 ps at the top.
-Timed flat over both levels, the same layouts keep +37.6 ps of setup at SS and
-+8.1 ps of hold at FF in both modes (own flat timing check). SLVT cells are
-10.2% of the partition's cells and 13.9% of the top's (own cell mix check).
+At 1105.92 MHz the sign-off finds a setup slack at SS of +144.8 ps in the
+partition and +151.2 ps at the top, and at 1228.8 MHz +89.8 and +61.5 ps (runs
+leak-7). Hold slack at FF is +8.2 ps in the partition and +7.0 ps at the top.
+Timed flat over both levels, the same layouts keep +122.7 and +32.5 ps of
+setup at SS and +7.4 ps of hold at FF in both modes (own flat timing check).
+SLVT cells are 16.5% of the partition's cells and 17.9% of the top's (own cell
+mix check).
 
 Speed grades
 ------------
@@ -693,30 +691,30 @@ Size
 
 The first estimate was about 27,000 cells for each partition and 17,000 for the
 top, about 125,000 placed instances in all. The partition's logic is smaller.
-Synthesis of the frozen RTL gave 21,367 cells at LANES = 3 (route-4), and
-21,504 since the operand window of the lanes is read by constant index, a fifth
-below the estimate, and LANES is already at the top of its range (Schedule).
-Padding reserves sites beside cells and adds no cell, and the function is fixed
-by this specification, so neither closes the gap. The partition is therefore
-planned at its synthesized size, about 21,400 cells and nine macros, and its
-outline follows from that size at 52% utilization (Floorplan).
+Synthesis of the frozen RTL gave 21,367 cells at LANES = 3 (route-4), and the
+band builder without the coefficient multipliers gives 19,934 (leak-7), LANES
+being already at the top of its range (Schedule). Padding reserves sites beside
+cells and adds no cell, and the function is fixed by this specification, so
+neither closes the gap. The partition's outline was sized from its size at the
+RTL freeze at 52% utilization and is kept (Floorplan).
 
 Placement, the clock tree and timing repair add buffers, and the rows carry a
-tap cell every 25 um. The routed layouts of run hold-8 hold the following
-instances, without fill cells. No decap is placed.
+tap cell every 25 um. The routed layouts of run leak-7 hold the following
+instances (``make counts``), without fill and decap cells, counting cells and
+macros, with spare cells apart.
 
-===============  ===========  ============  ======  ======  =================  ========
-level            synthesized  placed cells  taps    macros  placed, no taps    estimate
-===============  ===========  ============  ======  ======  =================  ========
-each partition   21,504       23,944        1,669   9       23,953             27,000
-top alone        16,240       25,963        7,927   3       25,966             17,000
-whole design     102,256      121,739       14,603  39      121,778            125,000
-===============  ===========  ============  ======  ======  =================  ========
+===============  ===========  ============  ======  ======  ======  =================  ========
+level            synthesized  placed cells  spares  taps    macros  placed, with taps  estimate
+===============  ===========  ============  ======  ======  ======  =================  ========
+each partition   19,934       22,831        444     1,669   9       24,953             27,000
+top alone        16,408       26,993        636     7,927   3       35,559             17,000
+whole design     96,144       118,317       2,412   14,603  39      135,371            125,000
+===============  ===========  ============  ======  ======  ======  =================  ========
 
-With its taps the whole design holds 136,381 instances. In the same layouts the
-partition holds 2,000 buffers, 1,039 of them from hold repair, and the top
-9,697, 1,287 of them from hold repair. The top stays half again over its
-estimate, mostly in the repeaters on its nets over the partitions.
+In the same layouts the partition holds 1,619 buffers, 855 of them from hold
+repair, and the top 10,454, 1,096 of them from hold repair. The top stays half
+again over its estimate, mostly in the repeaters on its nets over the
+partitions.
 
 Floorplan
 ---------

@@ -639,7 +639,7 @@ failed as they should on an unknown ``eq_data`` bit, a dropped beat, a shorter
 watchdog, beats offered two edges early, and an RTL copy that starts the input
 after a SLVERR answer.
 
-The mutant draw moved with the band builder. In the run leak-3 the
+The mutant draw moved with the band builder. In the record runs leak-7 the
 partition's configuration caught 28 of 30 and 18 of 20 (27 of 30 by the
 top-level bench alone), and the top's 29 of 30 and 18 of 20. The survivors
 that release 1.6 also had are those of the table in Mutants: the

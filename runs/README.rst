@@ -108,6 +108,25 @@ release-1.6            gondomar           --release PASS 1105.92 MHz  +152.9   0
                                           (18)
 release-1.6            gondomar           --release PASS 1228.8 MHz   +63.9    0         +7.0     0         0           4,296
                                           (18)
+leak-1                 antenna_partition  power grid (19)             n/a      n/a       n/a      n/a       n/a         n/a
+leak-2                 antenna_partition  routed, flow report (19)    +95.9    0         +7.7     0         0 router    n/m
+leak-3                 antenna_partition  SIGNOFF PASS 1105.92 MHz    +158.4   0         +7.6     0         0           3,553
+                                          (20)
+leak-3                 antenna_partition  SIGNOFF PASS 1228.8 MHz     +100.8   0         +7.6     0         0           3,553
+                                          (20)
+leak-3                 gondomar           SIGNOFF PASS 1105.92 MHz    +134.9   0         +8.0     0         0           4,324
+                                          (20)
+leak-3                 gondomar           SIGNOFF PASS 1228.8 MHz     +44.7    0         +8.0     0         0           4,324
+                                          (20)
+leak-4 to leak-6       gondomar           routed, own spares (21)     n/m      n/m       n/m      0         n/m         n/m
+leak-7                 antenna_partition  SIGNOFF PASS 1105.92 MHz    +144.8   0         +8.2     0         0           3,561
+                                          (22)
+leak-7                 antenna_partition  SIGNOFF PASS 1228.8 MHz     +89.8    0         +8.2     0         0           3,561
+                                          (22)
+leak-7                 gondomar           SIGNOFF PASS 1105.92 MHz    +151.2   0         +7.0     0         0           4,345
+                                          (22)
+leak-7                 gondomar           SIGNOFF PASS 1228.8 MHz     +61.5    0         +7.0     0         0           4,345
+                                          (22)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -196,6 +215,22 @@ commit 49fc3e4 with an empty ``build/``: every record item of power-3 matched
 and all 18 own checks passed (``release.rst``). Run handoff-5 wrote and loaded
 the hand-off views of both grades on that build (``handoff.rst``).
 
+(19) Release 1.7's first layouts, the partition sized at 52% to 105.408 um
+(``leakage_fix.rst``): leak-1 stopped in the partition's power grid, and
+leak-2 routed the partition with a hold cell at 460 ps of slew.
+
+(20) ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 403bddb, the
+partition at 105.408 um and the cfg_clk offset at 20 ps: 20 of 22 own checks
+passed; the partition's decap share (33.7%) and the top's spare spread missed.
+
+(21) The partition at the outline of the RTL freeze, the top with the offset
+at 20 ps: 1,975 to 1,976 hold-repair buffers at the top, 758 to 766 of them on
+the crossings, and the top's spare spread missed in two squares.
+
+(22) ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit beeafd9: 25 of
+26 own checks passed; the partition's placed utilization (48.1% against 49% to
+56%) stands in ``signoff/pending``.
+
 Records
 -------
 
@@ -211,6 +246,7 @@ Records
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
 * ``release.rst``: releases 1.6 to 1.0 from clean checkouts, with their sign-off lines and own checks.
 * ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4), handoff-4 (release 1.5, both grades) and handoff-5 (release 1.6).
+* ``leakage_fix.rst``: release 1.7's leakage coefficients, command answers at a core reset, ``scan_en`` in the shift mode and the cfg_clk offset, runs leak-1 to leak-7 and the table against release 1.6 at both grades.
 * ``power_recovery.rst``: release 1.6's power recovery, its first estimate, the memory gates, runs power-1 to power-3 and the table against release 1.5 at both grades.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.
 * ``eco_doppler_status.rst``: the DOPPLER register as an ECO on the routed top of release 1.1, run eco-1.
