@@ -7,10 +7,17 @@ TARGETS_DB ?= $(RESULTS)/10_place.odb
 
 .PHONY: targets targets-selftest
 
-# floorplan and scan targets on the placed database
+# floorplan and scan targets on the placed database; a utilization miss that stands in
+# signoff/pending under utilization_DESIGN is printed as a listed miss, and any other miss fails
 targets: $(TARGETS_DB)
 	@INPUT_DB=$(TARGETS_DB) $(PNR_RUN) $(ROOT)/scripts/check_targets.tcl > $(RESULTS)/logs/targets.log 2>&1; status=$$?; \
-	grep -E '^(MISS|misses|targets|utilization|pins|macros|chain)' $(RESULTS)/logs/targets.log; exit $$status
+	grep -E '^(MISS|misses|targets|utilization|pins|macros|chain)' $(RESULTS)/logs/targets.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS: utilization ' $(RESULTS)/logs/targets.log \
+	  && ! grep '^MISS' $(RESULTS)/logs/targets.log | grep -qv '^MISS: utilization ' \
+	  && grep -q '^targets: 1 misses' $(RESULTS)/logs/targets.log \
+	  && grep -q '^utilization_$(DESIGN) ' $(ROOT)/signoff/pending 2>/dev/null; then \
+	  echo "targets: LISTED MISS, the utilization miss stands in signoff/pending (utilization_$(DESIGN))"; status=0; fi; \
+	exit $$status
 
 # the same check on a damaged copy must fail, with each kind of damage seen
 targets-selftest: $(TARGETS_DB)
