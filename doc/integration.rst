@@ -286,8 +286,8 @@ register latency below. Input maximum and output minimum delays take the late
 mean and input minimum and output maximum delays the early mean, as the
 sign-off times a port against a register of the block. For example, with the
 latency below, the budget of 360 ps on ``fft_data`` becomes
-``set_input_delay -max 714.5`` at the slow corner (360 + 354.5), and the one on
-``fft_ready`` becomes ``set_output_delay -max 53.3`` (360 - 306.7), at both
+``set_input_delay -max 736.7`` at the slow corner (360 + 376.7), and the one on
+``fft_ready`` becomes ``set_output_delay -max 33.4`` (360 - 326.6), at both
 grades, since that budget is the modem's and does not follow the period.
 
 The latency is the mean over the registers that the clock reaches on its
@@ -295,34 +295,32 @@ rising edge, measured on the hand-off netlist and SPEF with the derates of
 the SDC (late 1.05, early 0.95). It is the same in both modes and at both
 grades, which share the layout and its parasitics.
 
-The latency below is that of release 1.6, from run handoff-5 (``make
+The latency below is that of release 1.7, from run handoff-6 (``make
 handoff`` on the build of the release run; ``runs/handoff.rst``). Against
-release 1.5 (run handoff-4) the top's ``clk`` registers are 29.9 ps earlier at
-the slow corner and the partition's 4.0 ps later behind its own pin. The
-partition's two memory roots load its clock port a little more than one did.
-The top's tree stage balanced the partitions against the top's registers with
-one delay cell on the trunk in release 1.5 and with none in release 1.6, so
-the top's tree as a whole is earlier (``runs/power_recovery.rst``).
+release 1.6 (run handoff-5) the top's ``clk`` registers are 22.2 ps later at
+the slow corner, ``cfg_clk`` 25.4 ps later, and the partition's registers
+13.5 ps later behind its own pin. The partition has 4,557 registers against
+4,869, since the band builder lost its multiplier pipeline.
 
 =====================  =========  =======  ==============  ===============  ===========
 level                  clock      corner   late mean, ps   early mean, ps   registers
 =====================  =========  =======  ==============  ===============  ===========
-``gondomar``           clk        slow     354.5           306.7            5,995
-``gondomar``           clk        typical  280.2           243.6            5,995
-``gondomar``           clk        fast     241.3           210.4            5,995
-``gondomar``           cfg_clk    slow     337.7           294.6            394
-``gondomar``           cfg_clk    typical  273.6           239.0            394
-``gondomar``           cfg_clk    fast     240.0           210.1            394
-``antenna_partition``  clk        slow     158.7           133.3            4,869
-``antenna_partition``  clk        typical  119.9           101.6            4,869
-``antenna_partition``  clk        fast     99.5            84.9             4,869
+``gondomar``           clk        slow     376.7           326.6            5,995
+``gondomar``           clk        typical  295.2           257.1            5,995
+``gondomar``           clk        fast     252.5           220.6            5,995
+``gondomar``           cfg_clk    slow     363.1           317.0            394
+``gondomar``           cfg_clk    typical  292.9           256.2            394
+``gondomar``           cfg_clk    fast     256.0           224.4            394
+``antenna_partition``  clk        slow     172.2           145.0            4,557
+``antenna_partition``  clk        typical  131.0           111.4            4,557
+``antenna_partition``  clk        fast     109.6           93.7             4,557
 =====================  =========  =======  ==============  ===============  ===========
 
 The modem's registers that drive ``fft_*`` and ``axi_*`` and that receive
-``eq_*`` must therefore be clocked at that same latency, about 330 ps after
+``eq_*`` must therefore be clocked at that same latency, about 350 ps after
 the corner pin at the slow corner, within the skew that the modem's own budget
 allows. A neighbour clocked at the spine's end instead sees the block's
-outputs about 330 ps later than the budget assumes. The timing views carry the
+outputs about 350 ps later than the budget assumes. The timing views carry the
 real latency, so a modem-level timing run shows the difference.
 
 Start-up and resets

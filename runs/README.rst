@@ -127,6 +127,14 @@ leak-7                 gondomar           SIGNOFF PASS 1105.92 MHz    +151.2   0
                                           (22)
 leak-7                 gondomar           SIGNOFF PASS 1228.8 MHz     +61.5    0         +7.0     0         0           4,345
                                           (22)
+release-1.7            antenna_partition  --release PASS 1105.92 MHz  +144.8   0         +8.2     0         0           3,561
+                                          (23)
+release-1.7            antenna_partition  --release PASS 1228.8 MHz   +89.8    0         +8.2     0         0           3,561
+                                          (23)
+release-1.7            gondomar           --release PASS 1105.92 MHz  +151.2   0         +7.0     0         0           4,345
+                                          (23)
+release-1.7            gondomar           --release PASS 1228.8 MHz   +61.5    0         +7.0     0         0           4,345
+                                          (23)
 =====================  =================  ==========================  =======  ========  =======  ========  ==========  ===============
 
 (1) 38 scan chains, checked by the sign-off command's slack and electrical
@@ -231,6 +239,12 @@ the crossings, and the top's spare spread missed in two squares.
 26 own checks passed; the partition's placed utilization (48.1% against 49% to
 56%) stands in ``signoff/pending``.
 
+(23) ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone of
+commit f3d2847 with an empty ``build/``: every record item of leak-7 matched
+and all 22 own checks passed, the partition's targets check with its listed
+miss (``release.rst``). Run handoff-6 wrote and loaded the hand-off views of
+both grades on that build (``handoff.rst``).
+
 Records
 -------
 
@@ -244,8 +258,8 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the outlines of both levels, from the partition's 52% utilization at the start.
 * ``scan_chains.rst``: the top widened to 38 scan chains after the RTL freeze, run top-route-5.
 * ``clock_layers.rst``: clock nets kept on the clock layers at both levels, runs clk-0 and clk-1.
-* ``release.rst``: releases 1.6 to 1.0 from clean checkouts, with their sign-off lines and own checks.
-* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4), handoff-4 (release 1.5, both grades) and handoff-5 (release 1.6).
+* ``release.rst``: releases 1.7 to 1.0 from clean checkouts, with their sign-off lines and own checks.
+* ``handoff.rst``: the hand-off views, their stand-alone SDC and the load checks, runs handoff-1, handoff-2 (release 1.3), handoff-3 (release 1.4), handoff-4 (release 1.5, both grades), handoff-5 (release 1.6) and handoff-6 (release 1.7).
 * ``leakage_fix.rst``: release 1.7's leakage coefficients, command answers at a core reset, ``scan_en`` in the shift mode and the cfg_clk offset, runs leak-1 to leak-7 and the table against release 1.6 at both grades.
 * ``power_recovery.rst``: release 1.6's power recovery, its first estimate, the memory gates, runs power-1 to power-3 and the table against release 1.5 at both grades.
 * ``hold_recovery.rst``: hold-repair buffers by class, their causes and fixes, runs hold-0 to hold-8, and the power target.

@@ -271,3 +271,27 @@ input minimum, 10.7 ps, at both grades, and every port slack is positive.
 fail as it should (misspelt port, unknown command, truncated Liberty, minimum
 period above the clock, obstructed M7 track, emptied cell). The typical corner
 and the shift mode were not compared.
+
+Run handoff-6, release 1.7
+--------------------------
+
+Run handoff-6 is ``make handoff THREADS=8`` in the clean clone of commit
+f3d2847 (release 1.7), on the build of its release run: every layout stage
+reported unchanged. It wrote the 44 views as in run handoff-5 and passed its
+40 load checks in 7 min 10 s. The Liberty checks::
+
+    PASS liberty antenna_partition_1228_slow.lib: ... 210 signal pins, minimum period clk 813.797 of 813.8 ps
+    PASS liberty antenna_partition_1105_slow.lib: ... 210 signal pins, minimum period clk 872.282 of 904 ps
+    PASS liberty gondomar_1228_slow.lib: ... 487 signal pins, minimum period clk 750.827 of 813.8 ps, cfg_clk 880.610 of 1627.6 ps
+    PASS liberty gondomar_1105_slow.lib: ... 487 signal pins, minimum period clk 750.827 of 904 ps, cfg_clk 880.611 of 1808 ps
+    handoff: 44 views in /tmp/release17/build/handoff, 40 checks passed
+
+The mean register latencies at the slow corner are 376.7 and 326.6 ps late
+and early for the top's ``clk``, 363.1 and 317.0 ps for ``cfg_clk`` and 172.2
+and 145.0 ps for the partition's ``clk`` (``doc/integration.rst``, Clocks and
+port timing). The shift-mode SDC of both levels no longer holds ``scan_en``,
+and the top's SDC of both modes carries the 10 ps ``cfg_clk`` offset on its
+crossings. ``make handoff-selftest`` on the same build saw each of its six
+damaged copies fail as it should. The hand-off compare of port slack was not
+run for this release.
+

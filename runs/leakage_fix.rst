@@ -93,7 +93,8 @@ targets check, because its logic shrank by 1,947 synthesized cells inside the
 kept outline. A partition at 107.136 um placed at 50.8% and gave 47.2% decap.
 None of the three outlines meets both own targets, so the miss stands in
 ``signoff/pending`` with the outline that keeps the chip's footprint, the
-decap share and the lower IR drop.
+decap share and the lower IR drop. The targets check prints it as a listed
+miss while that row stands, and fails on any other miss or without the row.
 
 =========================================  ==================  ==================  ==================  ==================
 figure                                     1.6, 1105.92 MHz    1.7, 1105.92 MHz    1.6, 1228.8 MHz     1.7, 1228.8 MHz

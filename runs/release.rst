@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 is commit f3d2847. The run was made from a clean clone of that
+commit with an empty ``build/`` (linked to an empty folder)::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt both levels from the RTL at 813.8 ps, the layouts of run leak-7,
+and ran the sign-off command with the release bars on the four
+configurations, each against its record (run leak-7), while CI ran beside
+it. The results::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS antenna_partition_1228: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gondomar: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS gondomar_1228: 31 passed; not applicable: frozen, antenna, rebuilt
+    targets: LISTED MISS, the utilization miss stands in signoff/pending (utilization_antenna_partition)
+    26 passed, 0 failed
+
+Every record item matched, and all 22 own checks passed (rules, spares and
+decap, utilization and Vt of both levels, flat timing and flat clocks at both
+grades, scan shift of both levels, the four-state reset run, targets of both
+levels, equivalence of the partition, the random seed 11 run and the directed
+bench's two runs at both periods). The run took 72 minutes with CI beside it
+for its first 19.
+
+The own checks' figures equal those of run leak-7. The targets check of the
+partition printed its utilization miss (48.1% against 49% to 56%) as the
+listed miss of ``signoff/pending``. CI (``make test``) passed 24 of 24 steps
+on another clean clone of commit f3d2847 with an empty HOME in about 19
+minutes. An earlier release run, on commit b943ccd, was stopped once its
+partition runs had passed, because that commit's targets step failed on the
+listed miss (CI there: 23 of 24). Run handoff-6 built and loaded the hand-off views on the release build (``handoff.rst``). Excerpts of the four
+release runs are in ``excerpts/*_release-1.7.txt`` and of the ``--record``
+runs in ``excerpts/*_leak-7.txt``.
+
 Release 1.6
 -----------
 

@@ -17,6 +17,44 @@ the power grid. The pins are marked outside the die by group.
 
 ## Status
 
+Release 1.7 is commit f3d2847. It mends two faults of release 1.6's function
+and times what release 1.6 left untimed, in one new layout of both levels. The
+leakage coefficients leave the channel out, `c[k,d] = sat(rnd(L[d], 2), 8)`
+(`doc/plan.rst`, Coefficients), because the neighbour `y[k+d]` already carries
+the channel, and release 1.6 took out `L H^2 x[k+d]` where the leakage is
+`L H x[k+d]`. On eight flat channels of the project's directed bench the
+pass-3 output now carries 11.5 to 11.8 dB less leakage than the input at every
+gain and phase, where release 1.6 left 6.0 dB more at a channel of -1.
+`CTRL`, `TABLE_WRITE` and `WIENER_WRITE` are refused for a core reset by the
+copy that `STATUS` bit 0 reads at their acceptance (`doc/interface.rst`,
+Configuration registers), and the directed bench checks it across resets of
+one to six cycles. `scan_en` is timed in the shift mode of both levels and
+flat, and the constraints hold the block to a `cfg_clk` offset of 10 ps either
+way at the pins (`doc/integration.rst`, Clocks and port timing). The
+partition keeps the outline of the RTL freeze and the chip's footprint
+(`runs/leakage_fix.rst`, runs leak-1 to leak-7). From a clean clone of
+commit f3d2847 with an empty build/, `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` rebuilt both levels and gave SIGNOFF PASS with the release bars for
+`antenna_partition` and `antenna_partition_1228` (29 passed each) and for
+`gondomar` and `gondomar_1228` (31 passed each), every record item of the
+`--record` runs leak-7 matching, and all 22 own checks passed, the
+partition's targets check with its listed miss (`runs/release.rst`, excerpts
+in `runs/excerpts/`). CI passed 24 of 24 steps on another clean clone of
+f3d2847 with an empty HOME. `make handoff` built and loaded the views of both grades
+from the release build (run handoff-6, `runs/handoff.rst`).
+The figures of the release 1.7 columns are those of the `--record` runs leak-7
+and of their own checks. One item is open and stands in `signoff/pending`:
+the partition's placed utilization is 48.1% against the own targets check's
+band of 49% to 56%, because the band builder lost its multipliers inside the
+kept outline. Of the three outlines tried, the one sized at 52% (105.408 um)
+gave 33.7% decap against 50% and 107.136 um gave 47.2%, so none met both own
+targets. The flat skew at SS, 99.8 ps against 100 ps, is the figure closest to
+its limit. The specification and the interface specification also state the
+release spacing of symbols without DMRS, the meaning of g0 and the table
+words that weigh the clusters' profiles, the reset pulse width and the
+references of the write response. `make` in a checkout of 49fc3e4 still
+rebuilds release 1.6.
+
 Release 1.6 is commit 49fc3e4. It lowers the block's power on the workload by
 about a third at both grades, with release 1.5's function, cycle counts,
 interface, memories, outlines and floorplan. Each of the 39 memories takes its
